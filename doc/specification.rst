@@ -132,7 +132,10 @@ Time and validity
 Time samples are numbered from 0, the first sample after a compute reset ends.
 The time count advances by one at every ``s_axis_tlast`` that the input stage
 accepts, whether the sample was whole or was being discarded, and also when a
-sample reaches its 256th word without ``s_axis_tlast``.
+sample reaches its 256th word without ``s_axis_tlast``. While words are being
+discarded only ``s_axis_tlast`` ends a sample. Because the input stage discards
+words up to the first ``s_axis_tlast`` after a compute reset, sample 0 is always
+invalid, even when the sender starts on a sample boundary.
 
 A sample is valid when all 256 of its words were received in order with
 ``s_axis_tlast`` on word 255 only, and a set was active at its first word.

@@ -280,9 +280,9 @@ def simulate(run):
         if rows.size == 0:
             continue
         wr, wi = unpack_weights(set_words)
-        i_sum, q_sum, inc = beam_sums(xr[rows], xi[rows], wr, wi)
-        beam_i[rows], beam_q[rows], incoherent[rows] = i_sum, q_sum, inc
-        i8[rows], q8[rows], power[rows] = detect(i_sum, q_sum, inc, shifts)
+        i_sum, q_sum, incoherent_sum = beam_sums(xr[rows], xi[rows], wr, wi)
+        beam_i[rows], beam_q[rows], incoherent[rows] = i_sum, q_sum, incoherent_sum
+        i8[rows], q8[rows], power[rows] = detect(i_sum, q_sum, incoherent_sum, shifts)
 
     # dedispersion of whole blocks
     x = power.transpose(2, 1, 0).copy()
