@@ -1,0 +1,198 @@
+Corydalis-FTB design review
+===========================
+
+This table is the review of the plan, made before design work began, in which
+concrete cases were worked through the plan to break it. Cases 1 to 8 come
+from the first review and cases 9 to 13 from a second one. Cases 14 to 16 were
+found by recomputing the plan's power, counter and reset budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``m_axis_tready`` is low for 2,048 cycles and high for the next 2,048,
+       which is low half the time. Stage 5 is the only source for the port and
+       fills the 16-word FIFO in 8 cycles, so each block ends later than the one
+       before, until the fill of block k+2 overwrites samples from ``64k-31``
+       on that block k still reads.
+     - serious
+     - A block that is unfinished when block k+2 starts to fill is dropped from
+       that point, and the sticky overrun flag is set and the event counted, so
+       no word is formed from overwritten samples. The ready pattern that the
+       block tolerates is derived from the cycle model and stated in the
+       specification. A queue for one stream's output would take 32 more words
+       per bank, which the ten macros do not have beside the full history.
+     - ``+test=workload``, ``+test=overrun``, runs/cycle-model.rst
+   * - 2
+     - The budget gave stage 5 1,280 cycles per block with ready high. Stage 5
+       makes two words per cycle and the port takes one, so it needs 2,560.
+     - minor
+     - Stage 5 is budgeted at 2,560 cycles with ready high and 5,120 with ready
+       high half the time. The worst block then takes 12,320 of its 16,384
+       cycles (75%).
+     - ``+test=workload`` (tree busy cycles per block, ``BUSY`` register)
+   * - 3
+     - Stage 2 runs row pairs (0,2) and (1,3) together, on banks 0 to 3 for
+       stream 0. Channel 0 writes its five powers to banks 0 to 4 in one cycle
+       and leaves the tree no bank. This happens for 16 of the 32 channels and
+       loses about 115 reads per block, which the register-file write ports,
+       busy in every cycle of stages 2 to 4, cannot make up.
+     - serious
+     - Two pairs that run together never have all four banks among one
+       channel's five fill banks, so stage 2 runs (0,2) with (4,6). The fill
+       writes of a channel are spread over cycles 10 and 11 in an order chosen
+       against the tree's banks. The sequencer reads in every cycle, and a
+       one-word write buffer lets a write give way to a read.
+     - runs/cycle-model.rst (all 32 fill patterns, both input phases),
+       ``+test=workload`` (``tree_conflict_stalls`` is 0), ``+test=gaps`` (the
+       stall counter counts)
+   * - 4
+     - After a load and a swap both swap toggles are at 1. A pulse on
+       ``hresetn`` alone returns the fabric toggle to 0, which the compute side
+       reads as a new swap, and an unloaded set becomes active. After an odd
+       number of commits the same pulse also commits a word of zeros.
+     - serious
+     - The reset state of each domain is synchronized into the other, and both
+       ends of every handshake are held clear while either domain is in reset.
+       A request lost to a reset is reported in ``STATUS.LOST`` or
+       ``FLAGS.HLOST``.
+     - ``+test=hclk_reset``, ``+test=compute_reset``
+   * - 5
+     - With ``hresetn`` behind a two-flop synchronizer, an address phase in the
+       first cycle after release meets a slave that is still in reset. Words
+       offered during a compute reset are counted, and after a compute reset
+       in mid-traffic the quad and channel counters restart at an arbitrary
+       word.
+     - serious
+     - ``hresetn`` is a synchronous reset timed as an input within the AHB
+       budget. ``s_axis_tready`` is 0 during a compute reset. After every
+       compute reset and framing error the input stage discards words up to
+       and including the next ``s_axis_tlast``.
+     - ``+test=ahb``, ``+test=compute_reset``, ``+test=hclk_reset``,
+       ``+test=framing``
+   * - 6
+     - Set B is loaded and its swap requested, and word 0 of set C is committed
+       into the same shadow bank before the boundary, so B goes active with
+       C's word 0. Shifts switched when the boundary reaches the input apply in
+       the detector five cycles later, so channel 31 of the last old sample is
+       scaled by the new set.
+     - serious
+     - A commit is refused while a swap is pending (case 13). Each channel
+       carries its weight-set bit down to the detector, which uses the shifts
+       of that set.
+     - ``+test=swap``
+   * - 7
+     - Weight banks turned by 90 degrees to face north put 521 M4 pins on 48 nm
+       centres along a horizontal edge. V4 cuts of 24 nm on those centres are
+       24 nm apart against the 34 nm rule, and the macro's M4 supply stripes
+       would run parallel to the M5 straps.
+     - serious
+     - No macro is turned by 90 degrees. The weight banks stand in the
+       south-west corner and face each other across a 14 um channel (R180 and
+       MX), 80.5 by 46.8 um in all.
+     - macro orientation check of scripts/check_floorplan.py in CI, global
+       routing
+   * - 8
+     - The register file under the two middle channels and the beam array
+       spread over the west half were given overlapping regions.
+     - minor
+     - The beam array takes the western band between the weight banks and the
+       buffer banks, the detector lies east of it, and the register file sits
+       under the two middle channels.
+     - placement picture and unit bounding boxes under runs/
+   * - 9
+     - ``m_axis_tready`` is high for one cycle after each word and low for the
+       next three. That is low on 7,680 cycles of a 16,384-cycle block period
+       (47%), in stretches of three. Stage 5 then takes 10,240 cycles and the
+       block 17,440, and draining the FIFO during the next stream's stages 1
+       to 4 saves only about 320 of the 1,056 cycles over.
+     - serious
+     - Open. No fix fits in ten macros. A queue that absorbs the worst pattern
+       needs about 297 more 64-bit words, or 19 more words per bank against
+       the 8 spare (see below), and a second workspace needs 48 per bank. The
+       block keeps its overrun behaviour, and the specification states the
+       tolerated pattern, which this one falls outside.
+     - ``+test=sparse_ready``, runs/cycle-model.rst
+   * - 10
+     - A 2 ns pulse on ``rst_n`` clears the compute side's last-seen swap
+       toggle, but the ``hclk`` domain never sees the reset and keeps its
+       toggle at 1, so a swap takes place that was not requested.
+     - serious
+     - The compute reset lasts 32 ``clk`` cycles (30.2 ns) past the
+       synchronized release, which spans at least seven ``hclk`` edges, and
+       both ends of every handshake are cleared while either domain's
+       synchronized reset is active.
+     - ``+test=short_reset``
+   * - 11
+     - A framing error leaves powers of the broken sample in the ring, or moves
+       the later samples of the subband by one sample in time.
+     - serious
+     - Time advances at every accepted ``s_axis_tlast`` and at a 256th word
+       without one, whether the sample was whole or discarded. A valid bit for
+       each of the 160 ring sample positions makes every channel of a broken
+       or discarded sample read as zero.
+     - ``+test=framing``
+   * - 12
+     - After a compute reset the active weight set and the shifts in use are
+       undefined, so the first output is formed from whatever the banks held.
+     - serious
+     - After a compute reset no set is active and samples are invalid until a
+       set is committed and its swap completes, which makes bank 0 active
+       first. After an ``hclk`` reset alone the compute domain keeps its active
+       set and shifts.
+     - ``+test=compute_reset``, ``+test=hclk_reset``
+   * - 13
+     - A commit held off by a pending swap keeps ``hreadyout`` low until the
+       next sample boundary, which does not come while the input is stopped,
+       or lets a staging write change the word that is waiting to cross.
+     - serious
+     - While a commit or a swap is outstanding, a commit, a swap or a staging
+       write gets an immediate AHB error response and has no effect. Software
+       polls ``STATUS.BUSY``.
+     - ``+test=swap``, ``+test=ahb``
+   * - 14
+     - The block is held to the whole 3% per rail at its M9 pins, but the
+       drop in the chip grid adds to it. A block at 2.5% behind a chip grid at
+       1% leaves its cells 3.5% low.
+     - serious
+     - The block's share is a target of 1.5% per rail, which leaves 1.5% for
+       the chip grid (integration notes, section Power). The locked limit
+       stays at 3%, so the sign-off figure is also compared with the share.
+     - static IR drop in ``make signoff``
+   * - 15
+     - Counters saturate at 2^32 - 1. At 1,280 words per 8,192 cycles,
+       ``WORDS`` saturates 26 s after a compute reset and ``SAMPLES`` after 17
+       minutes, and from then on the difference between two snapshots reads 0.
+     - minor
+     - Open. Counters that wrap at 2^32 and are read as differences between
+       snapshots would remove the limit.
+     - none
+   * - 16
+     - The chip stops ``hclk`` and pulses ``rst_n``. No ``hclk`` edge falls
+       within the 30.2 ns compute reset, so the fabric keeps its toggles. After
+       an odd number of swaps the compute side leaves reset and takes a swap
+       that was not requested, and likewise a commit.
+     - serious
+     - None in the block, because a synchronizer needs its clock. The
+       integration notes require ``hclk`` to run from the assertion of
+       ``rst_n`` until ``STATUS.CRESET`` reads 0.
+     - none, because the testbench keeps both clocks running
+
+Output queue for case 9
+-----------------------
+
+The worst pattern keeps ``m_axis_tready`` high while the engine is in stages 1
+to 4, so the queue drains, and low in stage 5 whenever the queue holds a word,
+as far as the limit of half the time allows. At the point of overrun each
+stream has 3,277 cycles of the 16,384-cycle block period, 1,440 of them in
+stages 1 to 4 and 1,837 in stage 5, and ready may be low on 1,638 of them. A
+queue of Q words ends stage 5 full, so stage 5 needs 512 - Q high cycles and
+lasts (512 - Q) + 1,638 cycles. That fits in 1,837 cycles only when Q is at
+least 314. The output stage holds 17 words (16 in the FIFO and one in the skid
+register), so about 297 more would be needed.
