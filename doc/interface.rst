@@ -59,54 +59,94 @@ moves.
 AHB-Lite slave
 --------------
 
-The slave takes word transfers only (``hsize`` = 2). It inserts no wait
-states on an OKAY response. An error response takes two cycles, the first with
-``hreadyout`` = 0, as AHB-Lite requires. A transfer of another size gets an
-error response and has no effect. An address with no register reads 0 and
-ignores writes.
+The slave samples an address phase at an ``hclk`` edge at which ``hsel``,
+``htrans[1]`` and ``hready`` are all 1. SEQ and NONSEQ transfers are treated
+alike. It takes word transfers only (``hsize`` = 2, ``haddr[1:0]`` = 0).
+
+An OKAY response has no wait state. Read data and ``hreadyout`` = 1 are
+presented in the cycle after the address phase, and write data is taken at
+the end of that cycle. An ERROR response takes two cycles, the first with
+``hreadyout`` = 0 and ``hresp`` = 1 and the second with ``hreadyout`` = 1 and
+``hresp`` = 1. A transfer that gets an error response has no effect. The next
+address phase can be sampled at the end of the second cycle.
+
+Whether a transfer is refused is decided from the state at the end of its
+address phase. That state includes a write whose data phase ends at the same
+edge, and reads return the same state. A read in the cycle after a write to
+the same register therefore returns the written value, and a read of
+``STATUS`` in the cycle after a ``COMMAND`` write shows the new request as
+outstanding.
+
+======================================================  =====================================
+Transfer                                                Response
+======================================================  =====================================
+``hsize`` other than 2, or ``haddr[1:0]`` not 0         ERROR
+write to ``COMMAND`` while ``STATUS.BUSY`` or           ERROR, whatever the data
+``STATUS.CRESET`` is 1
+write to ``WADDR``, ``SHIFT``, ``ISHIFT`` or            ERROR
+``WDATA0`` to ``WDATA7`` while ``COMMIT_BUSY`` or
+``SWAP_BUSY`` is 1
+read or write of an address with no register            OKAY, reads 0, writes ignored
+write to a read-only register                           OKAY, ignored
+any other word transfer                                 OKAY
+======================================================  =====================================
+
+The slave serves transfers from the first cycle after ``hresetn`` rises.
+Staging registers and snapshot registers can be read and the staging
+registers written while the compute domain is in reset.
 
 Registers
 ---------
 
-=======  =============  ====  =========================================================
-Offset   Name           Type  Contents
-=======  =============  ====  =========================================================
-0x000    ``ID``         RO    0x4654_4231
-0x004    ``STATUS``     RO    live status, below
-0x008    ``COMMAND``    WO    bit 0 COMMIT, bit 1 SWAP, bit 2 SNAPSHOT, bit 3 CLEAR;
-                              reads 0
-0x00C    ``WADDR``      RW    bits 5:0, weight address for the next commit
-0x010    ``SHIFT``      RW    staged shifts: bits 4b+3:4b ``shift_b``,
-                              bits 16+4b+3:16+4b ``pshift_b``, b = 0 to 3
-0x014    ``ISHIFT``     RW    bits 3:0, staged ``ishift``
-0x020    ``WDATA0``     RW    staged weight word bits 31:0
-...      ...            RW    ...
-0x03C    ``WDATA7``     RW    staged weight word bits 255:224
-0x040    ``STALLS``     RO    snapshot: tree stall cycles from bank conflicts
-0x044    ``OVERRUNS``   RO    snapshot: blocks dropped by overrun
-0x048    ``WORDS``      RO    snapshot: output words sent
-0x04C    ``FRAMING``    RO    snapshot: framing errors
-0x050    ``BUSY``       RO    snapshot: tree busy cycles of the last finished block
-0x054    ``SAMPLES``    RO    snapshot: time samples counted
-0x058    ``FLAGS``      RO    snapshot: compute-side flags, below
-=======  =============  ====  =========================================================
+=======  =============  ====  ========  ==============================================
+Offset   Name           Type  Reset     Contents
+=======  =============  ====  ========  ==============================================
+0x000    ``ID``         RO              0x4654_4231
+0x004    ``STATUS``     RO    below     live status, below
+0x008    ``COMMAND``    WO              bit 0 COMMIT, bit 1 SWAP, bit 2 SNAPSHOT,
+                                        bit 3 CLEAR; reads 0
+0x00C    ``WADDR``      RW    kept      bits 5:0, weight address for the next commit
+0x010    ``SHIFT``      RW    kept      staged shifts: bits 4b+3:4b ``shift_b``,
+                                        bits 16+4b+3:16+4b ``pshift_b``, b = 0 to 3
+0x014    ``ISHIFT``     RW    kept      bits 3:0, staged ``ishift``
+0x020    ``WDATA0``     RW    kept      staged weight word bits 31:0
+...      ...            RW    kept      ...
+0x03C    ``WDATA7``     RW    kept      staged weight word bits 255:224
+0x040    ``STALLS``     RO    0         snapshot: tree stall cycles from bank conflicts
+0x044    ``OVERRUNS``   RO    0         snapshot: blocks dropped by overrun
+0x048    ``WORDS``      RO    0         snapshot: output words sent
+0x04C    ``FRAMING``    RO    0         snapshot: framing errors
+0x050    ``BUSY``       RO    0         snapshot: tree busy cycles of the last
+                                        finished block
+0x054    ``SAMPLES``    RO    0         snapshot: time samples counted
+0x058    ``FLAGS``      RO    0         snapshot: compute-side flags, below
+=======  =============  ====  ========  ==============================================
 
-Counters count from the end of a compute reset, saturate at 2^32 - 1, and are
-not cleared by a snapshot.
+Unused bits read 0. "Reset" is the value after an ``hclk`` reset. The staging
+registers (``WADDR``, ``SHIFT``, ``ISHIFT``, ``WDATA0`` to ``WDATA7``) are not
+reset by either reset and keep their values. After power-up they are undefined
+until written. Counters count from the end of a compute reset, saturate at
+2^32 - 1, and are not cleared by a snapshot.
 
 ``STATUS`` bits:
 
-====  ================  ==========================================================
+====  ================  ===========================================================
 Bit   Name              Meaning
-====  ================  ==========================================================
+====  ================  ===========================================================
 0     ``BUSY``          a commit, swap or snapshot is outstanding
 1     ``COMMIT_BUSY``   a commit is outstanding
-2     ``SWAP_BUSY``     a swap is outstanding, waiting for its boundary
+2     ``SWAP_BUSY``     a swap is outstanding, waiting for its commit or boundary
 3     ``SNAP_BUSY``     a snapshot is outstanding
 4     ``SNAP_VALID``    the snapshot registers hold a completed snapshot
 5     ``CRESET``        the compute domain is in reset
 6     ``LOST``          a request was lost to a compute reset; cleared by CLEAR
-====  ================  ==========================================================
+====  ================  ===========================================================
+
+After an ``hclk`` reset every bit is 0 except ``CRESET``, which follows the
+compute domain through any ``hclk`` reset. ``CRESET`` rises 2 to 3 ``hclk``
+cycles after the compute domain enters reset and falls 2 to 3 ``hclk`` cycles
+after it leaves reset. A transfer whose address phase ends in the first cycle
+in which ``CRESET`` is 0 is served normally.
 
 ``FLAGS`` bits, captured in the compute domain:
 
@@ -116,15 +156,66 @@ Bit   Name              Meaning
 0     ``ACTIVE_SET``    the active bank
 1     ``SET_VALID``     a set has been made active since the compute reset
 2     ``OVERRUN``       sticky: a block was dropped
-3     ``HLOST``         sticky: a request was lost to an ``hclk`` reset
+3     ``HLOST``         sticky: a swap was dropped because of an ``hclk`` reset;
+                        cleared only by a compute reset
 ====  ================  ==========================================================
+
+Commands
+--------
 
 ``COMMAND`` bits act as follows. COMMIT writes the staged word to the shadow
 bank at ``WADDR``. SWAP takes the staged shifts and makes the shadow set
-active at the next sample boundary. SNAPSHOT copies the compute-side counters
-and flags into the snapshot registers. CLEAR clears ``STATUS.LOST``. Several
-bits may be set in one write, and their requests then start together. Any
-write with COMMIT, SWAP or SNAPSHOT set while ``BUSY`` is 1 or while the
-compute domain is in reset gets an error response and has no effect. A write to
-``WADDR``, ``SHIFT``, ``ISHIFT`` or ``WDATA*`` while ``COMMIT_BUSY`` or
-``SWAP_BUSY`` is 1 gets an error response and has no effect.
+active at a sample boundary. SNAPSHOT copies the compute-side counters and
+flags into the snapshot registers. CLEAR clears ``STATUS.LOST``. Several bits
+may be set in one write. SNAPSHOT and CLEAR then act independently of the
+others. When COMMIT and SWAP are set together, the swap request is sent only
+after the commit has completed, so the committed word belongs to the set that
+becomes active. Such a swap takes effect at the first sample that starts at
+least 128 ``clk`` cycles after the write. A write to ``COMMAND`` is refused as
+a whole while ``BUSY`` or ``CRESET`` is 1, including a write that only sets
+CLEAR.
+
+With both domains out of reset, a commit or a snapshot completes, and its busy
+bit falls, within 12 ``hclk`` cycles of the write. A swap completes within
+12 ``hclk`` cycles of taking effect at its boundary.
+
+A snapshot samples every counter and flag at one ``clk`` edge, which lies 5
+to 7 ``clk`` cycles after the ``hclk`` edge that ends the ``COMMAND`` write.
+The snapshot registers keep the previous snapshot while ``SNAP_BUSY`` is 1 and
+take the new one in the cycle in which ``SNAP_BUSY`` falls and ``SNAP_VALID``
+rises. A read that follows a read of ``STATUS`` showing ``SNAP_BUSY`` = 0
+therefore returns the new snapshot.
+
+Requests and resets
+-------------------
+
+A compute reset abandons every outstanding request. ``STATUS.LOST`` is set
+when ``CRESET`` rises while a commit, swap or snapshot is outstanding,
+including one whose ``COMMAND`` write ends in the same cycle. ``LOST`` can also be set for a
+commit or swap that the compute domain completed just before the reset, when
+its acknowledge had not yet reached the ``hclk`` domain. The busy bits are 0
+once ``CRESET`` has risen. ``LOST`` is cleared by CLEAR and by an ``hclk``
+reset.
+
+An ``hclk`` reset abandons every outstanding request on the ``hclk`` side and
+leaves the compute domain running. In the compute domain its effect depends on
+how far the request had got:
+
+=====================================================  ===========================================
+Request at the ``hclk`` reset                          Outcome
+=====================================================  ===========================================
+commit written less than about 7 ns before the reset   may be written or not
+commit written earlier                                 written to the shadow bank
+swap still waiting for its boundary                    dropped, ``FLAGS.HLOST`` set
+swap whose boundary is being reached as the reset      takes effect at that boundary
+arrives
+swap written less than about 7 ns before the reset     may be dropped without ``HLOST``
+snapshot                                               abandoned, ``SNAP_VALID`` stays 0
+=====================================================  ===========================================
+
+A request written in the first 8 ``hclk`` cycles after ``hresetn`` rises is
+accepted and is served once the compute domain has cleared its end of the
+crossing, about 10 ``hclk`` cycles after the release, so it takes up to that
+much longer. A commit or swap written after an ``hclk`` reset is held until a
+swap that had begun to take effect before the reset has completed, so that no
+word is written into the bank that is becoming active.

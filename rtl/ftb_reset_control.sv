@@ -1,0 +1,79 @@
+module ftb_reset_control (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hclk,
+  input  logic hresetn,
+  output logic compute_reset,
+  output logic hreset_synced,
+  output logic hreset_in_clk,
+  output logic compute_in_reset,
+  output logic hreset_extended
+);
+
+  logic       rst_n_synced;
+  logic [4:0] release_count;
+  logic [2:0] extend_count;
+
+  // compute reset
+  ftb_sync2 #(
+    .USE_RESET (1'b0)
+  ) u_rst_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (rst_n),
+    .sync_out (rst_n_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_synced) begin
+      compute_reset <= 1'b1;
+      release_count <= '0;
+    end else if (compute_reset) begin
+      release_count <= release_count + 5'd1;
+      if (release_count == 5'd31)
+        compute_reset <= 1'b0;
+    end
+  end
+
+  // compute reset seen from hclk
+  ftb_sync2 #(
+    .USE_RESET (1'b0)
+  ) u_creset_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .async_in (compute_reset),
+    .sync_out (compute_in_reset)
+  );
+
+  // The hclk reset state is held for eight cycles after hresetn rises, so
+  // that the compute side has cleared its acknowledges and the cleared values
+  // have reached the hclk synchronizers before their clear ends.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      hreset_extended <= 1'b1;
+      extend_count    <= '0;
+    end else if (hreset_extended) begin
+      extend_count <= extend_count + 3'd1;
+      if (extend_count == 3'd7)
+        hreset_extended <= 1'b0;
+    end
+  end
+
+  // hclk reset seen from clk
+  ftb_sync2 #(
+    .USE_RESET (1'b0)
+  ) u_hreset_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (hreset_extended),
+    .sync_out (hreset_synced)
+  );
+
+  // The delayed copy goes to the front, one cycle behind the fabric's own
+  // clear, so that commit_valid and swap_valid are never 1 in a cycle where
+  // hreset_in_clk is 1.
+  always_ff @(posedge clk) begin
+    hreset_in_clk <= hreset_synced;
+  end
+
+endmodule
