@@ -3,7 +3,7 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/flow/results/synth.v"
+synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/final.odb"
 gds = "build/flow/results/final.gds"
 
