@@ -295,7 +295,11 @@ Signal                     From       Meaning
                                       ``pshift_b`` in 16+4b+3:16+4b, ``ishift`` in 35:32)
 ``swap_done``              front      one-cycle: the swap took effect at a sample boundary
 ``request_lost``           front      one-cycle: a pending swap was dropped because ``hreset_in_clk`` rose
-``fill_notice``            front      cycle 0 of a channel's quad 0, with its channel and ring position
+``fill_notice``            front      cycle 0 of a channel's quad 0, with its channel and ring position.
+                                      The next notice is at least 8 cycles later if the channel has
+                                      powers, and at least 2 cycles later if it has none
+``power_early``            front      one cycle before ``power_valid``, with the channel and ring position
+                                      of that power word
 ``power_valid``            front      the five powers of one channel, stream ``s`` in bits 8s+7:8s,
                                       with channel and ring position, in cycle P after edge 0 of
                                       that channel's quad 7; P is constant and at most 8

@@ -59,9 +59,10 @@ module corydalis_ftb #(
   logic         fill_notice;
   logic [4:0]   fill_notice_channel;
   logic [7:0]   fill_notice_ring;
+  logic         power_early;
+  logic [4:0]   power_early_channel;
+  logic [7:0]   power_early_ring;
   logic         power_valid;
-  logic [4:0]   power_channel;
-  logic [7:0]   power_ring;
   logic [39:0]  power_data;
   logic         sample_end;
   logic         sample_end_valid;
@@ -135,9 +136,16 @@ module corydalis_ftb #(
     .fill_notice         (fill_notice),
     .fill_notice_channel (fill_notice_channel),
     .fill_notice_ring    (fill_notice_ring),
+    .power_early         (power_early),
+    .power_early_channel (power_early_channel),
+    .power_early_ring    (power_early_ring),
     .power_valid         (power_valid),
-    .power_channel       (power_channel),
-    .power_ring          (power_ring),
+    // the back matches a power word on the early copies of its channel and
+    // ring, so these two serve only the front's own testbench
+    /* verilator lint_off PINCONNECTEMPTY */
+    .power_channel       (),
+    .power_ring          (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .power_data          (power_data),
     .sample_end          (sample_end),
     .sample_end_valid    (sample_end_valid),
@@ -157,9 +165,10 @@ module corydalis_ftb #(
     .fill_notice         (fill_notice),
     .fill_notice_channel (fill_notice_channel),
     .fill_notice_ring    (fill_notice_ring),
+    .power_early         (power_early),
+    .power_early_channel (power_early_channel),
+    .power_early_ring    (power_early_ring),
     .power_valid         (power_valid),
-    .power_channel       (power_channel),
-    .power_ring          (power_ring),
     .power_data          (power_data),
     .sample_end          (sample_end),
     .sample_end_valid    (sample_end_valid),

@@ -11,6 +11,9 @@ module ftb_detector (
   input  logic [4:0]  result_channel,
   input  logic [7:0]  result_ring,
 
+  output logic        power_early,
+  output logic [4:0]  power_early_channel,
+  output logic [7:0]  power_early_ring,
   output logic        power_valid,
   output logic [39:0] power_data,
   output logic [4:0]  power_channel,
@@ -115,6 +118,11 @@ module ftb_detector (
       power_ring    <= sum_ring;
     end
   end
+
+  // the channel of the next power word, a cycle ahead
+  assign power_early = sum_valid;
+  assign power_early_channel = sum_channel;
+  assign power_early_ring = sum_ring;
 
   // beams
   for (genvar beam = 0; beam < 4; beam++) begin : g_beam

@@ -5,9 +5,10 @@ module ftb_fill (
   input  logic              fill_notice,
   input  logic [4:0]        fill_notice_channel,
   input  logic [7:0]        fill_notice_ring,
+  input  logic              power_early,
+  input  logic [4:0]        power_early_channel,
+  input  logic [7:0]        power_early_ring,
   input  logic              power_valid,
-  input  logic [4:0]        power_channel,
-  input  logic [7:0]        power_ring,
   input  logic [39:0]       power_data,
   input  logic [7:0][127:0] read_data,
   output logic [7:0]        fill_enable,
@@ -27,8 +28,10 @@ module ftb_fill (
                  + {5'b00000, group, 1'b0} + {4'b0000, word};
   endfunction
 
-  // slot phase: the fill owns bank b in every cycle whose phase differs from
-  // the parity of b, so a fill access never meets a tree access it did not see
+  // slot phase: the fill owns bank b at the pins in every cycle whose phase
+  // differs from the parity of b, so a fill access never meets a tree access it
+  // did not see. A request chosen now is at the pins two cycles later, which has
+  // the same phase.
   logic       phase;
   logic [7:0] owned;
 
@@ -41,18 +44,21 @@ module ftb_fill (
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_owned
-    assign owned[bank] = phase == ^3'(bank);
+    assign owned[bank] = phase != ^3'(bank);
   end
 
   // notice records, two deep because the next notice can come before the
-  // reads; bank addresses and streams are worked out as the notice arrives
+  // reads; bank addresses and streams are worked out as the notice arrives.
+  // A notice can follow one of a channel cut short by only 2 cycles and take
+  // a record before its reads. Such a channel has no powers, so its reads
+  // only load hold registers that the next channel reads again.
   logic [1:0][4:0]      record_channel;
   logic [1:0][7:0]      record_ring;
   logic [1:0][7:0][7:0] record_address;
   logic [1:0][7:0][2:0] record_stream;
   logic                 record_select;
-  logic [9:0]           notice_delay;
-  logic [9:0]           notice_index;
+  logic [8:0]           notice_delay;
+  logic [8:0]           notice_index;
   logic [7:0][7:0]      notice_address;
   logic [7:0][2:0]      notice_stream;
 
@@ -66,7 +72,7 @@ module ftb_fill (
       notice_delay <= '0;
       record_select <= 1'b0;
     end else begin
-      notice_delay <= {notice_delay[8:0], fill_notice};
+      notice_delay <= {notice_delay[7:0], fill_notice};
       if (fill_notice) begin
         record_select <= !record_select;
       end
@@ -74,7 +80,7 @@ module ftb_fill (
   end
 
   always_ff @(posedge clk) begin
-    notice_index <= {notice_index[8:0], record_select};
+    notice_index <= {notice_index[7:0], record_select};
     if (fill_notice) begin
       record_channel[record_select] <= fill_notice_channel;
       record_ring[record_select] <= fill_notice_ring;
@@ -83,16 +89,16 @@ module ftb_fill (
     end
   end
 
-  // reads nine and ten cycles after the notice
-  logic            read_slot;
+  // reads nine and ten cycles after the notice, chosen a cycle earlier
   logic            read_first;
+  logic            read_due;
   logic            read_record;
   logic [7:0][7:0] read_address;
   logic [7:0][2:0] read_stream;
 
   assign read_first = notice_delay[8];
-  assign read_slot = notice_delay[8] || notice_delay[9];
-  assign read_record = read_first ? notice_index[8] : notice_index[9];
+  assign read_due = notice_delay[7] || notice_delay[8];
+  assign read_record = notice_delay[7] ? notice_index[7] : notice_index[8];
   assign read_address = read_record ? record_address[1] : record_address[0];
   assign read_stream = read_record ? record_stream[1] : record_stream[0];
 
@@ -102,9 +108,6 @@ module ftb_fill (
   logic [7:0]      held_ring;
   logic [7:0][7:0] held_address;
   logic [7:0][2:0] held_stream;
-  logic            power_match;
-
-  assign power_match = power_valid && held_valid && power_channel == held_channel && power_ring == held_ring;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -118,30 +121,57 @@ module ftb_fill (
 
   always_ff @(posedge clk) begin
     if (read_first) begin
-      held_channel <= read_record ? record_channel[1] : record_channel[0];
-      held_ring <= read_record ? record_ring[1] : record_ring[0];
-      held_address <= read_address;
-      held_stream <= read_stream;
+      held_channel <= notice_index[8] ? record_channel[1] : record_channel[0];
+      held_ring <= notice_index[8] ? record_ring[1] : record_ring[0];
+      held_address <= notice_index[8] ? record_address[1] : record_address[0];
+      held_stream <= notice_index[8] ? record_stream[1] : record_stream[0];
     end
   end
 
-  // writes in the cycle after power_valid and the one after that
-  logic [7:0] late_write;
+  // the power word is matched against the held words in the cycle before
+  // power_valid, so that the write requests leave the fill from flops
+  logic match_next;
+  logic power_match;
+
+  assign match_next = power_early && held_valid && power_early_channel == held_channel
+                   && power_early_ring == held_ring;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      late_write <= '0;
+      power_match <= 1'b0;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        late_write[bank] <= power_match && held_stream[bank] < 3'd5 && !owned[bank];
-      end
+      power_match <= match_next;
     end
   end
 
-  // requests for the next cycle and the hold registers, per bank
+  // requests for the next cycle, registered: each access goes in whichever
+  // of its two cycles the fill owns on the bank
+  logic [7:0] next_read;
+  logic [7:0] next_write;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_request
+    assign next_read[bank] = read_due && read_stream[bank] < 3'd5 && owned[bank];
+    assign next_write[bank] = (match_next || power_match) && held_stream[bank] < 3'd5 && owned[bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_enable <= '0;
+      fill_write <= '0;
+    end else begin
+      fill_enable <= next_read | next_write;
+      fill_write <= next_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      fill_address[bank] <= next_read[bank] ? read_address[bank] : held_address[bank];
+    end
+  end
+
+  // hold registers, per bank
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    logic         read_request;
-    logic         early_write;
     logic         merge;
     logic [7:0]   merge_byte;
     logic [1:0]   read_pending;
@@ -149,20 +179,14 @@ module ftb_fill (
     logic [127:0] merged;
     logic [127:0] hold;
 
-    assign read_request = read_slot && read_stream[bank] < 3'd5 && owned[bank];
     assign merge = power_match && held_stream[bank] < 3'd5;
-    assign early_write = merge && owned[bank];
-
-    assign fill_enable[bank] = read_request || early_write || late_write[bank];
-    assign fill_write[bank] = early_write || late_write[bank];
-    assign fill_address[bank] = read_request ? read_address[bank] : held_address[bank];
 
     // old word arrives two cycles after the request
     always_ff @(posedge clk) begin
       if (reset) begin
         read_pending <= '0;
       end else begin
-        read_pending <= {read_pending[0], read_request};
+        read_pending <= {read_pending[0], fill_enable[bank] && !fill_write[bank]};
       end
     end
 

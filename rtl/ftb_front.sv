@@ -21,6 +21,9 @@ module ftb_front (
   output logic         fill_notice,
   output logic [4:0]   fill_notice_channel,
   output logic [7:0]   fill_notice_ring,
+  output logic         power_early,
+  output logic [4:0]   power_early_channel,
+  output logic [7:0]   power_early_ring,
   output logic         power_valid,
   output logic [4:0]   power_channel,
   output logic [7:0]   power_ring,
@@ -134,20 +137,23 @@ module ftb_front (
   );
 
   ftb_detector u_detector (
-    .clk               (clk),
-    .reset             (reset),
-    .test_enable       (test_enable),
-    .result_valid      (result_valid),
-    .result_i          (result_i),
-    .result_q          (result_q),
-    .result_incoherent (result_incoherent),
-    .result_shifts     (result_shifts),
-    .result_channel    (result_channel),
-    .result_ring       (result_ring),
-    .power_valid       (power_valid),
-    .power_data        (power_data),
-    .power_channel     (power_channel),
-    .power_ring        (power_ring)
+    .clk                 (clk),
+    .reset               (reset),
+    .test_enable         (test_enable),
+    .result_valid        (result_valid),
+    .result_i            (result_i),
+    .result_q            (result_q),
+    .result_incoherent   (result_incoherent),
+    .result_shifts       (result_shifts),
+    .result_channel      (result_channel),
+    .result_ring         (result_ring),
+    .power_early         (power_early),
+    .power_early_channel (power_early_channel),
+    .power_early_ring    (power_early_ring),
+    .power_valid         (power_valid),
+    .power_data          (power_data),
+    .power_channel       (power_channel),
+    .power_ring          (power_ring)
   );
 
 endmodule

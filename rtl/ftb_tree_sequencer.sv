@@ -325,6 +325,7 @@ module ftb_tree_sequencer #(
   logic       issue;
   logic       pop_a;
   logic       pop_b;
+  logic [3:0] pop_ready;
   logic [3:0] pop;
 
   logic        tag1_valid;
@@ -352,9 +353,11 @@ module ftb_tree_sequencer #(
                 + {3'b000, tag2_valid && tag2_output, 1'b0};
   assign issue = running && !op_done && !block_ready && present_a && present_b
               && (op_stage != 3'd5 || queued <= 6'd14);
-  assign pop_a = issue && (op_narrow ? op_entry[1:0] == 2'b11 : op_entry[0]);
-  assign pop_b = issue && (op_narrow ? op_entry[1:0] == 2'b11 : low_fetch || b_high[0] || op_last);
-  assign pop = op_side ? {pop_b, pop_a, 2'b00} : {2'b00, pop_b, pop_a};
+  // words the operation releases if it issues, from flops
+  assign pop_a = op_narrow ? op_entry[1:0] == 2'b11 : op_entry[0];
+  assign pop_b = op_narrow ? op_entry[1:0] == 2'b11 : low_fetch || b_high[0] || op_last;
+  assign pop_ready = op_side ? {pop_b, pop_a, 2'b00} : {2'b00, pop_b, pop_a};
+  assign pop = issue ? pop_ready : 4'b0000;
 
   assign finished = running && op_done && !tag1_valid && !tag2_valid;
 
@@ -512,13 +515,18 @@ module ftb_tree_sequencer #(
     end
   end
 
-  // fetch choice: the ring with fewest words, of those with room on a free bank
+  // fetch choice: the ring with fewest words, of those with room on a free bank.
+  // Room depends on whether this cycle's operation issues, which settles late,
+  // so the choice is made for both outcomes and the issue selects one at the end.
   logic [4:0] fetch_row [4];
   logic [2:0] fetch_bank_of [4];
   logic [7:0] fetch_address_of [4];
   logic [3:0] fetch_ring_of [4];
-  logic [3:0] fetch_count_of [4];
-  logic [3:0] eligible;
+  logic [3:0] fetch_last;
+  logic [3:0] free;
+  logic [3:0] room;
+  logic [3:0] eligible_held;
+  logic [3:0] eligible_issued;
   logic       fetch_go;
   logic [1:0] fetch_choice;
 
@@ -527,12 +535,13 @@ module ftb_tree_sequencer #(
     logic       wide_shift;
     logic [3:0] first_word;
     logic [4:0] ring_sum;
-    logic       room;
+    logic [3:0] fetch_count;
 
     assign row_a = row_a_of(fetch_stage, fetch_couple[role], 1'(role / 2));
     assign wide_shift = fetch_stage == 3'd5 && row_a[0];
     assign fetch_row[role] = role % 2 == 1 ? row_a | pair_bit(fetch_stage) : row_a;
-    assign fetch_count_of[role] = role % 2 == 1 ? b_count(fetch_stage) : a_count(fetch_stage);
+    assign fetch_count = role % 2 == 1 ? b_count(fetch_stage) : a_count(fetch_stage);
+    assign fetch_last[role] = fetch_word[role] == fetch_count - 4'd1;
     assign first_word = role % 2 == 1 ? b_first(fetch_stage, wide_shift) : a_first(fetch_stage);
     assign fetch_bank_of[role] = bank_function(fetch_row[role]) ^ fetch_stream;
     assign ring_sum = {1'b0, block_base} + {1'b0, fetch_word[role]};
@@ -540,17 +549,22 @@ module ftb_tree_sequencer #(
     assign fetch_address_of[role] = fetch_stage == 3'd1
                                   ? ring_address(fetch_stream, fetch_row[role][4:3], fetch_ring_of[role])
                                   : workspace_address(fetch_row[role][4:3], first_word + fetch_word[role]);
-    assign room = occupancy[role] < 2'(role % 2 == 1 ? B_WORDS : A_WORDS) || pop[role];
-    assign eligible[role] = running && !block_ready && !fetch_done[role] && room
-                          && !fill_claim[fetch_bank_of[role]] && !write_wanted[fetch_bank_of[role]];
+    assign room[role] = occupancy[role] < 2'(role % 2 == 1 ? B_WORDS : A_WORDS);
+    assign free[role] = running && !block_ready && !fetch_done[role]
+                      && !fill_claim[fetch_bank_of[role]] && !write_wanted[fetch_bank_of[role]];
+    assign eligible_held[role] = free[role] && room[role];
+    assign eligible_issued[role] = free[role] && (room[role] || pop_ready[role]);
   end
 
   // ring order by occupancy, ties to the lower ring, from flops
   logic [3:0][3:0] ahead;
+  logic [3:0]      chosen_held;
+  logic [3:0]      chosen_issued;
   logic [3:0]      chosen;
 
   for (genvar role = 0; role < 4; role++) begin : g_choice
-    logic [3:0] beaten;
+    logic [3:0] beaten_held;
+    logic [3:0] beaten_issued;
 
     for (genvar other = 0; other < 4; other++) begin : g_other
       if (other == role) begin : g_self
@@ -559,12 +573,15 @@ module ftb_tree_sequencer #(
         assign ahead[role][other] = occupancy[role] < occupancy[other]
                                  || (occupancy[role] == occupancy[other] && role < other);
       end
-      assign beaten[other] = eligible[other] && !ahead[role][other];
+      assign beaten_held[other] = eligible_held[other] && !ahead[role][other];
+      assign beaten_issued[other] = eligible_issued[other] && !ahead[role][other];
     end
 
-    assign chosen[role] = eligible[role] && beaten == 4'b0000;
+    assign chosen_held[role] = eligible_held[role] && beaten_held == 4'b0000;
+    assign chosen_issued[role] = eligible_issued[role] && beaten_issued == 4'b0000;
   end
 
+  assign chosen = issue ? chosen_issued : chosen_held;
   assign fetch_go = |chosen;
   assign fetch_choice = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
 
@@ -600,12 +617,28 @@ module ftb_tree_sequencer #(
     end
   end
 
+  // fetch fields from the one-hot choice
+  logic [1:0] chosen_slot;
+  logic [2:0] chosen_bank;
+  logic [3:0] chosen_ring_word;
+
+  always_comb begin
+    chosen_slot = '0;
+    chosen_bank = '0;
+    chosen_ring_word = '0;
+    for (int role = 0; role < 4; role++) begin
+      chosen_slot = chosen_slot | (fetch_tail[role] & {2{chosen[role]}});
+      chosen_bank = chosen_bank | (fetch_bank_of[role] & {3{chosen[role]}});
+      chosen_ring_word = chosen_ring_word | (fetch_ring_of[role] & {4{chosen[role]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     fetch_role <= fetch_choice;
-    fetch_slot <= fetch_tail[fetch_choice];
-    fetch_bank <= fetch_bank_of[fetch_choice];
+    fetch_slot <= chosen_slot;
+    fetch_bank <= chosen_bank;
     fetch_narrow <= fetch_stage == 3'd1;
-    fetch_ring_word <= fetch_ring_of[fetch_choice];
+    fetch_ring_word <= chosen_ring_word;
   end
 
   // fetch positions, ring tails and occupancy
@@ -629,7 +662,7 @@ module ftb_tree_sequencer #(
       end
     end else begin
       for (int role = 0; role < 4; role++) begin
-        occupancy[role] <= occupancy[role] + 2'(fetch_go && fetch_choice == 2'(role)) - 2'(pop[role]);
+        occupancy[role] <= occupancy[role] + 2'(chosen[role]) - 2'(pop[role]);
       end
       if (advance) begin
         fetch_stream <= next_stream;
@@ -639,17 +672,21 @@ module ftb_tree_sequencer #(
           fetch_couple[role] <= '0;
           fetch_word[role] <= '0;
         end
-      end else if (fetch_go) begin
-        fetch_tail[fetch_choice] <= next_slot(fetch_tail[fetch_choice], fetch_choice[0] ? B_WORDS : A_WORDS);
-        if (fetch_word[fetch_choice] == fetch_count_of[fetch_choice] - 4'd1) begin
-          fetch_word[fetch_choice] <= '0;
-          if (fetch_couple[fetch_choice] == 3'd7) begin
-            fetch_done[fetch_choice] <= 1'b1;
-          end else begin
-            fetch_couple[fetch_choice] <= fetch_couple[fetch_choice] + 3'd1;
+      end else begin
+        for (int role = 0; role < 4; role++) begin
+          if (chosen[role]) begin
+            fetch_tail[role] <= next_slot(fetch_tail[role], role % 2 == 1 ? B_WORDS : A_WORDS);
+            if (fetch_last[role]) begin
+              fetch_word[role] <= '0;
+              if (fetch_couple[role] == 3'd7) begin
+                fetch_done[role] <= 1'b1;
+              end else begin
+                fetch_couple[role] <= fetch_couple[role] + 3'd1;
+              end
+            end else begin
+              fetch_word[role] <= fetch_word[role] + 4'd1;
+            end
           end
-        end else begin
-          fetch_word[fetch_choice] <= fetch_word[fetch_choice] + 4'd1;
         end
       end
     end

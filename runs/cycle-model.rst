@@ -90,3 +90,42 @@ corner. The only miss was 63 ps from ``sample_end`` with an assumed input
 delay of 200 ps, which is a register in the front. This is not a placed
 result. SRAM timing comes from the abstract macro model, so any figure that
 depends on it is an estimate.
+
+Placed timing of the decision path
+----------------------------------
+
+Global placement of the whole block (``make global_place``, slow corner,
+ideal clocks) missed the clock on that path. The fill compared
+``power_channel`` and ``power_ring`` with the held notice and turned the
+result into a bank request in the same cycle, and the sequencer chose its
+fetch after that request::
+
+    u_front/u_detector -> u_back/u_buffer     -201.0 ps   69 endpoints
+    u_front/u_detector -> u_back/u_sequencer  -183.6 ps   55 endpoints
+    u_back/u_fill      -> u_back/u_buffer      -64.6 ps    3 endpoints
+
+The fill now matches the power word a cycle ahead, on ``power_early`` from
+the detector's sum stage, and every fill request comes from a register. The
+longest path then ran from the operation issue through the ring room to the
+fetch choice and the fetch state (-66 ps). The sequencer now makes the choice
+for both outcomes of the issue and lets the issue select one at the end, and
+it updates each ring's fetch state from the one-hot choice. No bank access
+moves by a cycle, so the schedule and the figures above stand and the model
+was not run again. The unit runs give the same busy counts before and after
+the sequencer change.
+
+=========================================  ==========  ==========  ==========
+Unit pair, worst setup slack               First run   Fill        Sequencer
+=========================================  ==========  ==========  ==========
+``u_front/u_detector`` to ``u_back``       -201.0 ps   +276 ps     met
+``u_back/u_fill`` to ``u_back/u_buffer``   -64.6 ps    met         met
+``u_back/u_sequencer`` to itself           met         -65.9 ps    met
+``u_back/u_sequencer`` to ``u_buffer``     met         -61.3 ps    -43.0 ps
+Whole design (``scan_en`` port paths)      -201.0 ps   -67.0 ps    -49.0 ps
+=========================================  ==========  ==========  ==========
+
+The last placement leaves 18 endpoints of the bank pin registers between
+-43.0 and 0 ps, on the path from the sequencer's state through the fetch
+address to the pin flops beside the banks. The worst paths of the whole
+design start at the ``scan_en`` port. Clock tree, scan and OCV are not yet
+applied.

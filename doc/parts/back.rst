@@ -72,13 +72,32 @@ last write is taken at edge ``P + 3``, which is edge 11 for the largest
 ``P`` of 8. The old words wait in eight 128-bit hold registers, one per bank,
 and the power byte is merged into them at the edge after ``power_valid``.
 
+Every fill request leaves ``ftb_fill`` from a register in the cycle before
+its pin cycle, so the tree sequencer and the bank pin registers see only
+flops of the fill. The reads are chosen from the notice record one cycle
+ahead. The power word is matched against the held words in the cycle of
+``power_early``, one cycle before ``power_valid``, and the match is
+registered. A power word is written only when its channel and ring position
+are those of the held words. Otherwise it is dropped, and its bank cycles are
+left to the tree.
+
 The fill needs the following from the front, which its timing guarantees:
 ``P`` is constant and lies within 6 to 8, so that the old words are held
-before the merge, and successive notices are at least 8 cycles apart, so that
-the reads of the next channel come after the writes of this one. Two notice
-records are kept, because the next notice can arrive before the reads of
-the last one. A ``power_valid`` is written only when its channel and ring
-position match those of the held words, and it is dropped otherwise.
+before the merge, ``power_early`` comes in cycle ``P - 1`` with the channel
+and ring position of the power word that follows, and the notice of a channel
+that has powers is at least 8 cycles before the next notice, so that the
+reads of the next channel come after the writes of this one. Two notice
+records are kept, because the next notice can arrive before the reads of the
+last one.
+
+A channel cut short by a framing error has a notice and no powers, and the
+next notice can follow it by 2 cycles. The read cycles of the two notices
+still do not overlap. A third notice can take the record of the first before
+its reads, which then fetch the words of the third channel. No write follows
+the reads of a channel without powers, and the notice that has powers is the
+last of such a run, so its reads come last and reload every hold register
+that its writes use. The bytes of other samples in those words are therefore
+written back as they were read.
 
 Blocks
 ~~~~~~

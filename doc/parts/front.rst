@@ -109,10 +109,17 @@ Signal                Cycle                   Fields
                       at quad 0               ``fill_notice_ring``
 ``sample_end``        1 of the word that      ``sample_end_valid``,
                       ends a sample           ``sample_end_ring`` of the ended sample
+``power_early``       7 of every kept word    ``power_early_channel``,
+                      at quad 7               ``power_early_ring``
 ``power_valid``       8 of every kept word    ``power_channel``, ``power_ring``,
                       at quad 7               ``power_data`` (stream ``s`` in bits
                                               8s+7:8s)
 ====================  ======================  =========================================
+
+``power_early``, ``power_early_channel`` and ``power_early_ring`` are the
+valid flag, channel and ring position of the sum stage (cycle 7). The back
+end uses them to match a power word one cycle before it arrives. The two
+fields are not reset and have meaning only while ``power_early`` is 1.
 
 Note that a channel cut short by a framing error has a fill notice and no
 powers, and that a complete channel of an invalid sample still has powers. The
