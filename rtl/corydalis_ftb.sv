@@ -29,7 +29,9 @@ module corydalis_ftb #(
 
   input  logic        scan_en,
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 

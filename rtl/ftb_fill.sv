@@ -190,13 +190,17 @@ module ftb_fill (
       end
     end
 
+    // byte lanes by constant selects, which every tool reads alike
     always_comb begin
-      merge_byte = power_data[8 * held_stream[bank][1:0] +: 8];
-      if (held_stream[bank] == 3'd4) begin
-        merge_byte = power_data[39:32];
+      merge_byte = power_data[39:32];
+      for (int stream = 0; stream < 4; stream++) begin
+        if (held_stream[bank] == 3'(stream)) begin
+          merge_byte = power_data[8 * stream +: 8];
+        end
       end
-      merged = hold;
-      merged[8 * held_ring[3:0] +: 8] = merge_byte;
+      for (int lane = 0; lane < 16; lane++) begin
+        merged[8 * lane +: 8] = (held_ring[3:0] == 4'(lane)) ? merge_byte : hold[8 * lane +: 8];
+      end
     end
 
     ftb_clock_gate u_hold_gate (
