@@ -1,0 +1,65 @@
+# design
+export DESIGN       = corydalis_ftb
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS      = 8
+
+# libraries
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+VT_TAGS = L SL
+MACROS  = fakeram_256x128 fakeram7_64x256
+
+cell_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+# the fakeram views are typical only, so both corners read the same file
+export MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export SLOW_LIBS  = $(call cell_libs,SS) $(MACRO_LIBS)
+export FAST_LIBS  = $(call cell_libs,FF) $(MACRO_LIBS)
+export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS  = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# synthesis
+export SYNTH_PERIOD_PS = 943
+export SYNTH_VT        = L
+export SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* ASYNC* *DFFASRHQNx1*
+export TIE_HIGH        = TIEHIx1_ASAP7_75t_L H
+export TIE_LOW         = TIELOx1_ASAP7_75t_L L
+export SYNTH_BUFFER    = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+export SITE             = asap7sc7p5t
+export CORE_UTILIZATION = 53
+export ASPECT_RATIO     = 1.5
+export CORE_MARGIN      = 1.08
+export CELL_AREA_UM2    =
+export KEEPOUT_FRACTION = 0.25
+export BANK_CHANNEL     = 14.0
+export WEIGHT_CHANNEL   = 14.0
+export MACRO_ROW_HALO   = 2.0
+export TAP_CELL         = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+export PIN_LAYER_H      = M4
+export PIN_LAYER_V      = M5
+
+# power grid
+export SUPPLY_PIN_LAYER = M9
+
+# placement
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL
+export PLACE_DENSITY     = 0.60
+export PLACE_PAD_SITES   = 1
+export DETAIL_PAD_SITES  = 0
+export UNIT_SLACK_PS     = 50
+
+# routing
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20

@@ -1,0 +1,152 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the clock port behind a register, through clock gates and buffers
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# a register whose data comes straight from another domain or a port is a synchronizer's first stage
+proc first_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} {
+      return [expr {[clock_source [[$iterm getInst] findITerm CLK]] ne $domain}]
+    }
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# registers by domain with their centres
+set registers [dict create clk {} hclk {}]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set domain [clock_source [$inst findITerm CLK]]
+  if {![dict exists $registers $domain]} {
+    utl::error FLW 10 "[$inst getName] is clocked from '$domain'"
+  }
+  dict lappend registers $domain [list $inst {*}[centre $inst]]
+}
+
+# cut a domain into strips of equal count along x, and run each chain up and down its strip in bands
+proc order_chains {entries count band} {
+  set entries [lsort -integer -index 1 $entries]
+  set total [llength $entries]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set strip [lsort -integer -index 2 [lrange $entries $first $last]]
+    set bands [dict create]
+    foreach entry $strip {
+      dict lappend bands [expr {[lindex $entry 2] / $band}] $entry
+    }
+    set order {}
+    set forward 1
+    foreach key [lsort -integer [dict keys $bands]] {
+      set row [lsort -integer -index 1 [dict get $bands $key]]
+      if {!$forward} {
+        set row [lreverse $row]
+      }
+      set forward [expr {!$forward}]
+      foreach entry $row {
+        lappend order [lindex $entry 0]
+      }
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+set band [expr {10 * $dbu}]
+set chains [concat [order_chains [dict get $registers clk] 7 $band] [order_chains [dict get $registers hclk] 1 $band]]
+set domains {clk clk clk clk clk clk clk hclk}
+
+# stitch, chain i from scan_in[i] to scan_out[i]
+set chain_index 0
+foreach chain $chains domain $domains {
+  set last [lindex $chain end]
+  if {[first_stage $last $domain]} {
+    set chain [linsert [lrange $chain 0 end-1] end-1 $last]
+  }
+
+  set previous [$block findNet "scan_in\[$chain_index\]"]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain_index}_[llength $chain]_[$inst getId]"]
+      $output connect $previous
+    }
+  }
+
+  # the port buffer that held scan_out low now repeats the chain's last register
+  set port_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "" || [$port_buffer findITerm A] eq "NULL"} {
+    utl::error FLW 11 "scan_out\[$chain_index\] has no port buffer"
+  }
+  [$port_buffer findITerm A] connect $previous
+
+  puts "scan: chain $chain_index on $domain, [llength $chain] registers"
+  incr chain_index
+}
+
+# drop the tie cells that nothing reads any more
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}

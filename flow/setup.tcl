@@ -1,0 +1,37 @@
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# parasitics and constraints of a linked design
+proc read_constraints {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # the platform leaves the two supply layers without resistance, which stops power grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+  set ::env(FLOW_RUN) 1
+  read_sdc $::env(FUNC_SDC)
+}
+
+proc load_stage {name} {
+  read_db $::env(RESULTS_DIR)/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+}
