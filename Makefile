@@ -116,3 +116,16 @@ picture:
 # a script of one's own in the flow's settings, to look into a stage
 run_script:
 	$(OPENROAD) $(SCRIPT)
+
+# continuous integration: model checks, bench and mutants, placement and the early sign-off
+.PHONY: ci model_test function_check early_check
+ci: model_test function_check place check_floorplan count_slvt early_check
+
+model_test:
+	PYTHONPYCACHEPREFIX=$(FLOW_DIR)/pycache python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+function_check:
+	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+early_check: $(RESULTS_DIR)/3_2_place.odb
+	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --early $(RESULTS_DIR)/3_2_place.odb --out build/signoff/early
