@@ -44,14 +44,17 @@ found by recomputing the plan's power, counter and reset budgets.
        loses about 115 reads per block, which the register-file write ports,
        busy in every cycle of stages 2 to 4, cannot make up.
      - serious
-     - Two pairs that run together never have all four banks among one
-       channel's five fill banks, so stage 2 runs (0,2) with (4,6). The fill
-       writes of a channel are spread over cycles 10 and 11 in an order chosen
-       against the tree's banks. The sequencer reads in every cycle, and a
-       one-word write buffer lets a write give way to a read.
-     - runs/cycle-model.rst (all 32 fill patterns, both input phases),
-       ``+test=workload`` (``tree_conflict_stalls`` is 0), ``+test=gaps`` (the
-       stall counter counts)
+     - Every bank's cycles are divided by parity between the fill and the
+       tree, and the fill's reads and writes (at cycles 10 and 11 of a
+       channel) keep to the fill's own cycles. The sequencer sees the fill's
+       requests from registers before it chooses, and also takes fill cycles
+       that the fill leaves free. The tree therefore cannot lose a bank to the
+       fill, and the stall counter is held at 0 in the RTL. A run in which the
+       counter counts cannot be written, so ``+test=gaps`` checks that it
+       stays 0 with input gaps.
+     - runs/cycle-model.rst (all 32 fill patterns, both input phases, 20%
+       input gaps), ``+test=workload`` and ``+test=gaps``
+       (``tree_conflict_stalls`` is 0)
    * - 4
      - After a load and a swap both swap toggles are at 1. A pulse on
        ``hresetn`` alone returns the fabric toggle to 0, which the compute side
@@ -170,9 +173,10 @@ found by recomputing the plan's power, counter and reset budgets.
        ``WORDS`` saturates 26 s after a compute reset and ``SAMPLES`` after 17
        minutes, and from then on the difference between two snapshots reads 0.
      - minor
-     - Open. Counters that wrap at 2^32 and are read as differences between
-       snapshots would remove the limit.
-     - none
+     - ``WORDS`` and ``SAMPLES`` wrap at 2^32 and are read as differences
+       between snapshots. The event counters, which should stay near 0,
+       still saturate.
+     - none (a wrap at 2^32 is out of reach of a short run)
    * - 16
      - The chip stops ``hclk`` and pulses ``rst_n``. No ``hclk`` edge falls
        within the 30.2 ns compute reset, so the fabric keeps its toggles. After

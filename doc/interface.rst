@@ -125,8 +125,10 @@ Offset   Name           Type  Reset     Contents
 Unused bits read 0. "Reset" is the value after an ``hclk`` reset. The staging
 registers (``WADDR``, ``SHIFT``, ``ISHIFT``, ``WDATA0`` to ``WDATA7``) are not
 reset by either reset and keep their values. After power-up they are undefined
-until written. Counters count from the end of a compute reset, saturate at
-2^32 - 1, and are not cleared by a snapshot.
+until written. Counters count from the end of a compute reset and are not
+cleared by a snapshot. ``WORDS`` and ``SAMPLES`` wrap at 2^32, so that
+software reads rates as differences between snapshots. ``STALLS``,
+``OVERRUNS``, ``FRAMING`` and ``BUSY`` saturate at 2^32 - 1.
 
 ``STATUS`` bits:
 

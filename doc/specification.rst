@@ -309,7 +309,7 @@ Signal                     From       Meaning
 ``active_set``             front      the active bank
 ``set_valid``              front      a set has been made active since the compute reset
 ``overrun_flag``           back       sticky overrun
-``count_*``                all        counters of the snapshot registers, saturating at 2^32 - 1
+``count_*``                all        counters of the snapshot registers (see the interface register table)
 =========================  =========  =================================================================
 
 The ring position of sample ``t`` is ``t mod 160``. A power word must be in

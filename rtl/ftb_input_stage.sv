@@ -144,7 +144,7 @@ module ftb_input_stage (
     end else begin
       if (framing_error && !(&count_framing))
         count_framing <= count_framing + 32'd1;
-      if (ending && !(&count_samples))
+      if (ending)
         count_samples <= count_samples + 32'd1;
     end
   end

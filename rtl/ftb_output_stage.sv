@@ -72,7 +72,7 @@ module ftb_output_stage (
       count_words <= '0;
     end else begin
       sent <= m_axis_tvalid && m_axis_tready;
-      if (sent && count_words != 32'hFFFF_FFFF) begin
+      if (sent) begin
         count_words <= count_words + 32'd1;
       end
     end

@@ -100,7 +100,7 @@ compute reset. Sample 0 is the discard after the reset, so it is always
 invalid. A sample is valid when it ends on a kept word at position 255 with
 ``s_axis_tlast`` and ``set_valid`` was 1 at its first word. The ring position
 of sample ``t`` is ``t mod 160``. ``count_samples`` counts sample ends and
-saturates at 2^32 - 1, as does ``count_framing``.
+wraps at 2^32. ``count_framing`` saturates at 2^32 - 1.
 
 ====================  ======================  =========================================
 Signal                Cycle                   Fields

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL as it stood. Timing is at SS
+0.63 V 100 C for setup and FF for hold, with 5% derates, the specification's
+uncertainty and, before the clock tree, ideal clocks. Cell area includes taps.
+Runs that decided something have a record beside this table.
+
+=========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
+Run                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cell area (um2)  Record
+=========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
+stand-in bring-up          3_2_place    n/a       n/a       n/a        not run   n/a   7,000 assumed    floorplan-bringup.rst
+first RTL placement        3_2_place    -794.5    -104.1    -2.9       0         n/a   about 8,300      first-placement.rst
+second RTL placement       3_2_place    -199.9    -18.2     -11.8      0         n/a   about 8,300      first-placement.rst
+fill requests registered   3_1_global   -49.0     -2.1      -13.4      not run   n/a   not recorded     first-placement.rst
+third RTL placement        3_2_place    -39.8     -8.3      -3.0       not run   n/a   8,487            first-placement.rst
+fourth RTL placement       3_2_place    +13.9     0         -9.3       0         n/a   8,480            first-placement.rst
+=========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
+
+The cycle model of the tree engine has its own record, cycle-model.rst.
