@@ -125,7 +125,7 @@ model_test:
 	PYTHONPYCACHEPREFIX=$(FLOW_DIR)/pycache python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 function_check:
-	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early_check: $(RESULTS_DIR)/3_2_place.odb
 	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --early $(RESULTS_DIR)/3_2_place.odb --out build/signoff/early

@@ -2,7 +2,7 @@
 
 module ftb_tb;
 
-  localparam int MAX_SAMPLES = 448;
+  localparam int MAX_SAMPLES = 33280;
   localparam int BLOCK_SAMPLES = 64;
   localparam int STREAM_WORDS = 512;
   localparam int BLOCK_WORDS = 2560;
@@ -635,6 +635,7 @@ module ftb_tb;
   endfunction
 
   // an abandoned block sends a prefix of its order, and the next block starts at stream 0
+  // (tried newest first, because blocks of invalid samples all begin alike)
   function automatic void check_relaxed(input logic [63:0] data, input logic last, input int stream,
                                         input int trial, input int index);
     logic [63:0] expected;
@@ -658,7 +659,7 @@ module ftb_tb;
       rel_position = 0;
       placed = 1;
     end else if (stream == 0 && trial == 0 && index == 0) begin
-      for (int block = rel_block + 1; block < blocks_ready && !placed; block++)
+      for (int block = blocks_ready - 1; block > rel_block && !placed; block--)
         if (data == expected_word(block, 0, 0, 0)) begin
           if (rel_block >= 0 && !(rel_stream == 4 && rel_position == STREAM_WORDS))
             dropped_blocks++;
@@ -757,10 +758,6 @@ module ftb_tb;
       hlost_possible = 1;
       commit_outstanding = 0;
     end
-    staged_address = '0;
-    staged_shift = '0;
-    staged_ishift = '0;
-    staged_word = '0;
   endfunction
 
   // output ready patterns
@@ -921,18 +918,23 @@ module ftb_tb;
         bank_known[commit_bank][commit_address] = 1;
         commit_outstanding = 1;
       end
+      // a swap sent behind its commit needs 128 cycles of lead, not 64
       if (request.data[1]) begin
         swap_pending = 1;
-        swap_time = done_time;
+        swap_time = request.data[0] ? done_time + 64.0 * clk_period : done_time;
         swap_shifts = {staged_ishift, staged_shift};
       end
     end
   endfunction
 
-  function automatic void ahb_complete(input ahb_request_t request, input logic [31:0] data, input logic error);
+  function automatic void ahb_record(input logic [31:0] data, input logic error);
     ahb_result_data[ahb_completed % 256] = data;
     ahb_result_error[ahb_completed % 256] = error;
     ahb_completed++;
+  endfunction
+
+  function automatic void ahb_complete(input ahb_request_t request, input logic [31:0] data, input logic error);
+    ahb_record(data, error);
     ahb_apply(request, error, $realtime + 2.0);
   endfunction
 
@@ -940,7 +942,12 @@ module ftb_tb;
   always @(negedge hclk) begin : ahb_master
     bit bus_ready;
 
+    // a transfer cut off by hresetn is recorded as refused, so that later ids stay in step
     if (!hresetn) begin
+      if (data_valid)
+        ahb_record('0, 1'b1);
+      if (address_valid)
+        ahb_record('0, 1'b1);
       address_valid = 0;
       address_taken = 0;
       data_valid = 0;
@@ -1098,13 +1105,15 @@ module ftb_tb;
       fail($sformatf("%s: %h reads %h, expected %h under mask %h", what, address, data, value, mask));
   endtask
 
-  task automatic wait_not_busy(input int limit = 4000);
+  task automatic wait_not_busy(input bit swap_outstanding = 0, input int limit = 4000);
     logic [31:0] status;
     int          polls;
 
     polls = 0;
     do begin
       read_okay(STATUS_REG, status);
+      if (swap_outstanding && status[BUSY] && !status[SWAP_BUSY])
+        fail($sformatf("STATUS.SWAP_BUSY fell before the swap took effect (STATUS %h)", status));
       polls++;
       if (polls == limit) begin
         fail($sformatf("STATUS.BUSY still set after %0d polls (STATUS %h)", limit, status));
@@ -1126,17 +1135,21 @@ module ftb_tb;
       read_okay(STALLS_REG + 12'(4 * n), value[n]);
   endtask
 
-  task automatic commit_word(input int address, input logic [255:0] word);
+  task automatic push_commit(input int address, input logic [255:0] word, input logic [31:0] command);
     int id [10];
 
     id[0] = ahb_push(transfer(1, WADDR_REG, 32'(address)));
     for (int n = 0; n < lanes; n++)
       id[n + 1] = ahb_push(transfer(1, WDATA_REG + 12'(4 * n), word[32 * n +: 32]));
-    id[9] = ahb_push(transfer(1, COMMAND_REG, COMMIT));
+    id[9] = ahb_push(transfer(1, COMMAND_REG, command));
     ahb_wait(id[9]);
     for (int n = 0; n < 10; n++)
       if (ahb_error_of(id[n]))
         fail($sformatf("write %0d of the commit of weight word %0d got an error response", n, address));
+  endtask
+
+  task automatic commit_word(input int address, input logic [255:0] word);
+    push_commit(address, word, COMMIT);
     wait_not_busy();
   endtask
 
@@ -1166,6 +1179,16 @@ module ftb_tb;
     write_okay(COMMAND_REG, SWAP);
     if (wait_done)
       wait_not_busy();
+  endtask
+
+  // the swap must stay outstanding through the commit and take the word into the new set
+  task automatic commit_and_swap(input int address, input logic [255:0] word, input logic [35:0] shifts);
+    stage_shifts(shifts);
+    wait_safe_point(40);
+    push_commit(address, word, COMMIT | SWAP);
+    wait_not_busy(1);
+    if (swap_pending)
+      fail($sformatf("STATUS.BUSY fell before the swap written with commit %0d reached its boundary", address));
   endtask
 
   task automatic wait_time(input int t);
@@ -1355,7 +1378,7 @@ module ftb_tb;
 
   task automatic run_framing();
     ready_mode = READY_RANDOM;
-    stop_time = 64;
+    stop_time = 192;
     bring_up(0, SHIFTS_A);
     wait_time(24);
     inject_next_kind = INJECT_EARLY;
@@ -1373,11 +1396,18 @@ module ftb_tb;
     wait_time(49);
     inject_next_kind = INJECT_EARLY;
     inject_next_word = 7;
-    wait_time(64);
+
+    // errors in block 2
+    wait_time(128);
+    inject_next_kind = INJECT_EARLY;
+    inject_next_word = 200;
+    wait_time(140);
+    inject_next_kind = INJECT_MISSING;
+    wait_time(192);
     wait_output(20000);
     check_counters();
-    if (model_framing != 6)
-      fail($sformatf("stimulus: %0d framing errors were sent, not 6", model_framing));
+    if (model_framing != 8)
+      fail($sformatf("stimulus: %0d framing errors were sent, not 8", model_framing));
   endtask
 
   task automatic run_swap();
@@ -1414,21 +1444,28 @@ module ftb_tb;
     note($sformatf("first set active again with new shifts from sample %0d", swap_sample));
     request_swap(SHIFTS_A, 1);
     note($sformatf("second set active again from sample %0d", swap_sample));
+
+    // one write with COMMIT and SWAP
+    commit_and_swap(29, make_weight_word(0), SHIFTS_B);
+    note($sformatf("first set active again with word 29 replaced from sample %0d", swap_sample));
     wait_time(64);
     wait_output(20000);
     check_counters();
-    if (swaps_applied != 4)
-      fail($sformatf("stimulus: %0d swaps took effect, not 4", swaps_applied));
+    if (swaps_applied != 5)
+      fail($sformatf("stimulus: %0d swaps took effect, not 5", swaps_applied));
   endtask
 
   task automatic run_compute_reset();
+    logic [31:0] counts [7];
     logic [31:0] status;
     logic [31:0] value;
     logic        error;
     logic [31:0] flags;
     int          attempts;
 
-    // fill ring positions 129 to 159 with valid samples, so that leftover history would show
+    // tlast on every word gives a framing error every two words, past 2^14 in all,
+    // and the storm ends where ring positions 129 to 159 fill with valid samples,
+    // so that leftover history would show after the reset
     ready_mode = READY_RANDOM;
     relaxed = 1;
     start_up(0);
@@ -1436,11 +1473,15 @@ module ftb_tb;
     stage_shifts(SHIFTS_A);
     write_okay(COMMAND_REG, SWAP);
     wait_cycles(100);
-    short_length = 4;
-    fast_until = 128;
+    short_length = 1;
+    fast_until = 128 + 160 * 205;
     sender_word = 0;
     send_mode = SEND_SHORT;
-    wait_time(170);
+    wait_time(fast_until + 42);
+    snapshot(counts);
+    if (counts[3] != 32'(model_framing))
+      fail($sformatf("FRAMING reads %0d after a framing storm, but %0d framing errors were sent", counts[3], model_framing));
+    note($sformatf("%0d framing errors in %0d samples before the reset", model_framing, model_time));
     wait_safe_point();
 
     // commit and swap pending, then the reset
@@ -1515,7 +1556,8 @@ module ftb_tb;
   endtask
 
   task automatic run_hclk_reset();
-    logic [31:0] flags;
+    logic [31:0]  flags;
+    ahb_request_t request;
 
     ready_mode = READY_RANDOM;
     stop_time = 64;
@@ -1554,6 +1596,16 @@ module ftb_tb;
     if (flags[ACTIVE_SET] != 1'b0 || !flags[SET_VALID])
       fail($sformatf("the active set changed across an hclk reset (FLAGS %h)", flags));
     note($sformatf("hclk reset with a commit and a swap pending at sample %0d, FLAGS %h", model_time, flags));
+
+    // a one-cycle hclk reset in the first cycle of an error response leaves no response behind
+    request = transfer(1, WADDR_REG, 32'h3);
+    request.size = 3'd0;
+    void'(ahb_push(request));
+    @(negedge hreadyout);
+    #0.2;
+    hresetn = 1'b0;
+    model_hclk_reset();
+    release_with_access(6'd23);
 
     // both crossings must work again
     load_set(0);
@@ -1922,9 +1974,9 @@ module ftb_tb;
     case (test_name)
       "workload":      begin watchdog_limit = 130000; run_workload(); end
       "gaps":          begin watchdog_limit = 90000;  run_gaps(); end
-      "framing":       begin watchdog_limit = 70000;  run_framing(); end
+      "framing":       begin watchdog_limit = 90000;  run_framing(); end
       "swap":          begin watchdog_limit = 70000;  run_swap(); end
-      "compute_reset": begin watchdog_limit = 100000; run_compute_reset(); end
+      "compute_reset": begin watchdog_limit = 140000; run_compute_reset(); end
       "hclk_reset":    begin watchdog_limit = 70000;  run_hclk_reset(); end
       "overrun":       begin watchdog_limit = 90000;  run_overrun(); end
       "saturate":      begin watchdog_limit = 70000;  run_saturate(); end
