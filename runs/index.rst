@@ -17,4 +17,5 @@ third RTL placement        3_2_place    -39.8     -8.3      -3.0       not run  
 fourth RTL placement       3_2_place    +13.9     0         -9.3       0         n/a   8,480            first-placement.rst
 =========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
 
-The cycle model of the tree engine has its own record, cycle-model.rst.
+The cycle model of the tree engine has its own record, cycle-model.rst, and
+the floorplan check run on a bad input has floorplan-check.rst.
