@@ -1,5 +1,5 @@
 module corydalis_ftb #(
-  parameter int RF_ENTRIES = 16
+  parameter int RF_ENTRIES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

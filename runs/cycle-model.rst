@@ -129,3 +129,23 @@ The last placement leaves 18 endpoints of the bank pin registers between
 address to the pin flops beside the banks. The worst paths of the whole
 design start at the ``scan_en`` port. Clock tree, scan and OCV are not yet
 applied.
+
+Register file of 12 entries
+---------------------------
+
+The block is built with ``RF_ENTRIES`` = 12, which brings the placed design
+nearest the planned 51,000 cells. ``python3 model/cycle_model.py
+--rf-entries 12`` printed, in part::
+
+    cycle budget, RF_ENTRIES 12, ready always high
+      busy cycles per block [11842, 11842, 11842], read port idle with room 198 per block
+      RF_ENTRIES 12, ready random 50%: busy [14201, 14301], overruns 0
+    ready low L cycles then high L cycles
+      L 1024: longest busy 14050, overruns 0
+      L 1408: longest busy 15426, overruns 0
+      L 1536: longest busy 16354, overruns 2
+      longest low stretch sustained at half duty: 1408 (steps of 128)
+
+The specified stretch of 1,024 cycles is met with 384 cycles to spare, against
+512 with 16 entries. The top-level bench reads ``BUSY`` 14,595 in its
+workload run at 12 entries and 12,171 at 16.

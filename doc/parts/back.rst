@@ -203,7 +203,9 @@ readable in the cycle after its write.
 ==============  ==============  ==============  ====================
 
 Busy cycles are from the cycle model with ``m_axis_tready`` always 1. Other
-values of ``RF_ENTRIES`` are rejected at elaboration.
+values of ``RF_ENTRIES`` are rejected at elaboration. The block is built with
+12 entries, the size that brings the placed design nearest the planned cell
+count, and the figures below are for 12.
 
 There are three read ports: the A entry, the upper B entry and the lower B
 entry. Each is selected by a one-hot register written in the cycle before,
@@ -238,18 +240,21 @@ Cycle budget
 ================================  ==============================
 Item                              Cycles per stream (ready high)
 ================================  ==============================
-Stage 1                           384 to 388
-Stage 2                           429 to 440
-Stage 3                           407 to 419
-Stage 4                           368 to 374
-Stage 5                           511 to 514
-Block, five streams               10,580 busy of 16,368 available
+Stage 1                           439 to 447
+Stage 2                           507 to 515
+Stage 3                           470 to 480
+Stage 4                           423 to 433
+Stage 5                           510 to 511
+Block, five streams               11,842 busy of 16,368 available
 ================================  ==============================
 
 Stage 5 is bound by the output port at one word per cycle. With
-``m_axis_tready`` random at half duty a block takes 12,900 to 13,200 cycles.
-The figures come from ``model/cycle_model.py``, which the RTL matches cycle
-for cycle on an undisturbed block.
+``m_axis_tready`` random at half duty a block takes 14,200 to 14,300 cycles.
+The figures come from ``model/cycle_model.py --rf-entries 12``. The RTL
+followed the model cycle for cycle on an undisturbed block before the fill
+requests were registered (10,580 cycles at 16 entries in both). Since then
+the RTL reads a few hundred cycles fewer at 16 entries (``BUSY`` 10,342 with
+ready high), and the model has not been brought back in step.
 
 Output queue
 ~~~~~~~~~~~~
@@ -268,8 +273,8 @@ Tolerated output stalls
 The engine keeps up when ``m_axis_tready`` is low on at most half of the
 cycles, in low stretches of at most 1,024 cycles. The cycle model holds this
 with margin. With ready low for ``L`` cycles and high for ``L`` cycles at
-every phase tried, it finishes every block for ``L`` up to 1,536, at worst
-14 cycles before the deadline, and overruns at 1,664. A receiver that takes
+every phase tried, it finishes every block for ``L`` up to 1,408 and overruns
+at 1,536 (with 16 entries, up to 1,536 and overruns at 1,664). A receiver that takes
 one word and then holds ready low for three cycles lets the port carry one
 word in four cycles while the engine has words, which is too slow: blocks are
 abandoned at every deadline and about 2,150 of the 2,560 words of each block
