@@ -86,13 +86,13 @@ Every scaling uses one rounding rule. For a value ``x`` and a shift ``k`` from
 which rounds to nearest with ties toward plus infinity. Results are then
 saturated to the target range.
 
-====================  =======================================  ==============
-Result                Formula                                  Range
-====================  =======================================  ==============
-``I8_b``, ``Q8_b``    ``sat(round(I_b, shift_b))``             -128 to 127
-power of beam ``b``   ``sat(round(I8_b^2 + Q8_b^2, pshift_b))``  0 to 255
-incoherent power      ``sat(round(P_inc, ishift))``            0 to 255
-====================  =======================================  ==============
+====================  ===========================================  ==============
+Result                Formula                                      Range
+====================  ===========================================  ==============
+``I8_b``, ``Q8_b``    ``sat(round(I_b, shift_b))``                 -128 to 127
+power of beam ``b``   ``sat(round(I8_b^2 + Q8_b^2, pshift_b))``    0 to 255
+incoherent power      ``sat(round(P_inc, ishift))``                0 to 255
+====================  ===========================================  ==============
 
 The five power streams are numbered 0 to 3 for the coherent beams and 4 for
 the incoherent sum. Each channel is detected with the shifts of the weight set
@@ -314,3 +314,1043 @@ Signal                     From       Meaning
 
 The ring position of sample ``t`` is ``t mod 160``. A power word must be in
 its SRAM at most 11 cycles after edge 0 of its channel's last quad.
+
+Front end
+---------
+
+The front end, ``ftb_front``, takes the input stream, forms the four coherent
+beams and the incoherent sum of every channel, and detects their powers. It
+holds the input stage, the two weight banks, the beam array and the detector.
+Every signal that it sends to the back end or the fabric comes from a
+register.
+
+===========================  ===================================================
+Module                       Function
+===========================  ===================================================
+``ftb_input_stage``          port registers, word position, discard state, ring
+                             position, ``sample_end``, ``fill_notice``,
+                             ``count_framing`` and ``count_samples``
+``ftb_weight_banks``         two ``ftb_sram_weight`` banks, read schedule, first
+                             register stage of the weight bus, commits, swap
+                             state, shifts of both sets
+``ftb_beam_array``           word context, clock gates, four lanes, incoherent
+                             sum, selection of a channel's shifts
+``ftb_beam_lane``            second register stage of the weight bus, four
+                             ``ftb_cmac``, product registers, carry-save
+                             accumulation and the carry-propagate add of one beam
+``ftb_cmac``                 the four 4 by 8 bit products of one station and beam
+``ftb_accumulator``          ten-row (beam) or six-row (incoherent) carry-save
+                             accumulator
+``ftb_incoherent_sum``       station powers and their accumulation
+``ftb_detector``             requantization, squares, sum and scaling
+``ftb_requantize``           magnitude of a requantized beam component
+``ftb_power_scale``          rounding and saturation of a power to 8 bits
+``ftb_square``               square of a magnitude in carry-save form
+===========================  ===================================================
+
+Pipeline
+~~~~~~~~
+
+Edge 0 is the edge at which a word enters the port registers, and cycle ``n``
+follows edge ``n``. Every kept word passes the stages below. The accumulator
+holds a channel's whole sum after its quad 7, and only that word continues
+past the accumulator.
+
+=====  =================  =====================================================
+Cycle  Stage              Contents
+=====  =================  =====================================================
+0      input register     the word, its position and ring position
+1      delay              second weight stage, a copy of the sample, word
+                          context (first and last quad, channel, ring, set)
+2      product            ``wr*xr``, ``wi*xi``, ``wr*xi``, ``wi*xr`` of every
+                          beam and station, 12 bits each; station powers
+3      accumulate         carry-save sums, 18 bits for I and Q of each beam,
+                          13 bits for the incoherent sum
+4      carry-propagate    ``I_b``, ``Q_b``, ``P_inc`` and the shifts of the
+                          channel's set
+5      requantize         ``|I8_b|`` and ``|Q8_b|``, 0 to 128
+6      square             ``I8_b^2`` and ``Q8_b^2``, each as a sum and a
+                          carry row
+7      sum                ``I8_b^2 + Q8_b^2``, at most 32,768
+8      scale              the five 8-bit powers, ``power_valid``
+=====  =================  =====================================================
+
+The power latency P is therefore 8: ``power_valid`` is 1 in cycle 8 after
+edge 0 of a channel's quad 7, for every channel whose eight quads were kept.
+
+Input stage
+~~~~~~~~~~~
+
+Each stream input goes to its port register without logic. ``s_axis_tvalid``
+also reaches the ``fill_notice`` flop through one gate, because that notice
+must be valid in cycle 0. ``s_axis_tready`` comes from a flop. It is 0 in every cycle
+that follows an edge at which ``compute_reset`` is 1, and 1 otherwise. A word
+is accepted at an edge when ``s_axis_tvalid`` and ``s_axis_tready`` were both 1
+in the cycle before it. A word that meets the first edge of a compute reset is
+dropped, although ``s_axis_tready`` was still 1.
+
+A kept word has a position from 0 to 255 in its sample, and position ``w`` is
+channel ``w / 8``, quad ``w % 8``. An accepted word is either kept or
+discarded, and it ends the current sample as follows.
+
+================================================  ==============================
+Accepted word                                     Effect
+================================================  ==============================
+kept, position 255, ``s_axis_tlast`` 1            sample ends
+kept, position below 255, ``s_axis_tlast`` 1      sample ends, framing error,
+                                                  discard starts
+kept, position 255, ``s_axis_tlast`` 0            sample ends, framing error,
+                                                  discard starts
+kept, otherwise                                   position advances
+discarded, ``s_axis_tlast`` 1                     sample ends, discard stops,
+                                                  the next word is position 0
+discarded, ``s_axis_tlast`` 0                     none
+================================================  ==============================
+
+The stage discards after every compute reset and every framing error.
+Discarded words are not counted, so a discard ends only at an
+``s_axis_tlast``. Framing errors are counted in ``count_framing`` only for
+kept words.
+
+Time sample ``t`` is the sample that follows ``t`` sample ends since the
+compute reset. Sample 0 is the discard after the reset, so it is always
+invalid. A sample is valid when it ends on a kept word at position 255 with
+``s_axis_tlast`` and ``set_valid`` was 1 at its first word. The ring position
+of sample ``t`` is ``t mod 160``. ``count_samples`` counts sample ends and
+wraps at 2^32. ``count_framing`` saturates at 2^32 - 1.
+
+====================  ======================  =========================================
+Signal                Cycle                   Fields
+====================  ======================  =========================================
+``fill_notice``       0 of every kept word    ``fill_notice_channel``,
+                      at quad 0               ``fill_notice_ring``
+``sample_end``        1 of the word that      ``sample_end_valid``,
+                      ends a sample           ``sample_end_ring`` of the ended sample
+``power_early``       7 of every kept word    ``power_early_channel``,
+                      at quad 7               ``power_early_ring``
+``power_valid``       8 of every kept word    ``power_channel``, ``power_ring``,
+                      at quad 7               ``power_data`` (stream ``s`` in bits
+                                              8s+7:8s)
+====================  ======================  =========================================
+
+``power_early``, ``power_early_channel`` and ``power_early_ring`` are the
+valid flag, channel and ring position of the sum stage (cycle 7). The back
+end uses them to match a power word one cycle before it arrives. The two
+fields are not reset and have meaning only while ``power_early`` is 1.
+
+Note that a channel cut short by a framing error has a fill notice and no
+powers, and that a complete channel of an invalid sample still has powers. The
+last ``power_valid`` of a sample comes at most 7 cycles after its
+``sample_end``. The
+notice of a channel that has powers is at least 8 cycles before the next
+notice. After a channel cut short by a framing error the next notice can come
+2 cycles later, when an ``s_axis_tlast`` on its quad 0 is followed at once by
+the ``s_axis_tlast`` that ends the discard.
+
+Weight banks
+~~~~~~~~~~~~
+
+Bank 0 and bank 1 are ``ftb_sram_weight`` macros of 64 words by 256 bits. The
+bank layout is given in the weights section. Out of reset, one bank is read in
+every cycle. A commit takes the port of its bank for one cycle, and the read
+schedule never needs that bank while a commit is allowed.
+
+The weights of a word must be in the second bus stage in cycle 1, and the
+read data of the macro appear in the cycle after its edge, so the reads run
+ahead of the words. The first bus stage holds the weights of the word expected
+next, and the read in flight holds those of the word after it. An accepted word
+moves the read data into the first stage and starts the read for the word two
+ahead, at address ``8g + q`` of its channel group ``g`` and quad ``q``. In a
+gap the same read is repeated, because the macro gives no defined data without
+a read. While words are discarded, both hold word 0 of the next sample, and the
+read after a sample end is word 1, so a word 0 can follow the closing
+``s_axis_tlast`` in the next cycle. The 256-bit bus has two register stages,
+the first beside the macros and the second in each lane.
+
+``commit_valid`` in cycle ``n`` writes ``commit_data`` at ``commit_address`` of
+the shadow bank, which is the bank other than ``active_set`` in cycle ``n``, at
+edge ``n+1``, and ``commit_done`` is 1 in cycle ``n+1``. A commit must not
+arrive between ``swap_valid`` and ``swap_done`` (or ``request_lost``), because
+the front may then read the shadow bank.
+
+Weight sets and swaps
+~~~~~~~~~~~~~~~~~~~~~
+
+``swap_valid`` in cycle ``n`` stores ``swap_shifts`` as the shifts of the
+shadow set at edge ``n+1``. The swap takes effect at the first kept sample
+whose first word is accepted at edge ``n+2`` or later: that word and every
+later word use the new set. A sample whose first word comes earlier still uses
+the old set, and every word of a sample uses one set. A channel is detected
+with the shifts of the set whose weights formed it.
+
+``swap_done`` is 1 for one cycle, and ``active_set`` and ``set_valid`` change
+in the same cycle. That cycle is the one after the edge that accepts the last
+word of the previous sample (or the ``s_axis_tlast`` that ends a discard), or
+cycle ``n+2`` when ``swap_valid`` comes after that word. It is never later
+than cycle 0 of the first word that uses the new set.
+
+Inside the front a swap is pending until it is armed. It is armed at the
+first edge at which the front reads weights of the next sample from the new
+bank, which is after word 254 of the current sample has been accepted, or at
+once while words are discarded. A swap that arrives between two samples reads
+word 0 from both banks at edge ``n+1``. If no word is accepted at that edge,
+it takes effect at edge ``n+2``. Otherwise the sample goes ahead with the old
+set and the swap waits for the end of that sample. A sample cut short by an
+early ``s_axis_tlast`` never takes a swap, because it is followed by a
+discard. If ``commit_valid`` is 1 in a cycle, the swap is not armed at the
+next edge, because the commit uses the bank.
+
+If ``hreset_in_clk`` is 1 in a cycle ``m-1`` in which a swap is pending and
+not armed at edge ``m``, the swap is dropped at edge ``m`` and
+``request_lost`` is 1 in cycle ``m``. An armed swap is never dropped. After a
+compute reset bank 1 is active and ``set_valid`` is 0. The stage is then
+discarding, so the first swap is armed at once and takes effect at the first
+``s_axis_tlast``.
+
+The shifts of a channel are selected at edge 4 after its quad 7. A swap
+overwrites the shifts of the set that the previous swap retired, so
+``swap_valid`` must not come before the second cycle after ``swap_done``. The
+round trip through the fabric is far longer.
+
+Beam array
+~~~~~~~~~~
+
+Each of the sixteen ``ftb_cmac`` units multiplies the sample of one station by
+the weight of one beam and gives the four 12-bit products ``wr*xr``,
+``wi*xi``, ``wr*xi`` and ``wi*xr``. The beams are folded over the eight quads
+of a channel, so the four units of a lane see the four stations of one quad in
+each cycle.
+
+Each lane keeps I and Q in carry-save form, as a sum row and a carry row of 18
+bits. In each quad, ten rows are reduced to two by five levels of 3:2
+compressors: the two rows of the sum and the eight product terms. I takes
+``wr*xr`` and the bitwise inverse of ``wi*xi``. The inverse falls short of the
+negation by 1 for each of the 32 stations, so the carry row is loaded with 32
+instead of 0 at quad 0. The rows wrap modulo 2^18, which is exact because
+``|I_b|`` and ``|Q_b|`` are at most 65,280. The carry-propagate add is outside
+the loop, in cycle 4. The incoherent sum adds the four station powers
+``xr^2 + xi^2`` of each quad into a 13-bit carry-save sum in the same way.
+
+Detector
+~~~~~~~~
+
+For ``k > 0`` the rounding rule equals ``(x >>> k) + x[k-1]``, the shifted
+value plus the last bit shifted out, and both scalers use that form. Only
+``I8_b^2 + Q8_b^2`` is needed, so ``ftb_requantize`` gives the magnitude of
+``sat(round(I_b, shift_b))``, from 0 to 128. For a negative value the negation
+is folded into the rounding increment as ``~(x >>> k) + ~x[k-1]``.
+
+``ftb_square`` squares a magnitude ``m``. Bit 7 of ``m`` is set only for 128,
+so it contributes 2^14 alone, and the low seven bits are squared as seven
+folded rows, row ``i`` holding ``m_i 2^(2i)`` and the cross terms
+``m_i m_j 2^(i+j+1)`` for ``j > i``. Four levels of 3:2 compressors leave a
+sum and a carry row, which the next stage adds for both components in one
+carry-propagate add. The scaling by ``pshift_b`` takes the last stage. The
+incoherent sum travels alongside and is scaled by ``ishift`` there.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each register group without a reset is clocked through an ``ftb_clock_gate``
+whose ``test_enable`` is the ``test_enable`` port. Valid flags and control
+state run on ``clk`` with a synchronous reset.
+
+=====================  =============================  ==============================
+Gate                   Enable                         Registers
+=====================  =============================  ==============================
+``u_stage_gate``       word accepted or discarding    first weight stage
+``u_shift0_gate``      ``swap_valid``, set 1 active   shifts of set 0
+``u_shift1_gate``      ``swap_valid``, set 0 active   shifts of set 1
+``u_delay_gate``       kept word                      second weight stage, sample
+                                                      copies, word context
+``u_product_gate``     cycle 1 valid                  products, station powers
+``u_accumulate_gate``  cycle 2 valid                  carry-save sums
+``u_result_gate``      quad 7 in cycle 3              carry-propagate results,
+                                                      channel shifts
+``u_requantize_gate``  cycle 4 valid                  magnitudes
+``u_square_gate``      cycle 5 valid                  squares
+``u_sum_gate``         cycle 6 valid                  sums
+``u_scale_gate``       cycle 7 valid                  powers
+=====================  =============================  ==============================
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tb/unit/front/`` holds four benches of the front alone, with the file
+list ``files.f``. They run from the project's root, and the clock-gate
+stand-in ``build/common/ICGx2_ASAP7_75t_L.v`` takes the place of the kit's
+cell::
+
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module ftb_front_tb -Mdir build/front/sim \
+      tb/unit/front/ftb_front_tb.sv -f tb/unit/front/files.f
+    build/front/sim/Vftb_front_tb +verilator+seed+1
+
+``ftb_front_tb`` drives random samples, weights and shifts, and compares every
+output in every cycle with a cycle model of the rules above. It computes each
+power from the formulas of the detector section with integer arithmetic. The
+runs cover swaps at every distance from the end of a sample, swaps in pauses
+between samples of 0 to 4 and 400 cycles, gaps and pauses of up to 400 cycles, early, missing and late ``s_axis_tlast``, commits with a
+swap in the same cycle, ``hreset_in_clk`` before, during and after the arming
+of a swap, and compute resets in mid-traffic. It reports ties and
+saturations, and fails unless it has checked more than 1,000 powers and seen
+a dropped swap, a swap taken between samples and one deferred by a word 0.
+
+``ftb_front_case_tb`` replays a case of ``tests/cases/`` (``+case=random`` or
+``+case=swap``, ``+gap=`` a percentage of empty cycles), loads and swaps each
+set as the case requires, and compares the powers of every valid sample with
+the case's powers file. The valid samples must be those of the model.
+
+``ftb_front_arith_tb`` checks ``ftb_square`` for every magnitude, and
+``ftb_requantize`` and ``ftb_power_scale`` for every 18-bit and 16-bit input
+at every shift, against the formulas of the detector section.
+
+``ftb_front_reset_tb`` runs under Icarus with four-state values. It holds the
+stream inputs unknown through a compute reset and then drives random words,
+and fails if a control output, or a channel or ring field, is unknown in any
+cycle after the reset.
+
+===========================================  ===================================
+Run                                          Result
+===========================================  ===================================
+``ftb_front_tb``, seeds 1 to 5 and default   pass, about 8,800 powers checked per
+                                             run, with ties and saturation in
+                                             all three scalers
+``ftb_front_case_tb``, both cases, two gaps  pass, 6,112 (``random``) and 5,984
+                                             (``swap``) channel powers equal to
+                                             the model, with ``+gap`` 0 and 30
+``ftb_front_arith_tb``                       pass
+``ftb_front_reset_tb``                       pass
+===========================================  ===================================
+
+The lint check is ``verilator --lint-only -Wall --top-module ftb_front
+tb/unit/front/lint.vlt -f tb/unit/front/files.f``. The only waiver is
+``SYNCASYNCNET``, which Verilator raises because the clock-gate stand-in is a
+latch.
+
+Time-frequency buffer
+---------------------
+
+The buffer is eight single-port SRAMs of 256 words by 128 bits. Each holds
+the powers of its share of the 160 input rows (32 channels by 5 streams) and
+of the 32 workspace rows of the stream that the tree engine is working on. A
+bank takes one read or one write per cycle and returns read data in the cycle
+after the edge that took the read.
+
+Bank map
+~~~~~~~~
+
+Row ``r`` (a channel at the input, a tree row in the workspace) of stream
+``s`` is placed in bank ``F(r) XOR s``, where
+
+::
+
+    F(r) = { r2 ^ r3 ^ r4,  r1 ^ r4,  r0 ^ r3 }      (bank bits 2, 1, 0)
+
+``F`` is linear and no single row bit maps to 0, so the two rows of every
+tree pair lie in different banks, and the five streams of one channel lie in
+five different banks. Within a bank the four rows of one stream are told
+apart by ``r[4:3]``.
+
+===========  =========  =====================================  ======================================
+Region       Addresses  Word address                           Word contents
+===========  =========  =====================================  ======================================
+Input ring   0-199      ``40 s + 10 r[4:3] + (t mod 160)/16``  16 samples of 8 bits, sample ``t`` in
+                                                               byte ``t mod 16``
+Workspace    200-247    ``200 + 12 r[4:3] + w``                8 samples of 16 bits, word ``w`` of
+                                                               block ``k`` holds samples
+                                                               ``64k - 32 + 8w`` to ``64k - 25 + 8w``,
+                                                               lane ``i`` in bits ``16i+15:16i``
+Spare        248-255                                           not used
+===========  =========  =====================================  ======================================
+
+The ring holds the last 160 samples of every row, which is enough for block
+``k`` to be read while samples ``64k + 64`` to ``64k + 127`` are written.
+
+Valid bits
+~~~~~~~~~~
+
+One valid bit per ring position records whether the sample stored there was
+valid. A compute reset clears all 160 bits, and each ``sample_end`` writes
+``sample_end_valid`` into the bit at ``sample_end_ring``. Stage 1 of the tree
+reads a sample whose bit is 0 as zero. Samples from before time 0, and every
+sample of a sample period that ended invalid, therefore enter the tree as
+zero, including channels written before a framing error.
+
+Fill
+~~~~
+
+The fill writes the five powers of one channel with a read-modify-write of
+one byte lane in each of the channel's five ring words. Every bank is
+divided by cycle between the fill and the tree engine. A free-running phase
+bit is 0 in the first cycle after compute reset and toggles every cycle, and
+the fill may present an access at the pins of bank ``b`` only in a cycle in
+which the phase bit differs from the parity of ``b`` (the XOR of its three
+bits). Each fill access therefore has a choice of two adjacent cycles, and
+takes whichever of them belongs to the fill.
+
+==================  ========================================  ==========================================
+Access              Cycle at the bank pins                    Timing
+==================  ========================================  ==========================================
+Read of old word    ``N + 10`` or ``N + 11``                  ``N`` is the cycle of ``fill_notice``
+Write of new word   ``V + 1`` or ``V + 2``                    ``V`` is the cycle of ``power_valid``
+==================  ========================================  ==========================================
+
+The macro takes an access at the edge that ends its pin cycle. With
+``power_valid`` at cycle ``P`` after edge 0 of the channel's last quad, the
+last write is taken at edge ``P + 3``, which is edge 11 for the largest
+``P`` of 8. The old words wait in eight 128-bit hold registers, one per bank,
+and the power byte is merged into them at the edge after ``power_valid``.
+
+Every fill request leaves ``ftb_fill`` from a register in the cycle before
+its pin cycle, so the tree sequencer and the bank pin registers see only
+flops of the fill. The reads are chosen from the notice record one cycle
+ahead. The power word is matched against the held words in the cycle of
+``power_early``, one cycle before ``power_valid``, and the match is
+registered. A power word is written only when its channel and ring position
+are those of the held words. Otherwise it is dropped, and its bank cycles are
+left to the tree.
+
+The fill needs the following from the front, which its timing guarantees:
+``P`` is constant and lies within 6 to 8, so that the old words are held
+before the merge, ``power_early`` comes in cycle ``P - 1`` with the channel
+and ring position of the power word that follows, and the notice of a channel
+that has powers is at least 8 cycles before the next notice, so that the
+reads of the next channel come after the writes of this one. Two notice
+records are kept, because the next notice can arrive before the reads of the
+last one.
+
+A channel cut short by a framing error has a notice and no powers, and the
+next notice can follow it by 2 cycles. The read cycles of the two notices
+still do not overlap. A third notice can take the record of the first before
+its reads, which then fetch the words of the third channel. No write follows
+the reads of a channel without powers, and the notice that has powers is the
+last of such a run, so its reads come last and reload every hold register
+that its writes use. The bytes of other samples in those words are therefore
+written back as they were read.
+
+Blocks
+~~~~~~
+
+The back counts ``sample_end`` from the end of compute reset. The 64th,
+128th and every further 64th ``sample_end`` completes a block, and block
+``k`` (samples ``64k`` to ``64k + 63``) starts in the tree engine 16 cycles
+after the ``sample_end`` that completes it, when every power of its last
+sample is in its bank. Stage 1 reads the ring words of samples ``64k - 32``
+to ``64k + 63``. History across blocks thus comes from the ring, and
+samples from before a compute reset read as zero through the valid bits.
+
+Tree engine
+-----------
+
+The engine runs the five streams of a block one after another, and for each
+stream the five stages of the recursion in the specification section
+"Dedispersion". Stage 1 reads 8-bit samples from the ring and writes 16-bit
+samples to the workspace, stages 2 to 4 work in place in the workspace, and
+stage 5 sends its sums to the output queue.
+
+Stages
+~~~~~~
+
+Stage ``s`` joins row ``r`` (A, bit ``s - 1`` of ``r`` clear) with row
+``r + 2^(s-1)`` (B). The pair holds trial ``n``, the bit reverse of the low
+``s - 1`` bits of ``r``. Unit 0 forms trial ``2n`` as ``A[t] + B[t - n]`` and
+writes it back to row ``r``, and unit 1 forms trial ``2n + 1`` as
+``A[t] + B[t - n - 1]`` and writes it back to row ``r + 2^(s-1)``. After
+stage ``s`` row ``r`` holds group ``r >> s`` of the recursion, trial
+``bitrev_s(r mod 2^s)``.
+
+Each stage computes only the samples that the later stages read.
+
+=====  =========  ============  ============================  ========  =========
+Stage  Reads      Writes        Samples computed              B delays  Sum width
+=====  =========  ============  ============================  ========  =========
+1      ring       workspace     ``64k - 32`` to ``64k + 63``  0, 1      9 bits
+2      workspace  workspace     ``64k - 32`` to ``64k + 63``  0 to 2    10 bits
+3      workspace  workspace     ``64k - 24`` to ``64k + 63``  0 to 4    11 bits
+4      workspace  workspace     ``64k - 16`` to ``64k + 63``  0 to 8    12 bits
+5      workspace  output queue  ``64k`` to ``64k + 63``       0 to 16   13 bits
+=====  =========  ============  ============================  ========  =========
+
+In stages 1 and 2 a B sample from before the window start is taken as zero.
+This affects only samples before ``64k - 28`` of stage 2, which no later
+stage reads.
+
+Order of work
+~~~~~~~~~~~~~
+
+The 16 pairs of a stage run as 8 couples of two pairs, P and Q, whose four
+rows never lie within the five banks of one channel's fill. Couples run in
+order ``c`` = 0 to 7, and within a couple the operations alternate between P
+and Q, sample group by sample group. One operation forms four consecutive
+samples of both trials of a pair.
+
+=====  ===================================  ============
+Stage  Row A of the pair (bits 4 to 0)      Pair bit
+=====  ===================================  ============
+1      ``c2 c1 x c0 0``                     0
+2      ``c2 c1 x 0 c0``                     1
+3      ``c2 c1 0 c0 x``                     2
+4      ``c2 0 c1 c0 x``                     3
+5      ``0 c2 c1 c0 x``                     4
+=====  ===================================  ============
+
+``x`` is 0 for P and 1 for Q.
+
+Output order
+~~~~~~~~~~~~
+
+Within one stream of one block the 512 words come out in the order of the
+stage 5 operations. For couple ``c`` let ``m`` be the bit reverse of the
+three bits of ``c``. Word ``i`` of the stream, from 0 to 511, is
+
+::
+
+    c = i / 64,  w = (i / 4) mod 16,  j = i mod 4
+    trial = 2m + 16 (j / 2) + (j mod 2)
+
+with word index ``w`` in bits 55:52. The couples therefore give the trials
+{0, 1, 16, 17}, {8, 9, 24, 25}, {4, 5, 20, 21}, {12, 13, 28, 29},
+{2, 3, 18, 19}, {10, 11, 26, 27}, {6, 7, 22, 23} and {14, 15, 30, 31}, word
+by word. ``m_axis_tlast`` is 1 on word 511, trial 31 word 15, and on no
+other word.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file holds ``RF_ENTRIES`` entries of 64 bits in four rings, one
+for each row of the two pairs of a couple. An entry holds four 16-bit
+samples, or eight 8-bit samples in stage 1. A bank word fills two entries
+through the two write ports, the lower half and the upper half, and is
+readable in the cycle after its write.
+
+==============  ==============  ==============  ====================
+``RF_ENTRIES``  A ring (words)  B ring (words)  Busy cycles per block
+==============  ==============  ==============  ====================
+12              1               2               11,842
+16              2               2               10,580
+20              2               3               10,352
+==============  ==============  ==============  ====================
+
+Busy cycles are from the cycle model with ``m_axis_tready`` always 1. Other
+values of ``RF_ENTRIES`` are rejected at elaboration. The block is built with
+12 entries, the size that brings the placed design nearest the planned cell
+count, and the figures below are for 12.
+
+There are three read ports: the A entry, the upper B entry and the lower B
+entry. Each is selected by a one-hot register written in the cycle before,
+and drives an AND-OR tree, the alignment multiplexers and the operand
+registers. The lower B entry of an operation is the upper B entry of the
+same pair's previous operation, which a carry register per pair keeps, so
+the lower port is used only for the first operation of a pair in a couple.
+Both units share the A operand.
+
+Cycle of an operation
+~~~~~~~~~~~~~~~~~~~~~
+
+An operation issues when its A word and its B words have been fetched at
+least two cycles earlier and, in stage 5, when the output queue and the
+operations in flight leave room for two more words. It reads the register
+file in the next cycle, adds in the cycle after, and lands at the following
+edge, either in the output queue or in the write buffer. The write buffer
+keeps, for each of the four rows, the first half of the next word and one
+whole word waiting for its bank.
+
+In every cycle the sequencer, having seen the fill's requests for the next
+cycle, first writes each waiting word whose bank is free, and then fetches
+one word into the register file, on a bank that is neither taken by the fill
+nor written, for the ring with room that holds the fewest words. A stage
+starts to fetch only when the previous stage has issued its last operation
+and written its last word, except that stage 1 of the next stream follows
+stage 5 without that wait.
+
+Cycle budget
+~~~~~~~~~~~~
+
+================================  ==============================
+Item                              Cycles per stream (ready high)
+================================  ==============================
+Stage 1                           439 to 447
+Stage 2                           507 to 515
+Stage 3                           470 to 480
+Stage 4                           423 to 433
+Stage 5                           510 to 511
+Block, five streams               11,842 busy of 16,368 available
+================================  ==============================
+
+Stage 5 is bound by the output port at one word per cycle. With
+``m_axis_tready`` random at half duty a block takes 14,200 to 14,300 cycles.
+The figures come from ``model/cycle_model.py --rf-entries 12``. The RTL
+followed the model cycle for cycle on an undisturbed block before the fill
+requests were registered (10,580 cycles at 16 entries in both). Since then
+the RTL reads a few hundred cycles fewer at 16 entries (``BUSY`` 10,342 with
+ready high), and the model has not been brought back in step.
+
+Output queue
+~~~~~~~~~~~~
+
+Stage 5 pushes two words per operation into a 16-word FIFO. A skid register
+and the output register follow, so the FIFO is read only from registers and
+``m_axis_tready`` reaches only the output and skid registers.
+``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` come straight from
+the output register. A word once offered stays unchanged until it moves, and
+``m_axis_tvalid`` is 0 from the first edge of compute reset until a word is
+offered.
+
+Tolerated output stalls
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine keeps up when ``m_axis_tready`` is low on at most half of the
+cycles, in low stretches of at most 1,024 cycles. The cycle model holds this
+with margin. With ready low for ``L`` cycles and high for ``L`` cycles at
+every phase tried, it finishes every block for ``L`` up to 1,408 and overruns
+at 1,536 (with 16 entries, up to 1,536 and overruns at 1,664). A receiver that takes
+one word and then holds ready low for three cycles lets the port carry one
+word in four cycles while the engine has words, which is too slow: blocks are
+abandoned at every deadline and about 2,150 of the 2,560 words of each block
+are sent.
+
+Overrun
+~~~~~~~
+
+At the ``sample_end`` that completes block ``k + 1``, block ``k`` is
+abandoned if it has not finished or not yet started. The first power of
+sample ``64k + 128``, which overwrites the first sample that block ``k``
+reads, comes after that ``sample_end``, so no word is computed from an
+overwritten sample. Words of block ``k`` that entered the output FIFO before
+that cycle are still sent, and no other word of block ``k`` is. The words sent
+from an abandoned block are therefore a prefix of its order, possibly empty,
+and the stream cut short has no ``m_axis_tlast``. The overrun flag is set and
+stays set until compute reset, the overrun count goes up by one, and block
+``k + 1`` starts 16 cycles later as usual.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+=====================  =================================================================
+Counter                Counts
+=====================  =================================================================
+``count_words``        words moved at the output port, one cycle after each transfer
+``count_overruns``     abandoned blocks
+``count_busy``         cycles of the last finished block, from its start through the
+                       cycle in which its last words entered the output FIFO
+``count_stalls``       tree accesses displaced by a fill access, which is 0 in every
+                       condition
+=====================  =================================================================
+
+A tree stall from a bank conflict would be a cycle in which a tree access
+already chosen loses its bank to the fill. The fill uses a bank only in its
+own cycles and the tree chooses every access after seeing the fill's
+requests for that cycle, so no such cycle exists, with or without input
+gaps, framing errors or output stalls. ``count_stalls`` is tied to 0 and no
+test can make it count. Cycles in which the engine waits for an operand
+while the read port is busy with other words are part of the budget above and
+are not stalls.
+
+Fabric interface
+----------------
+
+The fabric interface, ``ftb_fabric``, joins the ``hclk`` domain of the AHB-Lite
+slave to the ``clk`` domain of the compute units. It generates the compute
+reset, holds the staged weight word and shifts, carries commits, swaps and
+snapshots across the two clocks, and keeps the snapshot registers. What
+software sees is specified in the interface document. This section gives the
+structure behind it.
+
+===========================  ======  ==============================================
+Module                       Clock   Function
+===========================  ======  ==============================================
+``ftb_reset_control``        both    reset synchronizer and stretch, reset states
+                                     of each domain synchronized into the other
+``ftb_ahb_slave``            hclk    address and data phases, responses, read data
+``ftb_register_bank``        hclk    staging, ``STATUS``, ``COMMAND``, request
+                                     toggles, acknowledge receivers, snapshot
+                                     registers
+``ftb_compute_handshake``    clk     request receivers, capture of commit and swap
+                                     data, ``commit_valid`` and ``swap_valid``,
+                                     acknowledges, held snapshot
+``ftb_toggle_detect``        either  two-flop synchronizer, two further stages and
+                                     the last value taken, with an arrival pulse
+===========================  ======  ==============================================
+
+Every two-flop synchronizer is an ``ftb_sync2`` built without its reset
+(``USE_RESET`` = 0), so its first stage sees nothing but the foreign signal,
+also in a netlist that keeps the hierarchy. Every clock gate is an
+``ftb_clock_gate`` with test enable ``test_enable``.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The slave decides the response of a transfer at the edge that ends its address
+phase, because ``hreadyout`` and ``hresp`` come from flops and must be right in
+the first cycle of the data phase. The refusal rules therefore depend only on
+the address, the size and the state of the register bank, never on
+``hwdata``. The register bank gives the slave a refusal and a read value for
+the address on ``haddr``, both computed from the state after the edge. That
+state includes the write whose data phase ends at the same edge, so that a
+read directly after a write sees it. ``hrdata`` is loaded only on an accepted
+read.
+
+A write is recorded at the address edge (``write_strobe``, ``write_word``) and
+performed at the next edge with ``hwdata``. Refused writes never raise
+``write_strobe``. The inputs pass through the decode and refusal logic before
+their first flop, which the AHB input budget of 1.8 ns in a 4 ns period leaves
+room for.
+
+Register bank
+~~~~~~~~~~~~~
+
+The staging registers are the held data of the commit and swap crossings. They
+are written only while neither a commit nor a swap is outstanding, and they
+have no reset, so they never change while the compute side captures them. An
+``hclk`` reset in the middle of a capture therefore cannot corrupt a commit.
+Each ``WDATA`` word and ``SHIFT`` is clocked through its own gate, enabled by
+its write. ``WADDR`` and ``ISHIFT`` use plain enables.
+
+``COMMAND`` flips the request toggles. A swap written together with a commit
+is queued (``swap_queued``) and its toggle flips when the commit acknowledge
+arrives. A request is outstanding while its toggle differs from the level of
+its acknowledge receiver.
+
+The snapshot registers are clocked through one gate, enabled by the arrival of
+the snapshot acknowledge and during ``hresetn``. ``SNAP_VALID`` is set at the
+same edge.
+
+Handshakes
+~~~~~~~~~~
+
+Every crossing is a toggle handshake. The sending side flips a toggle and holds
+the data. The receiving side passes the toggle through an ``ftb_toggle_detect``
+and acts on its arrival pulse. The acknowledge is a toggle in the other
+direction that takes the value of the request it answers.
+
+=================  =============  =========================  ====================================
+Crossing           Request        Data held by the sender    Acknowledge
+=================  =============  =========================  ====================================
+Weight commit      hclk to clk    ``WDATA0`` to ``WDATA7``,  ``commit_done`` from the front
+                                  ``WADDR``
+Swap request       hclk to clk    ``SHIFT``, ``ISHIFT``      ``swap_done`` from the front
+Status snapshot    hclk to clk    held snapshot (clk side)   one cycle after the capture
+=================  =============  =========================  ====================================
+
+On the compute side the commit data are captured at the edge after the
+arrival, and ``commit_valid`` is 1 in the following cycle with the captured
+word and address. They stay unchanged until the next commit. ``commit_ack``
+takes the served toggle value at ``commit_done``, so a ``commit_done`` that
+comes late cannot make the toggles differ.
+
+A swap is presented the same way. Both a commit and a swap are held while the
+front still has an earlier swap (``swap_at_front``, from ``swap_valid`` to
+``swap_done`` or ``request_lost``). That happens only after an ``hclk`` reset,
+when the front completes a swap that it had armed before the reset and already
+reads the shadow bank. The new request is then held (``commit_wanted``,
+``swap_wanted``) and presented after the old swap has completed. ``swap_ack``
+takes the value recorded when the swap was presented (``swap_served``), so the
+old ``swap_done`` acknowledges nothing. In normal operation the ``hclk`` side
+never sends a commit or a swap while a swap is outstanding, and the hold never
+acts.
+
+The snapshot captures ``count_*``, ``active_set``, ``set_valid``,
+``overrun_flag`` and the sticky ``hclk_lost`` at the edge after the arrival.
+``snapshot_ack`` follows one cycle later, and the ``hclk`` side copies the held
+values at the edge after its own arrival pulse.
+
+``FLAGS.HLOST`` is the sticky ``hclk_lost``. It is set by ``request_lost`` and
+cleared only by ``compute_reset``.
+
+Latencies, counted from the ``hclk`` edge that ends the ``COMMAND`` write:
+
+=====================================  ===============================
+Event                                  Delay
+=====================================  ===============================
+``commit_valid``, ``swap_valid``       5 to 7 ``clk`` cycles
+snapshot capture                       5 to 7 ``clk`` cycles
+commit or snapshot busy bit falls      7 to 9 ``hclk`` cycles
+swap busy bit falls after              5 to 7 ``hclk`` cycles
+``swap_done``
+swap of COMMIT with SWAP presented     commit round trip, then 1
+                                       ``hclk`` and 5 to 7 ``clk``
+                                       cycles
+=====================================  ===============================
+
+Resets
+~~~~~~
+
+``rst_n`` enters ``u_rst_sync``. While its output is 0 and for 32 cycles after
+it rises, ``compute_reset`` is 1. A pulse on ``rst_n`` that is at least one
+``clk`` period wide is caught, and the compute reset then lasts at least 33
+cycles (31 ns). That covers the round trip that clears the ``hclk`` side:
+``compute_reset`` through ``u_creset_sync`` (at most 3 ``hclk`` edges, 12 ns),
+the clear of the request toggles at the next ``hclk`` edge (4 ns), and the
+request receivers on ``clk`` (6 edges, 5.7 ns), 22 ns in all. The
+``clk`` receivers are still cleared when the cleared toggles reach them, so no
+toggle left at 1 is taken as a request.
+
+``hresetn`` is the synchronous reset of every ``hclk`` flop. The slave serves
+a transfer in the first cycle after it rises. The reset state sent to the
+compute side is ``hreset_extended``, which is 1 during ``hresetn`` and for 8
+``hclk`` cycles after it. An ``hclk`` reset of one cycle must otherwise end
+before the compute side has cleared its acknowledges, and a stale acknowledge
+could then complete a new request. The extension covers ``u_hreset_sync``
+(3 ``clk`` edges), the clear of the acknowledges (1 ``clk`` cycle) and the
+synchronizers of the acknowledge receivers on ``hclk`` (3 edges), about 16 ns
+or four ``hclk`` cycles, with a margin of two. Only the synchronizer stages
+matter here, because the further stages are cleared with the receiver. During the extension the acknowledge receivers
+of the ``hclk`` side stay cleared, but the request toggles do not. A request
+written then is held by its toggle and taken once the ``clk`` receivers leave
+their clear.
+
+The clears of each side:
+
+================================  ==========================================
+Signal                            Clears
+================================  ==========================================
+``compute_reset`` or              ``clk`` receivers, ``commit_valid``,
+``hreset_synced`` (clk)           ``swap_valid``, every acknowledge,
+                                  ``commit_wanted``, ``swap_wanted``,
+                                  ``swap_served``
+``compute_reset`` only (clk)      ``swap_at_front``, ``hclk_lost``
+``hresetn`` low or                request toggles, ``swap_queued``, sets
+``compute_in_reset`` (hclk)       ``LOST`` when a request was outstanding
+``hresetn`` low,                  ``hclk`` acknowledge receivers
+``compute_in_reset`` or
+``hreset_extended`` (hclk)
+================================  ==========================================
+
+``hreset_in_clk`` is ``hreset_synced`` delayed by one ``clk`` cycle. The
+fabric clears its own end one cycle before the front sees the reset, so
+``commit_valid`` and ``swap_valid`` are never 1 in a cycle in which
+``hreset_in_clk`` is 1.
+
+Each ``ftb_toggle_detect`` has two stages after its synchronizer. The reset
+indication of the sending domain is used directly from its synchronizer, so
+a toggle cleared by a reset arrives no earlier than the clear. With both
+crossing paths bounded to one ``clk`` period, the two synchronizers can take
+the new values up to two edges apart (one from the path delays and one from a
+first stage that resolves early), and the two stages cover exactly that.
+
+Crossing structure
+~~~~~~~~~~~~~~~~~~
+
+Instance names are given below ``u_fabric``.
+
+Synchronizers. Each first stage takes one signal from a flop of the other
+domain (or the ``rst_n`` port) and feeds only the second stage.
+
+==========================================  ======  ===========================================
+Synchronizer                                Clock   Source
+==========================================  ======  ===========================================
+``u_reset.u_rst_sync``                      clk     ``rst_n`` port, asynchronous
+``u_reset.u_creset_sync``                   hclk    ``u_reset.compute_reset``
+``u_reset.u_hreset_sync``                   clk     ``u_reset.hreset_extended``
+``u_compute.u_commit_request.u_sync``       clk     ``u_bank.commit_toggle``
+``u_compute.u_swap_request.u_sync``         clk     ``u_bank.swap_toggle``
+``u_compute.u_snapshot_request.u_sync``     clk     ``u_bank.snapshot_toggle``
+``u_bank.u_commit_ack.u_sync``              hclk    ``u_compute.commit_ack``
+``u_bank.u_swap_ack.u_sync``                hclk    ``u_compute.swap_ack``
+``u_bank.u_snapshot_ack.u_sync``            hclk    ``u_compute.snapshot_ack``
+==========================================  ======  ===========================================
+
+Held data. Each capture is clocked through a gate whose enable follows from
+a synchronizer output of the capturing domain.
+
+======================================  ======  ==========================================  ==========================================
+Capture registers                       Clock   Source                                      Gate and enable
+======================================  ======  ==========================================  ==========================================
+``u_compute.commit_data``,              clk     ``u_bank.g_wdata[*].word``,                 ``u_commit_gate``, ``commit_present``
+``u_compute.commit_address``                    ``u_bank.waddr``                            from ``u_commit_request``
+``u_compute.swap_shifts``               clk     ``u_bank.shift``, ``u_bank.ishift``         ``u_swap_gate``, ``swap_present``
+                                                                                            from ``u_swap_request``
+``u_bank.snapshot_count``,              hclk    ``u_compute.snapshot_held``                 ``u_snapshot_gate``, ``snapshot_arrived``
+``u_bank.snapshot_flags``                                                                   from ``u_snapshot_ack``
+======================================  ======  ==========================================  ==========================================
+
+The constraints bound these paths as follows. The two clocks are
+asynchronous, so every hold check between them is cut with
+``set_false_path -hold``.
+
+==============================================  ==================  ==========================================
+Paths                                           Maximum delay       Reason
+==============================================  ==================  ==========================================
+into every first stage from the other clock     0.94 ns (one        keeps a toggle and the reset indication
+                                                ``clk`` period)     launched at one edge within two ``clk``
+                                                                    edges of each other
+``rst_n`` into ``u_rst_sync``                   0.94 ns (one        the port is asynchronous, and the bound
+                                                ``clk`` period)     keeps the arrival within one edge
+staging to the ``clk`` capture registers        0.94 ns (one        the data are stable from at least one
+                                                ``clk`` period)     ``hclk`` cycle before the toggle until the
+                                                                    acknowledge returns, and the capture is at
+                                                                    least 4 ``clk`` edges after the toggle
+held snapshot to the ``hclk`` snapshot          0.94 ns (one        the held values are stable from one
+registers                                       ``clk`` period)     ``clk`` cycle before the acknowledge until
+                                                                    the next request, and the copy is at least
+                                                                    4 ``hclk`` edges after it
+==============================================  ==================  ==========================================
+
+``test_enable`` is static in each mode.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``tb/unit/fabric/ftb_fabric_tb.sv`` runs the fabric against a stand-in of the
+front. The stand-in writes a commit two cycles after ``commit_valid``, arms a
+swap at cycle 200 of a 256-cycle period and completes it at the end of the
+period, and drops an unarmed swap while ``hreset_in_clk`` is 1. The counters
+share one base, so a snapshot taken at one edge can be checked for coherence.
+It is run with Icarus from the repository root::
+
+    iverilog -g2012 -o build/fabric/tb.vvp -c tb/unit/fabric/files.f
+    vvp -n build/fabric/tb.vvp +hclk_phase=211 +hclk_half=1999.37
+
+``hclk_phase`` (ps) shifts ``hclk`` against ``clk`` and ``hclk_half`` (ps)
+sets its half period, so that different runs meet the synchronizers at
+different alignments. The bench covers register reads and writes, read after
+write in the next cycle, size and alignment errors and the timing of every
+error response, ``hready`` low from another slave, each handshake, COMMIT with
+SWAP, a compute reset with a commit and with a swap outstanding, an ``hclk``
+reset with a commit, an unarmed swap and an armed swap outstanding (the last
+followed by COMMIT with SWAP in the first cycle after the reset), a 2 ns
+``rst_n`` pulse and a one-cycle ``hresetn`` pulse after a completed commit and
+swap (no request may be replayed), and an access in the first cycle after
+``hresetn`` rises and after ``CRESET`` falls. The simulation has no
+metastability model, so the synchronizers resolve in one edge every time.
+
+Reference model
+---------------
+
+The reference model, ``model/ftb_model.py``, computes every output word of a
+run and every intermediate value that this specification defines, bit for bit.
+It needs Python 3.11 and NumPy. It has no notion of cycles. A run starts at the
+end of a compute reset and contains no further reset, overrun or refused
+request, so it covers the data path and the swap and validity rules but not
+the output order within a stream, the overrun rule or the crossings.
+
+Run description
+~~~~~~~~~~~~~~~
+
+``simulate(Run(samples, swaps))`` takes the time samples in order and the
+swaps that take effect during the run.
+
+===================  ==========================================================
+Field                Contents
+===================  ==========================================================
+``Run.samples``      one entry per time sample, a list of 256 input words, or
+                     ``None`` for an invalid sample
+``Run.swaps``        a list of ``Swap(sample, shifts, words)``
+``Swap.sample``      the first time sample that uses the new set
+``Swap.words``       the words committed to the shadow bank before the swap,
+                     a list of 64 words or a dictionary of address and word
+``Swap.shifts``      ``Shifts(beam, power, incoherent)``, the four ``shift_b``,
+                     the four ``pshift_b`` and ``ishift``
+===================  ==========================================================
+
+``Shifts.packed()`` gives the 36-bit value of ``swap_shifts``, which is also
+``SHIFT`` in bits 31:0 and ``ISHIFT`` in bits 35:32. Samples before the first
+swap have no active set and are invalid.
+
+``frame(words)`` turns the accepted input words of a run, as pairs of
+``s_axis_tdata`` and ``s_axis_tlast``, into the list of samples by the rules
+of the time and validity section. The model reads those rules as follows. The
+words discarded after the reset, up to and including the first
+``s_axis_tlast``, make up sample 0, which is therefore always invalid. While
+words are being discarded only ``s_axis_tlast`` ends the sample, and the
+256-word limit does not apply.
+
+Results
+~~~~~~~
+
+``simulate`` returns an object with the following arrays, where ``T`` is the
+number of samples. Every intermediate value is zero in an invalid sample.
+
+=================  =============  ===========================================
+Attribute          Shape          Contents
+=================  =============  ===========================================
+``valid``          T              the sample is valid
+``active_bank``    T              the active bank at the first word
+``set_index``      T              index of the swap whose set is active, or -1
+``beam_i``         T, 32, 4       18-bit sum ``I_b`` per channel and beam
+``beam_q``         T, 32, 4       18-bit sum ``Q_b``
+``i8``, ``q8``     T, 32, 4       requantized ``I8_b`` and ``Q8_b``
+``incoherent``     T, 32          ``P_inc``
+``power``          T, 32, 5       8-bit power per channel and stream
+``x``              5, 32, T       tree input ``x_c[t]`` per stream
+``trials``         5, 32, T       13-bit trial values per stream and trial
+``blocks``         list           per whole block, the output words keyed by
+                                  (stream, trial, word index)
+=================  =============  ===========================================
+
+The stages can also be taken one at a time. ``round_shift`` and ``saturate``
+implement the detector rule, ``tree_stages`` returns ``R_s`` for stages 0 to 5
+as arrays of group, trial and time, ``delay`` is ``D(c, d)``, and
+``direct_trials`` sums every channel at its delay so that the tree can be
+checked against it. ``pack_word`` and ``unpack_word`` convert output words.
+
+The SRAM contents before the first commit are zero in the model, whereas the
+hardware leaves them undefined. A case must therefore commit all 64 words of
+a bank before its first use.
+
+``model/test_model.py`` checks the model against itself: the tree against the
+direct sum, the corners of ``D(c, d)``, ties in the rounding, saturation at
+both ends, the bit fields of inputs, weights and output words, invalid
+samples, swaps and framing. It also checks that the committed cases are those
+that the generator writes.
+
+Golden cases
+~~~~~~~~~~~~
+
+``python3 model/make_cases.py`` writes the cases to ``tests/cases/`` (or to
+the directory given by ``--out``) and prints intermediate values of one
+channel, the spread of the powers and the largest trial values. Each case has
+192 samples, or three blocks. The background amplitude varies at random from
+channel to channel and sample to sample, so that the powers cover the whole
+byte. One dispersed pulse at full amplitude is added, and it collapses in a
+single trial and sample.
+
+==========  ====  =========================================================
+Case        Seed  Run
+==========  ====  =========================================================
+``random``  1     one set from sample 0, every sample sent whole, pulse in
+                  trial 19 at sample 100, invalid sample 0
+``swap``    2     set 0 from sample 0 and set 1 from sample 100,
+                  ``s_axis_tlast`` on word 77 of sample 150 and missing on
+                  word 255 of sample 170, pulse in trial 31 at sample 127,
+                  invalid samples 0, 150, 151, 170 and 171
+==========  ====  =========================================================
+
+Every file is read with ``$readmemh``. Its first line is a ``//`` comment
+that names the generator, case and seed, and the line numbers below count
+the data lines from 0.
+
+======================  ======  ============================================
+File                    Digits  Line contents
+======================  ======  ============================================
+``CASE_input.hex``      9       one accepted input word per line in order,
+                                ``s_axis_tlast`` in bit 32 and
+                                ``s_axis_tdata`` in bits 31:0 (49,152 lines
+                                for ``random``, 48,974 for ``swap``)
+``CASE_weights.hex``    64      line ``64n + a`` is the 256-bit word at
+                                address ``a`` of set ``n``
+``CASE_swaps.hex``      16      line ``n`` is set ``n``: first sample in
+                                bits 63:48, ``ishift`` in bits 35:32 and the
+                                ``SHIFT`` value in bits 31:0
+``CASE_powers.hex``     10      line ``32t + c`` is ``x_c[t]`` of the five
+                                streams, stream ``s`` in bits 8s+7:8s, zero
+                                in invalid samples (6,144 lines)
+``CASE_expected.hex``   16      line ``2560k + 512s + 16d + w`` is word ``w``
+                                of trial ``d`` of stream ``s`` in block
+                                ``k`` (7,680 lines)
+======================  ======  ============================================
+
+The powers file has the layout of ``power_valid`` so that the front can be
+tested alone. Note that the front may still deliver the powers of channels
+that came before a framing error, which read as zero here.
+
+The testbench must load and swap set 0 after the compute reset ends and
+before the first input word, and it then sends the input file unchanged. The
+input stage discards sample 0, as it does after every reset. Set ``n`` from 1
+on is committed while set ``n - 1`` is active, and its swap must complete on
+the AHB during the sample before its first sample, at least 64 ``clk`` cycles
+before that sample's first word. Output words are matched by the stream,
+trial and word index fields that they carry. The block is known from the
+order, because blocks and streams come out in order, and the comparison does
+not depend on the order of words within a stream.
