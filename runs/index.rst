@@ -15,6 +15,7 @@ second RTL placement       3_2_place    -199.9    -18.2     -11.8      0        
 fill requests registered   3_1_global   -49.0     -2.1      -13.4      not run   n/a   not recorded     first-placement.rst
 third RTL placement        3_2_place    -39.8     -8.3      -3.0       not run   n/a   8,487            first-placement.rst
 fourth RTL placement       3_2_place    +13.9     0         -9.3       0         n/a   8,480            first-placement.rst
+RF_ENTRIES 12 placement    3_2_place    -27.7     -0.19     -13.3      not run   n/a   7,901 synth      rf12-placement.rst
 =========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
 
 The cycle model of the tree engine has its own record, cycle-model.rst, and

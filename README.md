@@ -9,30 +9,36 @@ AHB-Lite slave, closed at 1.06 GHz.
 
 ![Placed design](runs/placement.png)
 
-*Detailed placement of the run in runs/first-placement.rst (fourth placement).
-Grey: the eight buffer banks along the north edge and the two weight banks in
-the south-west corner. Red outline: the process-monitor keep-out.*
+*Detailed placement at RF_ENTRIES 12 (run "RF_ENTRIES 12 placement" in
+runs/index.rst). Grey: the eight buffer banks along the north edge and the two
+weight banks in the south-west corner. Red outline: the process-monitor
+keep-out. Yellow: fill logic in the bank channels. Light blue: beam array.
+Green: detector. Dark orange: register file and butterflies. Pink: sequencer
+and write buffer. Dark blue: output stage. Purple: fabric interface.*
 
 **State.** The design is not signed off. The RTL, the testbench and the flow
-through detailed placement are in place, and the bench, the mutant check and
-the early sign-off pass. Clock tree, routing, GDS and the whole sign-off run
-are the next work, and RTL freeze is not declared.
+through detailed placement are in place, and the bench, coverage, the mutant
+check and the early sign-off pass. Clock tree, routing, GDS and the whole
+sign-off run are the next work, and RTL freeze is not declared. The figures
+below come from commit "RF_ENTRIES 12" and later on main; each names its run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | placed WNS +13.9 ps, ideal clocks | runs/first-placement.rst |
-| Hold at FF | 8 ps uncertainty | placed WNS -9.3 ps before the clock tree and hold repair | runs/first-placement.rst |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | placed WNS -27.7 ps with ideal clocks (within the 47 ps allowed before the clock tree) | runs/index.rst, RF_ENTRIES 12 placement |
+| Hold at FF | 8 ps uncertainty | placed WNS -13.3 ps before the clock tree and hold repair | same |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
 | Fill latency, last quad to buffer write | at most 11 cycles | 11 by construction (P = 8, writes at V+1 and V+2) | doc/specification.rst, "Fill" |
-| Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,536 sustained (RF_ENTRIES 16) | runs/cycle-model.rst |
-| Placed cells | about 51,000 | 58,420 at RF_ENTRIES 16 | runs/first-placement.rst |
-| Starting utilization | 53% | 53.01% | runs/first-placement.rst |
+| Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/cycle-model.rst |
+| Ready high one cycle in four | 1,280 words per 8,192 cycles | 1,070, every block overruns (open) | bench `+test=sparse_ready` |
+| Placed standard cells | about 51,000 | 57,822 (54,443 at synthesis) | RF_ENTRIES 12 placement |
+| Starting utilization | 53% | 53.04% | RF_ENTRIES 12 placement |
 | SLVT share | at most 25% | 0% through placement | `make count_slvt` |
 | Static IR drop per rail | 3% | 1.88% estimate before routing | doc/specification.rst, "Power grid" |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make function_check` |
+| Line and branch coverage | 90% | 100% and 99.7% | `make function_check` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function_check` |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
