@@ -15,30 +15,30 @@ every landing (``make function_check``).
 Runs
 ----
 
-======================  =====================================================================
-Run                     What it shows
-======================  =====================================================================
-``+test=workload``      four blocks at one word per cycle, ready random at half duty in
-                        stretches up to 1,024; prints ``out_words_per_8192`` and
-                        ``tree_conflict_stalls``, read over AHB
-``+test=gaps``          random input gaps and a swap in a pause; every word correct, stall
-                        counter 0
-``+test=framing``       early and missing ``s_axis_tlast``; discard, time advance, invalid
-                        samples read as zero, counters exact
-``+test=swap``          commands refused while a swap waits, COMMIT and SWAP in one write,
-                        swaps at adjacent samples, shifts changed at a boundary
-``+test=compute_reset`` compute reset in mid-traffic with a commit and a swap pending, a
-                        framing storm before it, history zero after it, ``LOST``
-``+test=hclk_reset``    ``hclk`` reset in mid-traffic and inside an error response, access
-                        in the first cycle after release, ``HLOST``
-``+test=overrun``       ready low in 4,096-cycle stretches; block dropped, later blocks whole
-``+test=saturate``      shifts 0 and 15, saturation at both ends
-``+test=short_reset``   a 2 ns ``rst_n`` pulse after a swap; no false swap or commit
-``+test=ahb``           every register, error responses and their timing, unmapped addresses
-``+test=golden``        the ``swap`` case of ``tests/cases``, 7,680 words against the model
-``+test=sparse_ready``  ready high one cycle in four; overrun behaviour (throughput is an
-                        open miss)
-======================  =====================================================================
+=========================  =====================================================================
+Run                        What it shows
+=========================  =====================================================================
+``+test=workload``         four blocks at one word per cycle, ready random at half duty in
+                           stretches up to 1,024; prints ``out_words_per_8192`` and
+                           ``tree_conflict_stalls``, read over AHB
+``+test=gaps``             random input gaps and a swap in a pause; every word correct, stall
+                           counter 0
+``+test=framing``          early and missing ``s_axis_tlast``; discard, time advance, invalid
+                           samples read as zero, counters exact
+``+test=swap``             commands refused while a swap waits, COMMIT and SWAP in one write,
+                           swaps at adjacent samples, shifts changed at a boundary
+``+test=compute_reset``    compute reset in mid-traffic with a commit and a swap pending, a
+                           framing storm before it, history zero after it, ``LOST``
+``+test=hclk_reset``       ``hclk`` reset in mid-traffic and inside an error response, access
+                           in the first cycle after release, ``HLOST``
+``+test=overrun``          ready low in 4,096-cycle stretches; block dropped, later blocks whole
+``+test=saturate``         shifts 0 and 15, saturation at both ends
+``+test=short_reset``      a 2 ns ``rst_n`` pulse after a swap; no false swap or commit
+``+test=ahb``              every register, error responses and their timing, unmapped addresses
+``+test=golden``           the ``swap`` case of ``tests/cases``, 7,680 words against the model
+``+test=sparse_ready``     ready high one cycle in four; overrun behaviour (throughput is an
+                           open miss)
+=========================  =====================================================================
 
 The twelve runs take about 37 s together under the sign-off's Verilator
 build. Each unit also has a bench of its own under ``tb/unit/``, run by hand
