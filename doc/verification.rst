@@ -82,7 +82,63 @@ in the swap arm                                   swap is pending, so the guard 
 Not covered
 -----------
 
-Scan is not simulated yet, nor is the synthesised or routed netlist. Only
+The bench does not run on the synthesised or routed netlist yet. Only
 ``RF_ENTRIES`` = 12, the built size, runs in the top-level bench. The unit
 bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or ``SAMPLES`` at
 2^32 is out of reach of a short run.
+
+Own checks
+----------
+
+Four checks of the project stand beside the sign-off command and cover what
+it does not measure. Each is a make target in ``checks.mk``, and
+``make own_checks`` runs all four. A target prints one PASS or FAIL line for
+each item and exits with an error on any failure. A check that cannot run,
+because a tool, database or report is missing or a simulation stops early,
+fails. Outputs and logs are written under ``build/checks/``. Each was seen to
+fail once on a bad input (runs/own-checks.rst).
+
+================  ==================================================  ========================================
+Target            What it holds                                       Latest result
+================  ==================================================  ========================================
+``four_state``    RTL under Icarus with four-state values and no      PASS, once ``m_axis_tlast`` was given a
+                  initial values. Both resets are applied from        reset. Before that it was unknown from
+                  power-up with both clocks running. The control      the first cycle after reset until the
+                  outputs ``s_axis_tready``, ``m_axis_tvalid``,       first word was offered.
+                  ``m_axis_tlast``, ``hreadyout`` and ``hresp`` are
+                  0 or 1 in every cycle from the release on, for
+                  400 ``clk`` cycles with idle inputs and then
+                  through four AHB reads, and ``hrdata`` is known
+                  after each read.
+``fill_latency``  Every channel of six samples at one word per        PASS: 960 power bytes of 192 channels,
+                  cycle. The edge at which a buffer macro takes       10 to 11 cycles.
+                  the write that carries a channel's power byte is
+                  at most 11 cycles after the edge that accepted
+                  the channel's quad 7 at ``s_axis``. Each of the
+                  five bytes is written once, in its ring word and
+                  byte lane, with the value of the front's power
+                  word.
+``regfile_read``  A unit bench of ``ftb_regfile`` at 12 entries       PASS: 400 words. 144 operand registers,
+                  writes 400 random words, and each is read through   29 select registers, 872 entry and carry
+                  selects presented in the cycle after its entry      registers. Worst setup slack 314.8 ps
+                  write. OpenSTA then reads the placed database       from the selects and 542.4 ps from the
+                  with ``constraints/func.sdc`` at the slow corner.   entries (placed, ideal clocks).
+                  Every operand register has a setup and a hold
+                  check from the sequencer's select registers and
+                  from the entry and carry registers against the
+                  next ``clk`` edge, with no path delay, multicycle
+                  or false path.
+``scan_flush``    A netlist is written from the placed database,      PASS: chains 0 to 6 of 1,163 or 1,164
+                  and each chain is traced from ``scan_in`` to        registers, chain 7 of 566, all 8,710
+                  ``scan_out`` through buffers and inverters. Every   scan flops on a chain.
+                  scan flop must lie on a chain. With ``scan_en``
+                  and ``test_mode`` at 1 and both clocks at 10 ns,
+                  the pattern 0110 with a run of five ones as a
+                  marker must leave each ``scan_out`` after exactly
+                  the traced length, inverted when the count of
+                  flops and inverters on the chain is odd.
+================  ==================================================  ========================================
+
+The checks read the placed database until a routed one exists, so their
+slacks are placement estimates with ideal clocks at the slow corner. Scan
+capture is not simulated, and ``four_state`` applies both resets together.

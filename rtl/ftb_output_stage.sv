@@ -54,10 +54,18 @@ module ftb_output_stage (
     end
   end
 
+  // tlast is a control output, so it is reset and only taken with a word
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load_output) begin
+      m_axis_tlast <= skid_valid ? skid_last : pop && head_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_output) begin
       m_axis_tdata <= skid_valid ? skid_data : head;
-      m_axis_tlast <= skid_valid ? skid_last : head_last;
     end
     if (!load_output && pop) begin
       skid_data <= head;

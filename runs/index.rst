@@ -19,4 +19,5 @@ RF_ENTRIES 12 placement    3_2_place    -27.7     -0.19     -13.3      not run  
 =========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
 
 The cycle model of the tree engine has its own record, cycle-model.rst, and
-the floorplan check run on a bad input has floorplan-check.rst.
+the floorplan check run on a bad input has floorplan-check.rst, and the
+project's own checks on good and bad inputs have own-checks.rst.

@@ -11,5 +11,5 @@ rtl/ftb_fifo.sv
 rtl/ftb_sram_buffer.sv
 rtl/ftb_clock_gate.sv
 tb/models/fakeram_256x128.sv
-build/common/ICGx2_ASAP7_75t_L.v
+tests/icg_model.sv
 tb/unit/back/ftb_back_tb.sv

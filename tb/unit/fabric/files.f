@@ -6,5 +6,5 @@ rtl/ftb_compute_handshake.sv
 rtl/ftb_toggle_detect.sv
 rtl/ftb_sync2.sv
 rtl/ftb_clock_gate.sv
-build/common/ICGx2_ASAP7_75t_L.v
+tests/icg_model.sv
 tb/unit/fabric/ftb_fabric_tb.sv

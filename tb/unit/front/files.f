@@ -13,4 +13,4 @@ rtl/ftb_square.sv
 rtl/ftb_clock_gate.sv
 rtl/ftb_sram_weight.sv
 tb/models/fakeram7_64x256.sv
-build/common/ICGx2_ASAP7_75t_L.v
+tests/icg_model.sv

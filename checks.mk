@@ -1,0 +1,26 @@
+.PHONY: own_checks four_state fill_latency regfile_read scan_flush
+own_checks: four_state fill_latency regfile_read scan_flush
+
+CHECK_RTL     ?= $(sort $(wildcard rtl/*.sv))
+BENCH_MODELS   = $(wildcard tb/models/*.sv) tests/icg_model.sv
+REGFILE_DB    ?= $(RESULTS_DIR)/3_2_place.odb
+REGFILE_SDC   ?= $(FUNC_SDC)
+SCAN_DB       ?= $(RESULTS_DIR)/3_2_place.odb
+
+four_state:
+	@scripts/icarus_bench.sh four_state four_state_tb $(CHECK_RTL) $(BENCH_MODELS) tests/four_state_tb.sv
+
+# FILL_LIMIT below the specification's 11 cycles is only for showing the check fail
+fill_latency:
+	@BENCH_ARGS="$(if $(FILL_LIMIT),+limit=$(FILL_LIMIT))" \
+	  scripts/icarus_bench.sh fill_latency fill_latency_tb $(CHECK_RTL) $(BENCH_MODELS) tests/fill_latency_tb.sv
+
+regfile_read:
+	@scripts/icarus_bench.sh regfile_read regfile_read_tb $(filter %/ftb_regfile.sv %/ftb_clock_gate.sv,$(CHECK_RTL)) \
+	  tests/icg_model.sv tests/regfile_read_tb.sv
+	@REGFILE_DB=$(REGFILE_DB) REGFILE_SDC=$(REGFILE_SDC) openroad -no_init -no_splash -exit -threads 4 \
+	  scripts/regfile_paths.tcl > build/checks/regfile_read/paths.log 2>&1; \
+	  scripts/verdict.sh regfile_read build/checks/regfile_read/paths.log $$?
+
+scan_flush:
+	@scripts/scan_flush.sh $(SCAN_DB)

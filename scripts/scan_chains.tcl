@@ -1,0 +1,116 @@
+read_db $::env(SCAN_DB)
+set out $::env(SCAN_OUT)
+set block [ord::get_db_block]
+write_verilog $out/netlist.v
+
+# scan flops and single-input repeaters
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# what a net reaches through buffers and inverters: scan inputs and scan outputs, with the inverters passed
+proc reached {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inversions
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [list [output_net $inst] $inversions]
+      } elseif {[regexp {^INV} $master]} {
+        lappend queue [list [output_net $inst] [expr {$inversions + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+# walk each chain from its scan_in port to its scan_out port
+set arguments {}
+set total 0
+set broken 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set inverters 0
+  set fault ""
+  while {$fault eq ""} {
+    set found [reached $net]
+    if {[llength $found] == 0} {
+      set fault "cut after register $length"
+      break
+    }
+    if {[llength $found] > 1} {
+      set fault "forks into [llength $found] after register $length"
+      break
+    }
+    lassign [lindex $found 0] kind object inversions
+    incr inverters $inversions
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        set fault "ends at $object"
+      }
+      break
+    }
+    incr length
+    if {$length > $scan_flops} {
+      set fault "loops"
+      break
+    }
+    set net [[$object findITerm QN] getNet]
+  }
+
+  if {$fault ne ""} {
+    puts "FAIL scan_flush chain $chain: $fault"
+    incr broken
+    continue
+  }
+  puts "NOTE scan_flush chain $chain: $length registers and $inverters inverters counted in the netlist"
+  lappend arguments "+length$chain=$length" "+invert$chain=[expr {($length + $inverters) % 2}]"
+  incr total $length
+}
+
+if {$broken == 0 && $total == $scan_flops} {
+  puts "PASS scan_flush stitching: all $scan_flops scan flops on the eight chains"
+} elseif {$broken == 0} {
+  puts "FAIL scan_flush stitching: $total of $scan_flops scan flops on the eight chains"
+  incr broken
+}
+
+set file [open $out/chains.args w]
+puts $file [join $arguments "\n"]
+close $file
+
+if {$broken > 0} {
+  exit 1
+}
