@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
+include checks.mk
+.DEFAULT_GOAL := all
 
 export FLOW_DIR    ?= build/flow
 export RESULTS_DIR  = $(FLOW_DIR)/results
@@ -16,7 +18,7 @@ export FUNC_SDC   = constraints/func.sdc
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn global_place place check_floorplan count_slvt picture run_script clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill final gds views check_floorplan count_slvt picture run_script clean FORCE
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -24,6 +26,13 @@ floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 pdn: $(RESULTS_DIR)/2_2_pdn.odb
 global_place: $(RESULTS_DIR)/3_1_global_place.odb
 place: $(RESULTS_DIR)/3_2_place.odb
+cts: $(RESULTS_DIR)/4_1_cts.odb
+global_route: $(RESULTS_DIR)/5_1_grt.odb
+detail_route: $(RESULTS_DIR)/5_2_route.odb
+fill: $(RESULTS_DIR)/5_3_fill.odb
+final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
+views: $(RESULTS_DIR)/$(DESIGN)_slow.lib $(RESULTS_DIR)/$(DESIGN)_fast.lib
 
 # a stage runs again only when the content of its inputs or settings changes
 define stamp
@@ -37,7 +46,7 @@ define run
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR)
 	@rm -f $@
 	$(1) > $(LOGS_DIR)/$(2).log 2>&1 || { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
-	@grep -E '^(synth|scan|floorplan|pdn|place|timing):|ERROR' $(LOGS_DIR)/$(2).log || true
+	@grep -E '^(synth|scan|floorplan|pdn|place|clock|timing|route):|ERROR' $(LOGS_DIR)/$(2).log || true
 	@! grep -E '$(CONSTRAINT_FAULTS)' $(LOGS_DIR)/$(2).log || { rm -f $@; exit 1; }
 endef
 
@@ -96,6 +105,58 @@ $(STAMPS_DIR)/place: FORCE $(RESULTS_DIR)/3_1_global_place.odb
 
 $(RESULTS_DIR)/3_2_place.odb: $(STAMPS_DIR)/place
 	$(call run,$(OPENROAD) flow/detail_place.tcl,3_2_place)
+
+CTS_VARS = $(PLACE_VARS) CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_REPEATER_UM \
+  GATE_DELAY_BUFFER GATE_DELAY_STEP_PS GATE_BALANCE_PASSES SETUP_VT_CELLS SETUP_MARGIN_PS HOLD_MARGIN_PS
+$(STAMPS_DIR)/cts: FORCE $(RESULTS_DIR)/3_2_place.odb
+	$(call stamp,$(call settings,$(CTS_VARS)),$(RESULTS_DIR)/3_2_place.odb flow/setup.tcl flow/cts.tcl \
+	  flow/report.tcl $(FUNC_SDC))
+
+$(RESULTS_DIR)/4_1_cts.odb: $(STAMPS_DIR)/cts
+	$(call run,$(OPENROAD) flow/cts.tcl,4_1_cts)
+
+ROUTE_VARS = $(CTS_VARS) ROUTING_ADJUSTMENT
+$(STAMPS_DIR)/global_route: FORCE $(RESULTS_DIR)/4_1_cts.odb
+	$(call stamp,$(call settings,$(ROUTE_VARS)),$(RESULTS_DIR)/4_1_cts.odb flow/setup.tcl flow/global_route.tcl \
+	  flow/report.tcl $(FUNC_SDC))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMPS_DIR)/global_route
+	$(call run,$(OPENROAD) flow/global_route.tcl,5_1_grt)
+
+$(STAMPS_DIR)/detail_route: FORCE $(RESULTS_DIR)/5_1_grt.odb
+	$(call stamp,$(call settings,$(SETUP_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTE_ITERATIONS), \
+	  $(RESULTS_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl)
+
+$(RESULTS_DIR)/5_2_route.odb: $(STAMPS_DIR)/detail_route
+	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_route)
+
+$(STAMPS_DIR)/fill: FORCE $(RESULTS_DIR)/5_2_route.odb
+	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS),$(RESULTS_DIR)/5_2_route.odb flow/setup.tcl flow/fill.tcl)
+
+$(RESULTS_DIR)/5_3_fill.odb: $(STAMPS_DIR)/fill
+	$(call run,$(OPENROAD) flow/fill.tcl,5_3_fill)
+
+# database, netlist and DEF, then extraction and the last timing report
+$(STAMPS_DIR)/final: FORCE $(RESULTS_DIR)/5_3_fill.odb
+	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS TAP_CELL),$(RESULTS_DIR)/5_3_fill.odb flow/setup.tcl flow/final.tcl \
+	  flow/report.tcl $(FUNC_SDC))
+
+$(RESULTS_DIR)/6_final.odb: $(STAMPS_DIR)/final
+	$(call run,$(OPENROAD) flow/final.tcl,6_final)
+
+# the DEF merged with the kit's cell layouts; the fakeram macros have no layout and stay empty
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/gds/klayout.lyt --reference-dir $(RESULTS_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(RESULTS_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/gds/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS_DIR)/6_gds.log 2>&1 \
+	  || { tail -30 $(LOGS_DIR)/6_gds.log; exit 1; }
+
+# hand-off views: Liberty for each corner, the abstract LEF with the slow one
+$(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS_DIR)/views_$*.log 2>&1 || { tail -30 $(LOGS_DIR)/views_$*.log; exit 1; }
 
 # floorplan targets on a placed design and the flow's settings, and the flavour count; neither builds anything
 CHECK_DB ?= $(RESULTS_DIR)/3_2_place.odb

@@ -57,9 +57,28 @@ export PLACE_PAD_SITES   = 1
 export DETAIL_PAD_SITES  = 0
 export UNIT_SLACK_PS     = 50
 
+# clock tree and timing repair
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_REPEATER_UM = 60
+export GATE_DELAY_BUFFER  = BUFx2_ASAP7_75t_L
+export GATE_DELAY_STEP_PS = 20
+export GATE_BALANCE_PASSES = 3
+export SETUP_VT_CELLS   = *_ASAP7_75t_SL
+export SETUP_MARGIN_PS  = 10
+export HOLD_MARGIN_PS   = 10
+
 # routing
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
 export SLEW_MARGIN             = 20
 export CAP_MARGIN              = 20
+export ROUTING_ADJUSTMENT      = 0.25
+export ROUTE_ITERATIONS        = 64
+
+# fill and hand-off
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export CELL_GDS   = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

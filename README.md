@@ -30,7 +30,7 @@ below come from commit "RF_ENTRIES 12" and later on main; each names its run.
 | Hold at FF | 8 ps uncertainty | placed WNS -13.3 ps before the clock tree and hold repair | same |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
-| Fill latency, last quad to buffer write | at most 11 cycles | 11 by construction (P = 8, writes at V+1 and V+2) | doc/specification.rst, "Fill" |
+| Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
 | Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/cycle-model.rst |
 | Ready high one cycle in four | 1,280 words per 8,192 cycles | 1,070, every block overruns (open) | bench `+test=sparse_ready` |
 | Placed standard cells | about 51,000 | 57,822 (54,443 at synthesis) | RF_ENTRIES 12 placement |
@@ -38,6 +38,9 @@ below come from commit "RF_ENTRIES 12" and later on main; each names its run.
 | SLVT share | at most 25% | 0% through placement | `make count_slvt` |
 | Static IR drop per rail | 3% | 1.88% estimate before routing | doc/specification.rst, "Power grid" |
 | Line and branch coverage | 90% | 100% and 99.7% | `make function_check` |
+| Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
+| Register-file read | one cycle, no exception | 144 operand registers, single-cycle, worst slack 314.8 ps placed | `make regfile_read` |
+| Scan chains | eight, none across a domain | 7 on `clk` of 1,163 or 1,164, 1 on `hclk` of 566, flushed | `make scan_flush` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function_check` |
 
 Figures that rest on the SRAM macros come from their abstract models and are
@@ -65,6 +68,7 @@ checks, and `signoff --early` on the placed database.
 | `make check_floorplan` | the placed design against the floorplan targets |
 | `make count_slvt` | share of SLVT cells |
 | `make picture` | placement picture |
+| `make own_checks` | four-state reset, fill latency, register-file read and scan flush checks (`checks.mk`) |
 
 ## Layout of the repository
 
