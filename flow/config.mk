@@ -80,5 +80,5 @@ export ROUTING_ADJUSTMENT      = 0.25
 export ROUTE_ITERATIONS        = 64
 
 # fill and hand-off
-export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export CELL_GDS   = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -16,8 +16,16 @@ fill requests registered   3_1_global   -49.0     -2.1      -13.4      not run  
 third RTL placement        3_2_place    -39.8     -8.3      -3.0       not run   n/a   8,487            first-placement.rst
 fourth RTL placement       3_2_place    +13.9     0         -9.3       0         n/a   8,480            first-placement.rst
 RF_ENTRIES 12 placement    3_2_place    -27.7     -0.19     -13.3      not run   n/a   7,901 synth      rf12-placement.rst
+tree, leaf net at macro    4_1_cts      n/a       n/a       -148.3     not run   n/a   stopped          clock-tree.rst
+tree, buffer at macro pin  4_1_cts      +7.3      0         +0.9       not run   n/a   9,712            clock-tree.rst
+tree, fed chains (RF 12)   4_1_cts      +7.1      0         -2.7       not run   n/a   9,282            clock-tree.rst
+tree, tlast reset          4_1_cts      +7.2      0         -4.8       not run   n/a   9,303            clock-tree.rst
+first global route         5_1_grt      +9.9      0         -21.6      0         n/a   9,616            global-route.rst
+second global route        5_1_grt      +2.9      0         +9.9       0         n/a   9,602            global-route.rst
 =========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
 
-The cycle model of the tree engine has its own record, cycle-model.rst, and
+After the clock tree, timing uses propagated clocks. The sign-off trial on an
+unrouted layout is in layout-trial.rst. The cycle model of the tree engine has
+its own record, cycle-model.rst, and
 the floorplan check run on a bad input has floorplan-check.rst, and the
 project's own checks on good and bad inputs have own-checks.rst.
