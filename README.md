@@ -16,18 +16,20 @@ keep-out. Yellow: fill logic in the bank channels. Light blue: beam array.
 Green: detector. Dark orange: register file and butterflies. Pink: sequencer
 and write buffer. Dark blue: output stage. Purple: fabric interface.*
 
-**State.** The design is not signed off. The RTL, the testbench and the flow
-through detailed placement are in place, and the bench, coverage, the mutant
-check and the early sign-off pass. Clock tree, routing, GDS and the whole
-sign-off run are the next work, and RTL freeze is not declared. The figures
-below come from commit "RF_ENTRIES 12" and later on main; each names its run.
+**State.** The design is not signed off. The RTL, the testbench, and the flow
+through clock tree and global routing are in place, and the bench, coverage,
+the mutant check and the early sign-off pass. Detailed routing, GDS and the
+whole sign-off run are the next work, and RTL freeze is not declared. The
+figures below come from main at the commit that adds this table; each names
+its run, and the layout figures come from the database of that run, not from
+a sign-off extraction.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | placed WNS -27.7 ps with ideal clocks (within the 47 ps allowed before the clock tree) | runs/index.rst, RF_ENTRIES 12 placement |
-| Hold at FF | 8 ps uncertainty | placed WNS -13.3 ps before the clock tree and hold repair | same |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +2.9 ps after global route, propagated clocks (placed with ideal clocks: -27.7 ps) | runs/global-route.rst, second global route |
+| Hold at FF | 8 ps uncertainty | WNS +9.9 ps after global route | runs/global-route.rst, second global route |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
 | Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
@@ -35,8 +37,8 @@ below come from commit "RF_ENTRIES 12" and later on main; each names its run.
 | Ready high one cycle in four | 1,280 words per 8,192 cycles | 1,070, every block overruns (open) | bench `+test=sparse_ready` |
 | Placed standard cells | about 51,000 | 57,822 (54,443 at synthesis) | RF_ENTRIES 12 placement |
 | Starting utilization | 53% | 53.04% | RF_ENTRIES 12 placement |
-| SLVT share | at most 25% | 0% through placement | `make count_slvt` |
-| Static IR drop per rail | 3% | 1.88% estimate before routing | doc/specification.rst, "Power grid" |
+| SLVT share | at most 25% | 0% at placement; 104 cells (0.2%) after global-route repair | `make count_slvt`, runs/global-route.rst |
+| Static IR drop per rail | 3% | 1.88% estimate before routing, not yet measured by the sign-off | doc/specification.rst, "Power grid" |
 | Line and branch coverage | 90% | 100% and 99.7% | `make function_check` |
 | Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
 | Register-file read | one cycle, no exception | 144 operand registers, single-cycle, worst slack 314.8 ps placed | `make regfile_read` |
@@ -68,6 +70,7 @@ checks, and `signoff --early` on the placed database.
 | `make check_floorplan` | the placed design against the floorplan targets |
 | `make count_slvt` | share of SLVT cells |
 | `make picture` | placement picture |
+| `make cts`, `make global_route`, `make detail_route`, `make gds` | later stages, not yet run to the end |
 | `make own_checks` | four-state reset, fill latency, register-file read and scan flush checks (`checks.mk`) |
 
 ## Layout of the repository
