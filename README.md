@@ -19,7 +19,8 @@ and write buffer. Dark blue: output stage. Purple: fabric interface.*
 **State.** The design is not signed off. The RTL, the testbench, and the flow
 through clock tree and global routing are in place, and the bench, coverage,
 the mutant check and the early sign-off pass. Detailed routing, GDS and the
-whole sign-off run are the next work, and RTL freeze is not declared. The
+whole sign-off run are the next work, and RTL freeze is not declared. Every
+known miss is listed in `signoff/pending`. The
 figures below come from main at the commit that adds this table; each names
 its run, and the layout figures come from the database of that run, not from
 a sign-off extraction.
