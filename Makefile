@@ -190,3 +190,14 @@ function_check:
 
 early_check: $(RESULTS_DIR)/3_2_place.odb
 	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --early $(RESULTS_DIR)/3_2_place.odb --out build/signoff/early
+
+# the hand-off from a clean checkout: layout to GDS and views, the whole sign-off run, then the
+# project's own checks on the final database; every check runs even when an earlier one fails
+FINAL_DB = $(RESULTS_DIR)/6_final.odb
+.PHONY: signoff final_checks
+signoff: gds views
+	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
+	  $(MAKE) -k final_checks CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) REGFILE_DB=$(FINAL_DB); checks=$$?; \
+	  exit $$(( status || checks ))
+
+final_checks: own_checks check_floorplan count_slvt

@@ -12,10 +12,9 @@ slave. Every instance needs its own connection to each of the ports below.
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle. The estimate is 246 by 164 um, from the SRAM
-abstracts and the estimated standard-cell area below at 53% utilization. The exact
-outline is set at RTL freeze from the area of the scan netlist, and the LEF
-view gives it with every pin position and layer.
+The outline is a 3:2 rectangle of 253.53 by 169.02 um, fixed at RTL freeze
+from the area of the scan netlist at 53% starting utilization. The LEF view
+gives it with every pin position and layer.
 
 =========  ===================================================================
 Edge       Ports

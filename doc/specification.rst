@@ -1377,19 +1377,19 @@ scan netlist and the ten macros fill 53% of it. With a die of ``a*h`` by
     (a*h - 2m) (h - 2m) = A,   A = (cell area + macro area) / 0.53
 
 The floorplan script solves this for ``h``, rounds it to whole row pairs
-(0.54 um) and puts the width on the site grid (0.054 um). The cell area is
-measured on the netlist after the scan flops are swapped in, unless
-``CELL_AREA_UM2`` fixes it. At RTL freeze that variable is set to the frozen
-figure, so the outline no longer follows the netlist.
+(0.54 um) and puts the width on the site grid (0.054 um). The cell area was
+measured on the netlist after the scan flops are swapped in, and is fixed in
+``CELL_AREA_UM2`` from RTL freeze on, so the outline no longer follows the
+netlist.
 
 =============================  ===================  ==================================
 Quantity                       Value                Source
 =============================  ===================  ==================================
-Standard cells, scan netlist   8,029 um2            current RTL, before freeze
+Standard cells, scan netlist   7,894.09 um2         frozen RTL, ``CELL_AREA_UM2``
 Macros                         14,348 um2           8 x 16.72 x 84 + 2 x 33.25 x 46.8
-Core area                      42,215 um2           252.18 x 167.40 um
-Die                            254.34 x 169.56 um
-Starting utilization           53.01%
+Core area                      41,944 um2           251.37 x 166.86 um
+Die                            253.53 x 169.02 um
+Starting utilization           53.03%
 =============================  ===================  ==================================
 
 The macro area alone is 34% of the core, so the standard cells see about
@@ -1400,8 +1400,8 @@ Process monitor keep-out
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The keep-out is a square in the north-east corner of the die whose side is a
-quarter of the short edge (42.39 um), rounded out to the site and row grid
-(42.44 by 42.39 um). It holds a hard placement blockage and routing
+quarter of the short edge (42.26 um), rounded out to the site and row grid
+(42.28 by 42.39 um). It holds a hard placement blockage and routing
 obstructions on M1 to M4. Rows end at its west edge. The row below it also
 ends there, because the shared rail of that row lies on the keep-out edge and
 would otherwise be drawn inside the M1 and M2 blockage. Signals and the

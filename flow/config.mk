@@ -37,7 +37,8 @@ export SITE             = asap7sc7p5t
 export CORE_UTILIZATION = 53
 export ASPECT_RATIO     = 1.5
 export CORE_MARGIN      = 1.08
-export CELL_AREA_UM2    =
+# the scan netlist's cell area at RTL freeze, which fixes the outline
+export CELL_AREA_UM2    = 7894.09
 export KEEPOUT_FRACTION = 0.25
 export BANK_CHANNEL     = 14.0
 export WEIGHT_CHANNEL   = 14.0

@@ -117,18 +117,19 @@ foreach chain $chains domain $domains {
     }
   }
 
-  # the port buffer that held scan_out low now repeats the chain's last register
-  set port_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
-  set port_buffer ""
-  foreach iterm [$port_net getITerms] {
+  # the tie cell that held scan_out low gives the port up to the chain's last register, and
+  # buffer_ports puts a buffer in front of it
+  set port [$block findBTerm "scan_out\[$chain_index\]"]
+  set tie ""
+  foreach iterm [[$port getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set port_buffer [$iterm getInst]
+      set tie [$iterm getInst]
     }
   }
-  if {$port_buffer eq "" || [$port_buffer findITerm A] eq "NULL"} {
-    utl::error FLW 11 "scan_out\[$chain_index\] has no port buffer"
+  if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} {
+    utl::error FLW 11 "scan_out\[$chain_index\] is not tied low"
   }
-  [$port_buffer findITerm A] connect $previous
+  $port connect $previous
 
   puts "scan: chain $chain_index on $domain, [llength $chain] registers"
   incr chain_index

@@ -41,7 +41,10 @@ yosys splitnets
 yosys opt_clean -purge
 
 # ties and buffers for assigns
-yosys hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+# one tie cell for every constant bit, so that a constant output port is driven by its own tie
+# rather than by a buffer after a shared one; those buffers drew long wires with slews over 1 ns
+yosys hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+yosys opt_clean -purge
 yosys insbuf -buf {*}$::env(SYNTH_BUFFER)
 yosys opt_clean -purge
 yosys check -assert

@@ -25,6 +25,15 @@ figures below come from main at the commit that adds this table; each names
 its run, and the layout figures come from the database of that run, not from
 a sign-off extraction.
 
+## RTL freeze
+
+The RTL is frozen at the state of `rtl/` in this commit. The outline was then
+fixed from the scan netlist's standard-cell area, 7,894.09 um2
+(`CELL_AREA_UM2` in `flow/config.mk`), and the ten macros' 14,348 um2 at 53%
+starting utilization: a die of 253.53 by 169.02 um (42,851 um2) with a core of
+251.37 by 166.86 um. A later RTL change needs a reason from a report, a review
+or a failing test, and coverage stays in CI (`make function_check`).
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
