@@ -16,6 +16,7 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export FUNC_SDC   = constraints/func.sdc
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill final gds views check_floorplan count_slvt picture run_script clean FORCE
@@ -124,11 +125,11 @@ $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS_DIR)/global_route
 	$(call run,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
 $(STAMPS_DIR)/detail_route: FORCE $(RESULTS_DIR)/5_1_grt.odb
-	$(call stamp,$(call settings,$(SETUP_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTE_ITERATIONS), \
-	  $(RESULTS_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl)
+	$(call stamp,$(call settings,$(SETUP_VARS) ROUTE_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+	  ROUTE_ITERATIONS),$(RESULTS_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl)
 
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS_DIR)/detail_route
-	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_route)
+	$(call run,$(OPENROAD_ROUTE) flow/detail_route.tcl,5_2_route)
 
 $(STAMPS_DIR)/fill: FORCE $(RESULTS_DIR)/5_2_route.odb
 	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS),$(RESULTS_DIR)/5_2_route.odb flow/setup.tcl flow/fill.tcl)
@@ -197,7 +198,8 @@ FINAL_DB = $(RESULTS_DIR)/6_final.odb
 .PHONY: signoff final_checks
 signoff: gds views
 	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
-	  $(MAKE) -k final_checks CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) REGFILE_DB=$(FINAL_DB); checks=$$?; \
+	  $(MAKE) -k final_checks CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) REGFILE_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
+	    CLOCK_SPEF=$(RESULTS_DIR)/6_final.spef; checks=$$?; \
 	  exit $$(( status || checks ))
 
 final_checks: own_checks check_floorplan count_slvt

@@ -1,11 +1,13 @@
-.PHONY: own_checks four_state fill_latency regfile_read scan_flush
-own_checks: four_state fill_latency regfile_read scan_flush
+.PHONY: own_checks four_state fill_latency regfile_read scan_flush clock_tree
+own_checks: four_state fill_latency regfile_read scan_flush clock_tree
 
 CHECK_RTL     ?= $(sort $(wildcard rtl/*.sv))
 BENCH_MODELS   = $(wildcard tb/models/*.sv) tests/icg_model.sv
 REGFILE_DB    ?= $(RESULTS_DIR)/3_2_place.odb
 REGFILE_SDC   ?= $(FUNC_SDC)
 SCAN_DB       ?= $(RESULTS_DIR)/3_2_place.odb
+CLOCK_DB      ?= $(RESULTS_DIR)/4_1_cts.odb
+CLOCK_SPEF    ?=
 
 four_state:
 	@scripts/icarus_bench.sh four_state four_state_tb $(CHECK_RTL) $(BENCH_MODELS) tests/four_state_tb.sv
@@ -24,3 +26,10 @@ regfile_read:
 
 scan_flush:
 	@scripts/scan_flush.sh $(SCAN_DB)
+
+# CLOCK_SKEW_LIMIT_PS below the plan's 35 ps is only for showing the check fail
+clock_tree:
+	@mkdir -p build/checks/clock_tree
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(if $(CLOCK_SKEW_LIMIT_PS),CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)) \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > build/checks/clock_tree/clock_tree.log 2>&1; \
+	  scripts/verdict.sh clock_tree build/checks/clock_tree/clock_tree.log $$?

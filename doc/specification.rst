@@ -1643,6 +1643,10 @@ module, so each cell keeps its unit's name. Assertions are removed. Adders and
 multipliers are left to the generic mapping (Booth multipliers) and ABC, with
 no adder cell map, and ABC maps for delay against 943 ps. Only LVT cells are
 used, without the platform's *xp* and *x1p* cells.
+Every constant bit gets a tie cell of its own, so that a constant output of
+a module is driven by its tie and never by a buffer. Buffers are inserted
+only where one port passes another through. Placement then splits the ties
+so that each load has one beside it.
 
 Corners and flavours
 ^^^^^^^^^^^^^^^^^^^^

@@ -1,7 +1,9 @@
 # design
 export DESIGN       = corydalis_ftb
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-export THREADS      = 8
+export THREADS      = 4
+# the detailed router alone runs wider; results repeat exactly only at the same counts
+export ROUTE_THREADS = 8
 
 # libraries
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
