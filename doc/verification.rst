@@ -90,9 +90,9 @@ bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or ``SAMPLES`` at
 Own checks
 ----------
 
-Four checks of the project stand beside the sign-off command and cover what
+Five checks of the project stand beside the sign-off command and cover what
 it does not measure. Each is a make target in ``checks.mk``, and
-``make own_checks`` runs all four. A target prints one PASS or FAIL line for
+``make own_checks`` runs all five. A target prints one PASS or FAIL line for
 each item and exits with an error on any failure. A check that cannot run,
 because a tool, database or report is missing or a simulation stops early,
 fails. Outputs and logs are written under ``build/checks/``. Each was seen to
@@ -137,6 +137,15 @@ Target            What it holds                                       Latest res
                   marker must leave each ``scan_out`` after exactly
                   the traced length, inverted when the count of
                   flops and inverters on the chain is odd.
+``clock_tree``    OpenSTA reads a database after the clock tree       FAIL on the flow's tree: 98.8 ps on
+                  (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   ``clk`` over registers and SRAMs,
+                  names one and placement parasitics otherwise, at    32.1 ps on ``hclk``. Insertion delay
+                  the slow corner. For each clock it gives the        is reported, since no limit is set.
+                  minimum, mean and maximum late arrival at the
+                  register clock pins, and at the SRAM clock pins
+                  for ``clk``. The spread over both must be at most
+                  35 ps. The worst launch-to-capture skew of real
+                  setup and hold paths is reported too.
 ================  ==================================================  ========================================
 
 The checks read the placed database until a routed one exists, so their

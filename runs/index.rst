@@ -22,6 +22,12 @@ tree, fed chains (RF 12)   4_1_cts      +7.1      0         -2.7       not run  
 tree, tlast reset          4_1_cts      +7.2      0         -4.8       not run   n/a   9,303            clock-tree.rst
 first global route         5_1_grt      +9.9      0         -21.6      0         n/a   9,616            global-route.rst
 second global route        5_1_grt      +2.9      0         +9.9       0         n/a   9,602            global-route.rst
+first detailed route       5_2_route    n/a       n/a       n/a        0         3,552 stopped          constant-ties.rst
+skew trial 10, tree        4_1_cts      +10.2     0         +6.9       not run   n/a   not recorded     clock-skew.rst
+skew trial 10, global      5_1_grt      n/a       n/a       -62.6      not run   n/a   stopped          clock-skew.rst
+tie per constant, placed   3_2_place    -43.9     -0.39     -13.4      not run   n/a   8,385            constant-ties.rst
+tie per constant, tree     4_1_cts      +7.8      0         -4.0       not run   n/a   9,340            constant-ties.rst
+tie per constant, global   5_1_grt      +5.3      0         +5.7       0         n/a   9,546            constant-ties.rst
 =========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The sign-off trial on an

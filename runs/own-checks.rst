@@ -22,6 +22,9 @@ Target            Good input                  Bad input
 ``scan_flush``    PASS, eight chains          one SI disconnected in the database: FAIL,
                                               chain 1 cut after register 16. One SI tied
                                               to 0 in the netlist: FAIL, chain 1
+``clock_tree``    PASS on a trial tree,       the flow's tree: FAIL, 89.2 ps on ``clk``.
+                  31.9 ps and 24.7 ps         The trial tree with
+                                              ``CLOCK_SKEW_LIMIT_PS=25``: FAIL, 31.9 ps
 ================  ==========================  ===========================================
 
 Four-state reset
@@ -130,3 +133,20 @@ The checks ran on the placed database only. The clock tree, routing and
 extraction were not in this run, so the slacks are estimates and the scan
 chains have not been simulated on a routed netlist. The reset of one domain
 alone is left to the testbench.
+
+Clock skew and insertion delay
+------------------------------
+
+``make clock_tree`` was added later and run on three tree-stage databases
+with placement parasitics. On the tree of the flow as it stood (the run
+"tree, tlast reset")::
+
+    NOTE clock_tree clk insertion delay at SS over 8144 registers: min 359.5 ps, mean 403.8 ps, max 436.6 ps, spread 77.1 ps
+    NOTE clock_tree clk insertion delay at SS over 10 SRAMs: min 347.5 ps, mean 365.3 ps, max 383.4 ps, spread 36.0 ps
+    FAIL clock_tree clk skew 89.2 ps over 8154 registers and SRAMs at SS, limit 35.0 ps
+    PASS clock_tree hclk skew 34.4 ps over 566 registers at SS, limit 35.0 ps
+
+On the tree of the skew trial 10 (clock-skew.rst) both clocks passed, with
+31.9 ps on ``clk`` and 24.7 ps on ``hclk``. The same database with
+``CLOCK_SKEW_LIMIT_PS=25`` failed on ``clk`` at 31.9 ps. The check ignores a
+limit above 35 ps. Its parasitics branch for a SPEF file was not run here.
