@@ -880,11 +880,12 @@ Block, five streams               11,842 busy of 16,368 available
 
 Stage 5 is bound by the output port at one word per cycle. With
 ``m_axis_tready`` random at half duty a block takes 14,200 to 14,300 cycles.
-The figures come from ``model/cycle_model.py --rf-entries 12``. The RTL
-followed the model cycle for cycle on an undisturbed block before the fill
-requests were registered (10,580 cycles at 16 entries in both). Since then
-the RTL reads a few hundred cycles fewer at 16 entries (``BUSY`` 10,342 with
-ready high), and the model has not been brought back in step.
+The figures come from ``model/cycle_model.py --rf-entries 12`` for a block
+that runs beside the fill at the slower of the fill's two phases (11,779
+cycles at the other). The RTL follows the model cycle for cycle at 12, 16
+and 20 entries, with ready high, random or in square patterns
+(runs/cycle-model.rst). The ``BUSY`` register of a run's last block reads
+fewer cycles (11,462 at 12 entries), because no fill runs beside that block.
 
 Output queue
 ~~~~~~~~~~~~
@@ -907,7 +908,7 @@ every phase tried, it finishes every block for ``L`` up to 1,408 and overruns
 at 1,536 (with 16 entries, up to 1,536 and overruns at 1,664). A receiver that takes
 one word and then holds ready low for three cycles lets the port carry one
 word in four cycles while the engine has words, which is too slow: blocks are
-abandoned at every deadline and about 2,150 of the 2,560 words of each block
+abandoned at every deadline and about 2,048 of the 2,560 words of each block
 are sent.
 
 Overrun

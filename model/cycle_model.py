@@ -356,9 +356,14 @@ def input_timeline(samples, power_latency, phase, gap_rate, seed):
 
 
 def run_blocks(blocks, ready, rf_entries=16, phase=0, gap_rate=0.0,
-               power_latency=8, borrow=True, seed=1):
+               power_latency=8, borrow=True, seed=1, fill=True):
     samples = BLOCK_SAMPLES * (blocks + 1)
     claims, fill_conflicts, sample_ends = input_timeline(samples, power_latency, phase, gap_rate, seed)
+
+    # the last block of a bench run has no input behind it, so its fill is idle
+    if not fill:
+        claims = {}
+
     block_ready = [sample_ends[BLOCK_SAMPLES * (k + 1) - 1] for k in range(blocks + 1)]
     engine = Engine(rf_entries, borrow)
     output = Output()
@@ -471,6 +476,10 @@ def main():
         print(f"  stage {stage}: {low} to {high} cycles per stream, {total} per block")
     print(f"  busy cycles per block {result['busy']}, read port idle with room {engine.idle_reads // blocks}"
           f" per block")
+    result = run_blocks(blocks, ready_always, args.rf_entries, phase=1, borrow=borrow)
+    print(f"  phase 1: busy cycles per block {result['busy']}")
+    result = run_blocks(1, ready_always, args.rf_entries, borrow=borrow, fill=False)
+    print(f"  no fill beside the block: busy {result['busy']}")
     for entries in (12, 16, 20):
         for name, pattern in (("high", ready_always), ("random 50%", ready_random(0.5, 5))):
             result = run_blocks(2, pattern, entries, borrow=borrow)

@@ -9,9 +9,11 @@ the ready pattern at the port. It carries no data. It was written and run
 before the tree RTL, and the sequencer in ``rtl/ftb_tree_sequencer.sv``
 implements the same decisions, so the RTL and the model give the same busy
 figure (10,580 cycles) for a block that runs beside the fill with ready high.
+They still agree cycle for cycle after the fill requests were registered (see
+the check against the RTL below).
 
 The command was ``python3 model/cycle_model.py`` (three blocks, RF_ENTRIES 16,
-about six minutes). It printed, in part::
+30 seconds on one core). It printed, in part::
 
     fill against tree, 3 blocks, ready random at half duty
       phase 0 P 6: tree 44904 and fill 81920 bank accesses, tree-fill conflicts 0, fill-fill 0, busy [12980, 13030, 13066], overruns 0
@@ -28,6 +30,8 @@ about six minutes). It printed, in part::
       stage 4: 368 to 374 cycles per stream, 1860 per block
       stage 5: 511 to 514 cycles per stream, 2561 per block
       busy cycles per block [10580, 10580, 10580], read port idle with room 211 per block
+      phase 1: busy cycles per block [10620, 10620, 10620]
+      no fill beside the block: busy [10262]
       RF_ENTRIES 12, ready random 50%: busy [14201, 14301], overruns 0
       RF_ENTRIES 16, ready random 50%: busy [12972, 13040], overruns 0
       RF_ENTRIES 20, ready random 50%: busy [12760, 12730], overruns 0
@@ -135,10 +139,22 @@ Register file of 12 entries
 
 The block is built with ``RF_ENTRIES`` = 12, which brings the placed design
 nearest the planned 51,000 cells. ``python3 model/cycle_model.py
---rf-entries 12`` printed, in part::
+--rf-entries 12`` (25 seconds on one core) printed, in part::
+
+    fill against tree, 3 blocks, ready random at half duty
+      phase 0 P 8: tree 44898 and fill 81920 bank accesses, tree-fill conflicts 0, fill-fill 0, busy [14256, 14336, 14317], overruns 0
+      phase 1 P 8: tree 44898 and fill 81920 bank accesses, tree-fill conflicts 0, fill-fill 0, busy [14164, 14409, 14227], overruns 0
+      input gaps 20%: tree-fill conflicts 0, fill-fill 0, busy [14147], overruns 0
 
     cycle budget, RF_ENTRIES 12, ready always high
+      stage 1: 439 to 447 cycles per stream, 2213 per block
+      stage 2: 507 to 515 cycles per stream, 2555 per block
+      stage 3: 470 to 480 cycles per stream, 2374 per block
+      stage 4: 423 to 433 cycles per stream, 2144 per block
+      stage 5: 510 to 511 cycles per stream, 2553 per block
       busy cycles per block [11842, 11842, 11842], read port idle with room 198 per block
+      phase 1: busy cycles per block [11779, 11779, 11779]
+      no fill beside the block: busy [11462]
       RF_ENTRIES 12, ready random 50%: busy [14201, 14301], overruns 0
     ready low L cycles then high L cycles
       L 1024: longest busy 14050, overruns 0
@@ -146,6 +162,110 @@ nearest the planned 51,000 cells. ``python3 model/cycle_model.py
       L 1536: longest busy 16354, overruns 2
       longest low stretch sustained at half duty: 1408 (steps of 128)
 
-The specified stretch of 1,024 cycles is met with 384 cycles to spare, against
-512 with 16 entries. The top-level bench reads ``BUSY`` 14,595 in its
-workload run at 12 entries and 12,171 at 16.
+    ready high one cycle after each word, then low three
+      low fraction 0.28, busy [], overruns 3, words sent 6144 in 65554 cycles
+
+The fill against tree runs at 12 entries gave no tree-fill or fill-fill
+conflict at any phase and power latency, nor with input gaps. The specified
+stretch of 1,024 cycles is met with 384 cycles to spare, against 512 with 16
+entries. The adversarial receiver lets 2,048 words of each block through,
+against about 2,150 with 16 entries. The top-level bench reads ``BUSY``
+14,595 in its workload run at 12 entries and 12,171 at 16. Those are figures
+of the last block of the run, with ready low in random stretches and no fill
+beside the block, and the model gives the same when it is driven in the same
+way (see below).
+
+Check against the RTL
+---------------------
+
+The fill requests now leave ``ftb_fill`` from registers, and a channel's
+powers reach the buffer 10 or 11 cycles after its last quad. The RTL was
+measured again at 12 entries because the model was thought to have fallen a
+few hundred cycles behind it.
+
+The measurement used a copy of ``tb/ftb_tb.sv`` with one added run, the
+workload with ``m_axis_tready`` always 1, and probes on
+``u_back.u_sequencer`` that print ``count_busy`` when each block finishes,
+the cycles of each stage of each stream, and the fill's phase bit at each
+``sample_end`` that completes a block. It was built with Verilator 5.046
+(``--binary --timing --threads 1``) over ``rtl/``, ``tb/models/`` and
+``tests/icg_model.sv`` for each value of ``RF_ENTRIES``. A pause of one cycle
+in the input moves the sample ends to the other phase. Phase 0 of the model
+is the input timing at which the phase bit is 1 in the cycle of that
+``sample_end``. For other ready patterns the model was driven with the
+ready trace of the RTL run, aligned on the ``sample_end`` that completes block
+0, and the last block was modelled without fill, because the bench stops
+the input after sample 256. The copy of the bench is not kept in the
+repository. At 12 entries the RTL printed, in part::
+
+    PROBE block_ready at cycle 16375 overruns 0 phase 1
+    PROBE busy 11842 at cycle 28232
+    PROBE block_ready at cycle 32759 overruns 0 phase 1
+    PROBE busy 11842 at cycle 44616
+    PROBE block_ready at cycle 49143 overruns 0 phase 1
+    PROBE busy 11842 at cycle 61000
+    PROBE block_ready at cycle 65527 overruns 0 phase 1
+    PROBE busy 11462 at cycle 77004
+    FIGURE tree_busy_cycles 11462
+    BENCH PASS
+
+=======================================  ==========  ==================================  =========
+Run                                      Entries     RTL busy per block                  Model
+=======================================  ==========  ==================================  =========
+ready high, phase 0                      12          11,842                              equal
+ready high, phase 1                      12          11,779                              equal
+ready high, last block without fill      12          11,462                              equal
+ready high, phase 0, phase 1, no fill    16          10,580, 10,620, 10,262              equal
+ready high, phase 0, phase 1, no fill    20          10,352, 10,353, 10,072              equal
+ready random at half duty, three runs    12          14,115 to 14,267, last 13,848       equal
+                                                     to 13,978
+``+test=workload``                       12          14,808, 14,449, 14,026, 14,595      equal
+``+test=workload``                       16          13,020, 12,048, 13,015, 12,171      equal
+ready low 1,408, high 1,408, 8 phases    12          at most 15,438, no overrun          equal
+ready low 1,536, high 1,536, 8 phases    12          one overrun in each of 2 phases     equal
+=======================================  ==========  ==================================  =========
+
+The cycles of every stage of every stream agree as well. In phase 0 at 12
+entries both give 447, 507, 480, 430 and 511 cycles for stages 1 to 5 of
+stream 0.
+
+No rule of the model differs from the RTL. The model already placed the fill
+where the RTL now puts it: the reads 10 or 11 cycles after
+``fill_notice``, the writes 1 or 2 cycles after ``power_valid``, each in
+the one of the two cycles that the fill owns on the bank, with P of 8 in the
+budget runs. The apparent gap came from comparing different blocks.
+``BUSY`` holds the last finished block, and the last block of a bench run
+has no fill beside it, so the tree has every bank cycle. The fill costs the
+tree 380 cycles per block at 12 entries in phase 0 (317 in phase 1) and 318
+at 16 (358 in phase 1). The budget also ran in phase 0 only, while the
+bench's input can fall in either phase, and at 12 entries phase 0 is the
+slower by 63 cycles. A figure of 10,342 cycles at 16 entries with ready high
+was quoted in the specification, but no run of the current RTL reproduced
+it. The unit bench of ``ftb_back`` (``+samples=192 +ready=100``) also gives
+10,580 beside the fill and 10,262 for the last block.
+
+The model's rules are unchanged. The cycle budget now also prints the busy
+figure in phase 1 and for a block without fill beside it
+(``run_blocks(..., fill=False)``), which is the figure that ``BUSY`` shows
+at the end of a bench run with ready high. Every figure the model printed
+before is the same.
+
+=========================================  ===========  ===========  ==================
+Figure at 12 entries                       Before       After        RTL
+=========================================  ===========  ===========  ==================
+busy, ready high, phase 0                  11,842       11,842       11,842
+busy, ready high, phase 1                  not printed  11,779       11,779
+busy, no fill beside the block             not printed  11,462       11,462
+busy, ready random at half duty            14,201,      14,201,      not run with this
+                                           14,301       14,301       pattern
+longest low stretch at half duty           1,408        1,408        1,408 held, 1,536
+                                                                     overran
+tree-fill conflicts                        0            0            0 (assertion)
+=========================================  ===========  ===========  ==================
+
+``count_stalls`` is tied to 0, so the RTL cannot count a tree-fill conflict.
+The ``no_shared_bank`` assertion in ``ftb_tf_buffer`` was compiled into every
+run above and into ``+test=workload`` and ``+test=gaps``, and never failed.
+The busy figures were not compared with the RTL under input gaps or framing
+errors, at power latencies of 6 and 7 (the top level has P of 8), or with the
+receiver that holds ready low for three cycles after each word.
