@@ -70,16 +70,48 @@ iterations and 817 buffers, when it was stopped. The global-route stage
 legalizes twice without locking the clock cells, which is a likely cause
 that was not confirmed.
 
+Clock cells locked through global routing
+-----------------------------------------
+
+The trial was then repeated on the placed database of the run with a tie
+for each constant bit, followed by ``flow/global_route_trial.tcl``, a copy
+of the global-route stage that locks every cell driving a clock net (2,770)
+through its two legalizations. The first hold repair at global route then
+converged, from 1,341 endpoints to +10.0 ps after 1,566 buffers, and the
+skew held::
+
+    NOTE clock_tree clk insertion delay at SS over 8144 registers: min 414.8 ps, mean 428.6 ps, max 444.8 ps, spread 30.0 ps
+    NOTE clock_tree clk insertion delay at SS over 10 SRAMs: min 411.1 ps, mean 419.2 ps, max 433.3 ps, spread 22.2 ps
+    PASS clock_tree clk skew 33.7 ps over 8154 registers and SRAMs at SS, limit 35.0 ps
+    PASS clock_tree hclk skew 22.3 ps over 566 registers at SS, limit 35.0 ps
+
+==========================  ==================  ======================
+Global route, same placing  Flow's tree         Balanced tree, locked
+==========================  ==================  ======================
+Skew, clk (regs and SRAMs)  98.8 ps (at tree)   33.7 ps
+Skew, hclk                  32.1 ps (at tree)   22.3 ps
+Setup WNS at SS             +5.3 ps             -7.3 ps, 12 endpoints
+Hold WNS at FF              +5.7 ps             +10.0 ps
+Hold buffers, all stages    7,956               11,342
+Design area                 23,894 um2          24,169 um2
+Routing usage               25.51%              25.60%, no overflow
+==========================  ==================  ======================
+
+The skew figures are on placement parasitics. The setup miss is inside
+beam lane 0 (``_0828_`` to ``_0934_``) and was left after the stage's
+repair. Its path was not read. This run was not taken on to
+detailed routing in time for the sign-off run, which used the flow's tree.
+
 Open
 ----
 
-The skew stays in ``signoff/pending``. The trial script is kept for the
-next attempt, which should lock the clock cells through the global-route
-stage as well. It runs in place of the tree stage with::
+The skew stays in ``signoff/pending``. The two trial scripts are kept for
+the flow's next tree. The tree stage runs with::
 
     make run_script SCRIPT=flow/cts_trial.tcl FLOW_DIR=build/skew_trial THREADS=4 \
       CLOCK_DELAY_BUFFER=BUFx2_ASAP7_75t_L CLOCK_DELAY_STEP_PS=24 CLOCK_SKEW_GOAL_PS=22 \
       CLOCK_BALANCE_PASSES=3 MACRO_CLOCK_LEAD_PS=0
 
 with the placed database copied into ``build/skew_trial/results/`` and the
-folders ``reports`` and ``logs`` made beside it.
+folders ``reports`` and ``logs`` made beside it, and the global-route stage
+with ``SCRIPT=flow/global_route_trial.tcl`` and the same settings.

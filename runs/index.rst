@@ -28,6 +28,7 @@ skew trial 10, global      5_1_grt      n/a       n/a       -62.6      not run  
 tie per constant, placed   3_2_place    -43.9     -0.39     -13.4      not run   n/a   8,385            constant-ties.rst
 tie per constant, tree     4_1_cts      +7.8      0         -4.0       not run   n/a   9,340            constant-ties.rst
 tie per constant, global   5_1_grt      +5.3      0         +5.7       0         n/a   9,546            constant-ties.rst
+balanced tree, global      5_1_grt      -7.3      -0.01     +10.0      0         n/a   9,821            clock-skew.rst
 =========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The sign-off trial on an
