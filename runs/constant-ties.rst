@@ -38,7 +38,7 @@ Synthesised cells        54,444                      54,445 (267 ties, 83 BUFx2)
 Scan netlist cell area   7,900.90 um2                7,894.09 um2
 Die                      253.53 x 169.02 um          253.53 x 169.02 um
 Placed setup WNS / TNS   -19.1 ps / -28.1 ps         -43.9 ps / -391.2 ps
-After tree, setup / hold +7.2 ps / -4.8 ps           +7.8 ps / -4.0 ps
+Tree, setup / hold       +7.2 ps / -4.8 ps           +7.8 ps / -4.0 ps
 Hold buffers at the tree 7,496                       7,654
 Global route, setup      +2.9 ps                     +5.3 ps
 Global route, hold (FF)  +9.9 ps                     +5.7 ps

@@ -6,30 +6,30 @@ Each row is one run of the flow on the RTL as it stood. Timing is at SS
 uncertainty and, before the clock tree, ideal clocks. Cell area includes taps.
 Runs that decided something have a record beside this table.
 
-=========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
-Run                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cell area (um2)  Record
-=========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
-stand-in bring-up          3_2_place    n/a       n/a       n/a        not run   n/a   7,000 assumed    floorplan-bringup.rst
-first RTL placement        3_2_place    -794.5    -104.1    -2.9       0         n/a   about 8,300      first-placement.rst
-second RTL placement       3_2_place    -199.9    -18.2     -11.8      0         n/a   about 8,300      first-placement.rst
-fill requests registered   3_1_global   -49.0     -2.1      -13.4      not run   n/a   not recorded     first-placement.rst
-third RTL placement        3_2_place    -39.8     -8.3      -3.0       not run   n/a   8,487            first-placement.rst
-fourth RTL placement       3_2_place    +13.9     0         -9.3       0         n/a   8,480            first-placement.rst
-RF_ENTRIES 12 placement    3_2_place    -27.7     -0.19     -13.3      not run   n/a   7,901 synth      rf12-placement.rst
-tree, leaf net at macro    4_1_cts      n/a       n/a       -148.3     not run   n/a   stopped          clock-tree.rst
-tree, buffer at macro pin  4_1_cts      +7.3      0         +0.9       not run   n/a   9,712            clock-tree.rst
-tree, fed chains (RF 12)   4_1_cts      +7.1      0         -2.7       not run   n/a   9,282            clock-tree.rst
-tree, tlast reset          4_1_cts      +7.2      0         -4.8       not run   n/a   9,303            clock-tree.rst
-first global route         5_1_grt      +9.9      0         -21.6      0         n/a   9,616            global-route.rst
-second global route        5_1_grt      +2.9      0         +9.9       0         n/a   9,602            global-route.rst
-first detailed route       5_2_route    n/a       n/a       n/a        0         3,552 stopped          constant-ties.rst
-skew trial 10, tree        4_1_cts      +10.2     0         +6.9       not run   n/a   not recorded     clock-skew.rst
-skew trial 10, global      5_1_grt      n/a       n/a       -62.6      not run   n/a   stopped          clock-skew.rst
-tie per constant, placed   3_2_place    -43.9     -0.39     -13.4      not run   n/a   8,385            constant-ties.rst
-tie per constant, tree     4_1_cts      +7.8      0         -4.0       not run   n/a   9,340            constant-ties.rst
-tie per constant, global   5_1_grt      +5.3      0         +5.7       0         n/a   9,546            constant-ties.rst
-balanced tree, global      5_1_grt      -7.3      -0.01     +10.0      0         n/a   9,821            clock-skew.rst
-=========================  ===========  ========  ========  =========  ========  ====  ===============  ===========================
+=========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
+Run                        Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cell area (um2)  Record
+=========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
+stand-in bring-up          3_2_place    n/a       n/a       n/a        not run   n/a     7,000 assumed    floorplan-bringup.rst
+first RTL placement        3_2_place    -794.5    -104.1    -2.9       0         n/a     about 8,300      first-placement.rst
+second RTL placement       3_2_place    -199.9    -18.2     -11.8      0         n/a     about 8,300      first-placement.rst
+fill requests registered   3_1_global   -49.0     -2.1      -13.4      not run   n/a     not recorded     first-placement.rst
+third RTL placement        3_2_place    -39.8     -8.3      -3.0       not run   n/a     8,487            first-placement.rst
+fourth RTL placement       3_2_place    +13.9     0         -9.3       0         n/a     8,480            first-placement.rst
+RF_ENTRIES 12 placement    3_2_place    -27.7     -0.19     -13.3      not run   n/a     7,901 synth      rf12-placement.rst
+tree, leaf net at macro    4_1_cts      n/a       n/a       -148.3     not run   n/a     stopped          clock-tree.rst
+tree, buffer at macro pin  4_1_cts      +7.3      0         +0.9       not run   n/a     9,712            clock-tree.rst
+tree, fed chains (RF 12)   4_1_cts      +7.1      0         -2.7       not run   n/a     9,282            clock-tree.rst
+tree, tlast reset          4_1_cts      +7.2      0         -4.8       not run   n/a     9,303            clock-tree.rst
+first global route         5_1_grt      +9.9      0         -21.6      0         n/a     9,616            global-route.rst
+second global route        5_1_grt      +2.9      0         +9.9       0         n/a     9,602            global-route.rst
+first detailed route       5_2_route    n/a       n/a       n/a        0         3,552   stopped          constant-ties.rst
+skew trial 10, tree        4_1_cts      +10.2     0         +6.9       not run   n/a     not recorded     clock-skew.rst
+skew trial 10, global      5_1_grt      n/a       n/a       -62.6      not run   n/a     stopped          clock-skew.rst
+tie per constant, placed   3_2_place    -43.9     -0.39     -13.4      not run   n/a     8,385            constant-ties.rst
+tie per constant, tree     4_1_cts      +7.8      0         -4.0       not run   n/a     9,340            constant-ties.rst
+tie per constant, global   5_1_grt      +5.3      0         +5.7       0         n/a     9,546            constant-ties.rst
+balanced tree, global      5_1_grt      -7.3      -0.01     +10.0      0         n/a     9,821            clock-skew.rst
+=========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The sign-off trial on an
 unrouted layout is in layout-trial.rst. The cycle model of the tree engine has
