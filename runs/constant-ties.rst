@@ -39,12 +39,12 @@ Scan netlist cell area   7,900.90 um2                7,894.09 um2
 Die                      253.53 x 169.02 um          253.53 x 169.02 um
 Placed setup WNS / TNS   -19.1 ps / -28.1 ps         -43.9 ps / -391.2 ps
 Tree, setup / hold       +7.2 ps / -4.8 ps           +7.8 ps / -4.0 ps
-Hold buffers at the tree 7,496                       7,654
+Hold buffers, tree       7,496                       7,654
 Global route, setup      +2.9 ps                     +5.3 ps
 Global route, hold (FF)  +9.9 ps                     +5.7 ps
 Routing usage            27.86%, no overflow         25.51%, no overflow
-Cells over slew limit    653                         0
-Cell area after routing  9,602 um2                   9,546 um2
+Pins over slew limit     653                         0
+Cell area, global route  9,602 um2                   9,546 um2
 =======================  ==========================  ==========================
 
 The placed setup figures differ because the placement moved, not because of
