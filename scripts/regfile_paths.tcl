@@ -19,9 +19,20 @@ proc result {passed text} {
   }
 }
 
-# operand registers: every flop on the gated operand clock
-set operand_clock [get_nets -of_objects [get_pins u_back/u_regfile/u_operand_gate/u_icg/GCLK]]
-set operand_cells [get_cells -of_objects [get_pins -of_objects $operand_clock -filter "direction==input"]]
+# operand registers: every flop on the gated operand clock, through the tree's buffers once it is built
+set operand_cells {}
+set pending [get_nets -of_objects [get_pins u_back/u_regfile/u_operand_gate/u_icg/GCLK]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==input"]] {
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    } else {
+      lappend operand_cells $cell
+    }
+  }
+}
 set operand_pins [get_pins -of_objects $operand_cells -filter "lib_pin_name==D"]
 result [expr {[llength $operand_pins] == 144}] "operand registers: [llength $operand_pins] of 144 found"
 
