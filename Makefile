@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill final gds views check_floorplan count_slvt picture run_script clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill final gds views check_floorplan count_slvt picture layout_picture run_script clean FORCE
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -174,6 +174,11 @@ clean:
 PICTURE_STAGE ?= 3_2_place
 picture:
 	$(OPENROAD_PYTHON) flow/picture.py $(RESULTS_DIR)/$(PICTURE_STAGE).odb $(REPORTS_DIR)/$(PICTURE_STAGE).png
+
+# routed layout picture: signal layers M2 to M7 and the macro outlines
+LAYOUT_LAYERS = 20/0,30/0,40/0,50/0,60/0,70/0,235/0
+layout_picture:
+	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_layout.png $(LAYOUT_LAYERS)
 
 # a script of one's own in the flow's settings, to look into a stage
 run_script:

@@ -1697,10 +1697,11 @@ repaired with SLVT allowed.
 Status
 ^^^^^^
 
-The flow has run through global routing on the current RTL with no overflow,
-a setup WNS of +2.9 ps at SS and a hold WNS of +9.9 ps at FF (routed
-parasitics, propagated clocks). The skew between registers is about 60 ps
-at SS against the 35 ps target. Detailed routing, fill, GDS, the hand-off
-views and the whole sign-off run have not yet been completed on it. The drop
-estimate above was run once by hand on a placed database and is not part of
-``make``. The ECO scripts are not written yet.
+The flow has run to GDS on the frozen RTL, and the whole sign-off run on
+the routed database ended open on five checks: the register match, the
+static drop, setup and hold, the clock slew and the data slew. Setup misses
+by 21.0 ps at SS on seven paths and hold by 5.4 ps at FF on three. The
+skew between registers and SRAMs is 140.5 ps on ``clk`` at SS on the
+extracted layout, against 35 ps. The static drop is 6.88% on VSS and 4.88%
+on VDD, against 3%, with 18 feed points a rail on M9. No ECO stage is in
+the flow yet.

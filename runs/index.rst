@@ -29,9 +29,13 @@ tie per constant, placed   3_2_place    -43.9     -0.39     -13.4      not run  
 tie per constant, tree     4_1_cts      +7.8      0         -4.0       not run   n/a     9,340            constant-ties.rst
 tie per constant, global   5_1_grt      +5.3      0         +5.7       0         n/a     9,546            constant-ties.rst
 balanced tree, global      5_1_grt      -7.3      -0.01     +10.0      0         n/a     9,821            clock-skew.rst
+tie per constant, routed   6_final      -21.0     -0.058    -5.4       0         0       9,387            first-signoff.rst
+ECO trials, three          5_4_eco      n/a       n/a       n/a        not run   n/a     stopped          first-signoff.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
-After the clock tree, timing uses propagated clocks. The sign-off trial on an
+After the clock tree, timing uses propagated clocks. The routed row is from
+the extracted database and equals the sign-off's slack, and its DRC column is
+the detailed router's count. The sign-off trial on an
 unrouted layout is in layout-trial.rst. The cycle model of the tree engine has
 its own record, cycle-model.rst, and
 the floorplan check run on a bad input has floorplan-check.rst, and the

@@ -7,53 +7,58 @@ trials with a tree. It is one flat ASAP7 hard macro, `corydalis_ftb`, with ten
 SRAM macros, a 32-bit AXI4-Stream input, a 64-bit AXI4-Stream output and an
 AHB-Lite slave, closed at 1.06 GHz.
 
-![Placed design](runs/placement.png)
+![Routed layout](runs/layout.png)
 
-*Detailed placement at RF_ENTRIES 12 (run "RF_ENTRIES 12 placement" in
-runs/index.rst). Grey: the eight buffer banks along the north edge and the two
-weight banks in the south-west corner. Red outline: the process-monitor
-keep-out. Yellow: fill logic in the bank channels. Light blue: beam array.
-Green: detector. Dark orange: register file and butterflies. Pink: sequencer
-and write buffer. Dark blue: output stage. Purple: fabric interface.*
+*Routed layout of the run "tie per constant, routed" in runs/index.rst, from
+its GDS: signal layers M2 to M7 and the outlines of the ten SRAM macros, with
+the eight buffer banks along the north edge and the two weight banks in the
+south-west corner. The picture is made by `make layout_picture`.*
 
-**State.** The design is not signed off. The RTL, the testbench, and the flow
-through clock tree and global routing are in place, and the bench, coverage,
-the mutant check and the early sign-off pass. Detailed routing, GDS and the
-whole sign-off run are the next work, and RTL freeze is not declared. Every
-known miss is listed in `signoff/pending`. The
-figures below come from main at the commit that adds this table; each names
-its run, and the layout figures come from the database of that run, not from
-a sign-off extraction.
+**State.** The design is not signed off. The block has been taken through
+the whole flow to GDS, and a whole sign-off run on the routed database
+(runs/first-signoff.rst) ended `SIGNOFF OPEN` with 23 checks passed and five
+open: rtl, ir, slack, clocks and electrical. Every miss is listed with its
+figure in `signoff/pending`. The largest are the static drop (6.88% on VSS
+against 3%), the clock slew at the fill banks' registers, the clock skew,
+and 21 ps of setup on seven paths into the buffer's bank-address registers.
 
 ## RTL freeze
 
-The RTL is frozen at the state of `rtl/` in this commit. The outline was then
-fixed from the scan netlist's standard-cell area, 7,894.09 um2
-(`CELL_AREA_UM2` in `flow/config.mk`), and the ten macros' 14,348 um2 at 53%
-starting utilization: a die of 253.53 by 169.02 um (42,851 um2) with a core of
-251.37 by 166.86 um. A later RTL change needs a reason from a report, a review
-or a failing test, and coverage stays in CI (`make function_check`).
+The RTL was frozen at commit b9c95ef. The outline was then fixed from the
+scan netlist's standard-cell area, 7,894.09 um2 (`CELL_AREA_UM2` in
+`flow/config.mk`), and the ten macros' 14,348 um2 at 53% starting
+utilization: a die of 253.53 by 169.02 um (42,851.6 um2) with a core of
+251.37 by 166.86 um. A later RTL change needs a reason from a report, a
+review or a failing test, and coverage stays in CI (`make function_check`).
 
 ## Targets and results
 
+The sign-off figures are from the recorded run of `signoff run` on the
+routed database of "tie per constant, routed" (`runs/signoff.csv`).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +2.9 ps after global route, propagated clocks (placed with ideal clocks: -27.7 ps) | runs/global-route.rst, second global route |
-| Hold at FF | 8 ps uncertainty | WNS +9.9 ps after global route | runs/global-route.rst, second global route |
-| Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
-| Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS -21.0 ps on 7 endpoints (open) | sign-off, routed |
+| Hold at FF | 8 ps uncertainty | WNS -5.4 ps on 3 endpoints (open) | sign-off, routed |
+| Clock slew at TT | 60 ps | 184.4 ps on 126 of 8,710 clock pins (open) | sign-off, routed |
+| Data slew at SS | 320 ps | 342.5 ps on 4 pins (open) | sign-off, routed |
+| Clock skew, registers and SRAMs | 35 ps | 140.5 ps on `clk`, 54.4 ps on `hclk` (open) | `make clock_tree`, routed and extracted |
+| Static IR drop per rail | 3% | 4.88% on VDD, 6.88% on VSS (open) | sign-off, routed |
+| Power on the workload | estimate | 86.4 mW, 62.2 mW of it in the SRAMs | sign-off, routed |
+| Output words per 8,192 cycles | at least 1,280 | 1,280 | sign-off bench, `+test=workload` |
+| Tree stalls from bank conflicts | 0 | 0 | sign-off bench, `+test=workload` |
 | Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
 | Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/cycle-model.rst |
 | Ready high one cycle in four | 1,280 words per 8,192 cycles | 1,070, every block overruns (open) | bench `+test=sparse_ready` |
-| Placed standard cells | about 51,000 | 57,822 (54,443 at synthesis) | RF_ENTRIES 12 placement |
-| Starting utilization | 53% | 53.04% | RF_ENTRIES 12 placement |
-| SLVT share | at most 25% | 0% at placement; 104 cells (0.2%) after global-route repair | `make count_slvt`, runs/global-route.rst |
-| Static IR drop per rail | 3% | 1.88% estimate before routing, not yet measured by the sign-off | doc/specification.rst, "Power grid" |
-| Line and branch coverage | 90% | 100% and 99.7% | `make function_check` |
+| Placed cells | about 51,000 | 70,315 with taps, tree and repair buffers (54,435 at synthesis) | sign-off, routed |
+| Utilization of the core | 53% at start | 56.97% routed | sign-off, routed |
+| SLVT share | at most 25% | 0.13% | `make count_slvt`, routed |
+| Line and branch coverage | 90% | 100% and 99.7% | sign-off coverage |
 | Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
-| Register-file read | one cycle, no exception | 144 operand registers, single-cycle, worst slack 314.8 ps placed | `make regfile_read` |
-| Scan chains | eight, none across a domain | 7 on `clk` of 1,163 or 1,164, 1 on `hclk` of 566, flushed | `make scan_flush` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make function_check` |
+| Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read`, routed |
+| Scan chains | eight, none across a domain | 7 on `clk`, 1 on `hclk`, each flushed | `make scan_flush`, routed netlist |
+| Mutants caught | 90% | 90% of 30 and 90% of 20 in control logic | sign-off mutants |
+| DRC and LVS | no class beyond a stock block's | pass, 17 stock rules only; LVS pass | sign-off, routed |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
@@ -77,11 +82,14 @@ checks, and `signoff --early` on the placed database.
 |---|---|
 | `make synth` | synthesised netlist, `build/flow/results/1_synth.v` |
 | `make place` | placed database, `build/flow/results/3_2_place.odb` |
+| `make cts`, `make global_route`, `make detail_route`, `make fill`, `make final` | later stages, one database each |
+| `make gds`, `make views` | GDS and the block's timing views |
+| `make signoff` | the block from a clean checkout to GDS, the whole `signoff` run, then `make final_checks` on the final database |
 | `make check_floorplan` | the placed design against the floorplan targets |
 | `make count_slvt` | share of SLVT cells |
-| `make picture` | placement picture |
-| `make cts`, `make global_route`, `make detail_route`, `make gds` | later stages, not yet run to the end |
-| `make own_checks` | four-state reset, fill latency, register-file read and scan flush checks (`checks.mk`) |
+| `make own_checks` | four-state reset, fill latency, register-file read, scan flush and clock tree checks (`checks.mk`) |
+| `make clock_tree` | clock skew and insertion delay at SS, on the database named by `CLOCK_DB` |
+| `make picture`, `make layout_picture` | placement picture and routed layout picture |
 
 ## Layout of the repository
 
