@@ -50,7 +50,10 @@ Power
 
 The supply pins are the M9 straps of ``VDD`` and ``VSS``, the top layer of the
 block's M8 and M9 mesh. The chip grid must connect to every strap. The LEF view
-gives their width, pitch and offset.
+gives their width, pitch and offset. The block's drop was judged with each
+rail landing on its straps through 16 um pads on an array of 21.6 by 42.3 um,
+the rails alternating along each row and from row to row, so the chip grid
+must land on the straps at least that densely.
 
 The static IR-drop budget of 3% per rail covers the path from the bumps to the
 cells, and the drops in the chip grid and in the block add. The block's share

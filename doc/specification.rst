@@ -1480,9 +1480,9 @@ M2     horizontal   0.018 um   0.54 um   cell rails
 M4     horizontal                        macro supply pins
 M5     vertical     0.12 um    5.4 um    straps, also across the macros
 M6     horizontal   0.288 um   5.4 um    straps
-M7     vertical     0.544 um   21.6 um   risers between M6 and M8
-M8     horizontal   1.6 um     21.6 um   mesh
-M9     vertical     1.6 um     21.6 um   mesh and supply pins
+M7     vertical     0.544 um   10.8 um   risers between M6 and M8
+M8     horizontal   1.6 um     10.8 um   mesh
+M9     vertical     1.6 um     10.8 um   mesh and supply pins
 =====  ===========  =========  ========  ===================================
 
 Each pitch holds one strap of each net. M5 straps cross every macro, where a
@@ -1492,6 +1492,11 @@ because the generator's default via arrays break the kit's spacing rules
 there. M8 and M9 have no resistance in the platform's tables, so the flow
 sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules to allow
 drop analysis.
+
+The sign-off feeds each rail where the parent's grid lands on the M9 straps,
+through 16 um pads on an array of 21.6 by 42.3 um. The rails alternate along
+each row and from row to row, which gives 24 pads a rail, and each pad feeds
+its strap at four points 4 um apart.
 
 Static drop is limited to 3% of the supply. The estimate below uses the
 placed design, an input activity of 0.2, the fakeram views' own power and
@@ -1687,12 +1692,28 @@ Both trees use a wire model on M5 and BUFx4 to BUFx12 buffers. The ten
 macro clock pins are taken off the tree before it is built. Each pin lies at
 the far end of its macro's pin edge, so it is fed by a chain of BUFx4 that
 starts beside the driver of a tree net and has a repeater every 60 um, which
-keeps the long wire off the trunk. The tree builder balances the 53 clock
-gates of ``clk`` against the free registers only coarsely, so a gate whose
-registers arrive early gets BUFx2 delay buffers ahead of its clock pin, one
-for every 20 ps. After the tree the SDC is read again, so the port budgets
-count from the mean clock arrival, and setup at SS and hold at FF are
-repaired with SLVT allowed.
+keeps the long wire off the trunk.
+
+The tree builder balances gated branches against free ones only coarsely,
+so the flow balances the tree afterwards. The target of each clock is its
+latest register at SS less a goal of 22 ps, plus half a step. BUFx2 delay
+buffers of about 24 ps each are added from the root down, ahead of every
+buffer or clock gate whose registers are all early by whole steps, and a
+register that is still early after the first pass gets a buffer of its own.
+The SRAM feeds aim at the earliest register, take whole steps ahead of
+their first stage, and size that stage between BUFx2 and BUFx12 to take up
+the rest. A second pass runs on legal positions. The clock cells are then
+locked through timing repair and through every legalization of global
+routing, because legalizing beside thousands of hold buffers moved clock
+gates by up to 17 um.
+
+After the tree the SDC is read again, so the port budgets count from the
+built tree, and setup at SS and hold at FF are repaired with SLVT allowed
+for setup only. Hold repair at global routing is capped at 1,000
+iterations, because it can keep adding buffers without closing a few scan
+inputs between gated clocks. Each pin still short of the hold margin then
+gets a chain of BUFx2 of its own, one for every 10 ps, where its setup
+slack allows.
 
 Status
 ^^^^^^

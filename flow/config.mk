@@ -3,7 +3,7 @@ export DESIGN       = corydalis_ftb
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS      = 4
 # the detailed router alone runs wider; results repeat exactly only at the same counts
-export ROUTE_THREADS = 8
+export ROUTE_THREADS = 12
 
 # libraries
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -66,12 +66,17 @@ export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_REPEATER_UM = 60
-export GATE_DELAY_BUFFER  = BUFx2_ASAP7_75t_L
-export GATE_DELAY_STEP_PS = 20
-export GATE_BALANCE_PASSES = 3
+export CLOCK_DELAY_BUFFER   = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_STEP_PS  = 24
+export CLOCK_SKEW_GOAL_PS   = 22
+export CLOCK_BALANCE_PASSES = 3
+export MACRO_CLOCK_LEAD_PS  = 0
 export SETUP_VT_CELLS   = *_ASAP7_75t_SL
-export SETUP_MARGIN_PS  = 10
+export SETUP_MARGIN_PS  = 20
 export HOLD_MARGIN_PS   = 10
+export HOLD_REPAIR_ITERATIONS = 1000
+export HOLD_PAD_BUFFER  = BUFx2_ASAP7_75t_L
+export HOLD_PAD_STEP_PS = 10
 
 # routing
 export MIN_ROUTING_LAYER       = M2

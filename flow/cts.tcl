@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+detailed_placement
 
 # a leaf of the register tree is a net that a tree buffer drives and a flop reads
 proc leaf_nets {clock_net} {
@@ -62,72 +63,140 @@ read_constraints
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# the tree builder leaves most gated groups earlier than the free registers, which costs hold
-# buffers on every path from a gated register to a free one, so each early group gets delay
-# buffers ahead of its clock gate
-proc clock_sinks {net} {
-  set registers {}
-  set gates {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master]} {
-        lappend registers [$inst getName]/CLK
-      } elseif {[string match ICG* $master]} {
-        lappend gates $inst
-      } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
+# the tree builder balances gated branches against free ones coarsely, and its leaves spread over
+# 60 ps at slow, so delay buffers are added top-down toward a common target: a branch whose registers
+# are all early by whole steps takes them ahead of its own buffer or gate, and the rest is rounded at
+# the leaf
+proc branch_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend loads register $iterm
+    } elseif {([string match BUF* $master] || [string match ICG* $master]) && [[branch_output $inst] getNet] ne "NULL"} {
+      lappend loads branch $iterm
     }
   }
-  return [list $registers $gates]
+  return $loads
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# latest register arrival below each load pin of the tree
+proc latest_below {net} {
+  global latest arrivals
+  set worst ""
+  foreach {kind iterm} [tree_loads $net] {
+    if {$kind eq "register"} {
+      set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+      lappend arrivals $arrival
+    } else {
+      set arrival [latest_below [[branch_output [$iterm getInst]] getNet]]
+    }
+    if {$arrival eq ""} {
+      continue
+    }
+    dict set latest [pin_name $iterm] $arrival
+    if {$worst eq "" || $arrival > $worst} {
+      set worst $arrival
+    }
   }
-  return [expr {$total / max(1, [llength $pins])}]
+  return $worst
 }
 
-set delay_index 0
-foreach root {clk hclk} {
-  lassign [clock_sinks [$block findNet $root]] free gates
-  for {set pass 0} {$pass < $::env(GATE_BALANCE_PASSES)} {incr pass} {
-    set target [mean_arrival $free]
+proc add_delay {iterm count} {
+  global dbu delay_index
+  set inst [$iterm getInst]
+  set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins [pin_name $iterm]] \
+      -location $location -buffer_name clkbuf_delay_$delay_index -net_name clknet_delay_$delay_index
+    incr delay_index
+  }
+}
+
+# a register on a leaf net gets a delay of its own only after the first pass, because a leaf can spread
+# over 12 ps along its wire; a buffer ahead of one register adds nearer 30 ps than a step, so it is
+# used only from three quarters of a step
+proc place_delay {net target added} {
+  global latest inserted pass
+  set step $::env(CLOCK_DELAY_STEP_PS)
+  set loads [tree_loads $net]
+  set branched [expr {[lsearch -exact $loads branch] >= 0}]
+  foreach {kind iterm} $loads {
+    if {![dict exists $latest [pin_name $iterm]] || ($kind eq "register" && !$branched && $pass == 0)} {
+      continue
+    }
+    set early [expr {$target - [dict get $latest [pin_name $iterm]] - $added}]
+    if {$kind eq "register"} {
+      set count [expr {max(0, int(floor($early / $step + 0.25)))}]
+      add_delay $iterm $count
+      incr inserted $count
+      continue
+    }
+    set output [[branch_output [$iterm getInst]] getNet]
+    if {[lsearch -exact [tree_loads $output] branch] < 0} {
+      set count [expr {max(0, int(round($early / $step)))}]
+    } else {
+      set count [expr {max(0, int(floor($early / $step)))}]
+    }
+    add_delay $iterm $count
+    incr inserted $count
+    place_delay $output $target [expr {$added + $count * $step}]
+  }
+}
+
+proc balance {root target first last} {
+  global latest arrivals inserted pass
+  set net [[ord::get_db_block] findNet $root]
+  for {set pass $first} {$pass < $last} {incr pass} {
+    set latest [dict create]
+    set arrivals {}
+    latest_below $net
     set inserted 0
-    foreach gate $gates {
-      set gated [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
-      set early [expr {$target - [mean_arrival $gated]}]
-      set count [expr {int(round($early / $::env(GATE_DELAY_STEP_PS)))}]
-      for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -buffer_cell $::env(GATE_DELAY_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
-          -location [lmap value [$gate getLocation] {expr {$value / double($dbu)}}] \
-          -buffer_name clkbuf_gate_delay_$delay_index -net_name clknet_gate_delay_$delay_index
-        incr delay_index
-        incr inserted
-      }
-    }
+    place_delay $net $target 0.0
     estimate_parasitics -placement
-    puts "clock: $root pass $pass, target [format %.1f $target] ps, $inserted delay buffers ahead of clock gates"
+    set latest [dict create]
+    set arrivals {}
+    latest_below $net
+    set low [tcl::mathfunc::min {*}$arrivals]
+    puts [format "clock: %s pass %d, target %.1f ps, %d delay buffers, registers %.1f to %.1f ps at slow" \
+      $root $pass $target $inserted $low [tcl::mathfunc::max {*}$arrivals]]
     if {$inserted == 0} {
       break
     }
   }
+  return $low
+}
+
+set delay_index 0
+set step $::env(CLOCK_DELAY_STEP_PS)
+set clock_target [dict create]
+set clock_low [dict create]
+
+# the target lies half a step above the latest register less the goal, so that rounding at the leaves
+# keeps every register within the goal
+foreach root {clk hclk} {
+  set latest [dict create]
+  set arrivals {}
+  dict set clock_target $root [expr {[latest_below [$block findNet $root]] - $::env(CLOCK_SKEW_GOAL_PS) + 0.5 * $step}]
+  dict set clock_low $root [balance $root [dict get $clock_target $root] 0 $::env(CLOCK_BALANCE_PASSES)]
 }
 
 # each macro is fed by a chain of buffers that starts beside the driver of a tree net and ends beside
 # its clock pin, so that the long wire to the pin never loads the register tree; the chain starts
 # on the net above the leaf nearest the pin and moves up the tree while the macro is later than the
-# registers' mean
+# target
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set repeater_distance [expr {round($::env(MACRO_CLOCK_REPEATER_UM) * $dbu)}]
 
@@ -199,7 +268,9 @@ foreach {iterm root_name} $macro_clocks {
 }
 global_connect
 
-set target [mean_clock_arrival clk slow]
+# the macros are aimed at the earliest registers, because each of their inputs needs about 50 ps of
+# hold and a later macro clock costs hold buffers on every one of them
+set target [expr {[dict get $clock_low clk] - $::env(MACRO_CLOCK_LEAD_PS)}]
 for {set pass 0} {$pass < 10} {incr pass} {
   estimate_parasitics -placement
   set moved 0
@@ -208,7 +279,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     set arrival [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
     set driver [driver_of $tap]
     set upper [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
-    if {$arrival > $target && $upper ne "NULL" && [llength [$upper getBTerms]] == 0} {
+    if {$arrival > $target + 0.5 * $step && $upper ne "NULL" && [llength [$upper getBTerms]] == 0} {
       remove_feed $iterm
       build_feed $iterm $upper $name
       set tap $upper
@@ -223,11 +294,61 @@ for {set pass 0} {$pass < 10} {incr pass} {
   global_connect
 }
 estimate_parasitics -placement
-foreach {iterm name tap} $feeds {
-  set macro [$iterm getInst]
-  puts [format "clock: %s from %s, arrival %.1f ps at slow against a mean of %.1f ps" [$macro getName] \
-    [$tap getName] [get_property [get_pins [$macro getName]/clk] arrival_max_rise] $target]
+
+# an early feed gets whole steps of delay ahead of its first stage, and the size of that stage,
+# which spans about a step between BUFx2 and BUFx12, takes up the rest
+proc tune_feeds {target} {
+  global feeds step
+  set block [ord::get_db_block]
+  set padded 0
+  foreach {iterm name tap} $feeds {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
+    set count [expr {int(ceil(($target - $arrival) / $step))}]
+    add_delay [[$block findInst clkbuf_macro_${name}_0] findITerm A] $count
+    incr padded [expr {max(0, $count)}]
+  }
+  estimate_parasitics -placement
+
+  # every first stage takes each size in turn, because a swapped cell has no parasitics until the
+  # next estimate
+  set cells [concat $::env(CTS_BUFFERS) $::env(CLOCK_DELAY_BUFFER)]
+  set best [dict create]
+  foreach cell $cells {
+    foreach {iterm name tap} $feeds {
+      [$block findInst clkbuf_macro_${name}_0] swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    foreach {iterm name tap} $feeds {
+      set error [expr {abs([get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise] - $target)}]
+      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list $cell $error]
+      }
+    }
+  }
+  foreach {iterm name tap} $feeds {
+    [$block findInst clkbuf_macro_${name}_0] swapMaster [[ord::get_db] findMaster [lindex [dict get $best $name] 0]]
+  }
+  estimate_parasitics -placement
+  foreach {iterm name tap} $feeds {
+    puts [format "clock: %s from %s, %s first, arrival %.1f ps at slow against a target of %.1f ps" \
+      [[$iterm getInst] getName] [$tap getName] [lindex [dict get $best $name] 0] \
+      [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise] $target]
+  }
+  puts "clock: $padded delay buffers ahead of macro feeds"
 }
+
+tune_feeds $target
+
+# legalizing moves the stacked delay buffers and the feed stages, which shifted macros by up to 30 ps,
+# so the tree gets one more pass on legal positions
+detailed_placement
+estimate_parasitics -placement
+foreach root {clk hclk} {
+  dict set clock_low $root [balance $root [dict get $clock_target $root] 1 2]
+}
+tune_feeds [expr {[dict get $clock_low clk] - $::env(MACRO_CLOCK_LEAD_PS)}]
+detailed_placement
+estimate_parasitics -placement
 
 report_clock_skew -setup
 report_clock_skew -hold
@@ -236,15 +357,38 @@ foreach clock {clk hclk} {
     [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
 
+# the tree is locked through repair, because legalizing beside thousands of hold buffers moved clock
+# gates by up to 17 um and their registers by 15 to 24 ps
+set tree_cells {}
+foreach root {clk hclk} {
+  set pending [list [$block findNet $root]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach {kind iterm} [tree_loads $net] {
+      if {$kind eq "branch"} {
+        lappend tree_cells [$iterm getInst]
+        lappend pending [[branch_output [$iterm getInst]] getNet]
+      }
+    }
+  }
+}
+foreach inst $tree_cells {
+  $inst setPlacementStatus LOCKED
+}
+
 # slew and capacitance, then setup with SLVT allowed, then hold with it barred again
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 unset_dont_use $::env(SETUP_VT_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 
 set_placement_padding -global -left $::env(DETAIL_PAD_SITES) -right $::env(DETAIL_PAD_SITES)
 detailed_placement
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -415,13 +415,14 @@ module ftb_tree_sequencer #(
     if (op_narrow) begin
       a_lane_select <= op_entry[0] ? 3'b100 : 3'b010;
       even_select <= op_entry[0] ? 6'b100000 : 6'b010000;
-      odd_select <= op_entry[0] ? 6'b100000 : 6'b010000;
     end else begin
       a_lane_select <= 3'b001;
       even_select <= 6'b000001 << (2'd3 - op_trial[1:0]);
-      odd_select <= 6'b000001 << (2'd3 - op_trial[1:0]);
     end
   end
+
+  // both halves align alike; one register serves them, since synthesis would merge two
+  assign odd_select = even_select;
 
   // operation tags down the read and add stages
   always_ff @(posedge clk) begin

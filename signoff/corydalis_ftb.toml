@@ -29,18 +29,60 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
 
-# the chip's bumps: each rail is fed on every other M9 strap of its net in three rows, a bump
-# pitch of 43.2 by 56.5 um, with the two rails staggered by one strap
+# the parent's supply lands on the M9 straps through 16 um pads on a 21.6 by 42.3 um array, the
+# rails alternating along each row and from row to row; each pad feeds its strap at four points
 [power]
 sources.VDD = [
-  ["M9", 9.68, 28.26], ["M9", 52.88, 28.26], ["M9", 96.08, 28.26], ["M9", 139.28, 28.26], ["M9", 182.48, 28.26], ["M9", 225.68, 28.26],
-  ["M9", 9.68, 84.78], ["M9", 52.88, 84.78], ["M9", 96.08, 84.78], ["M9", 139.28, 84.78], ["M9", 182.48, 84.78], ["M9", 225.68, 84.78],
-  ["M9", 9.68, 141.30], ["M9", 52.88, 141.30], ["M9", 96.08, 141.30], ["M9", 139.28, 141.30], ["M9", 182.48, 141.30], ["M9", 225.68, 141.30],
+  ["M9", 9.68, 15.13], ["M9", 9.68, 19.13], ["M9", 9.68, 23.13], ["M9", 9.68, 27.13],
+  ["M9", 52.88, 15.13], ["M9", 52.88, 19.13], ["M9", 52.88, 23.13], ["M9", 52.88, 27.13],
+  ["M9", 96.08, 15.13], ["M9", 96.08, 19.13], ["M9", 96.08, 23.13], ["M9", 96.08, 27.13],
+  ["M9", 139.28, 15.13], ["M9", 139.28, 19.13], ["M9", 139.28, 23.13], ["M9", 139.28, 27.13],
+  ["M9", 182.48, 15.13], ["M9", 182.48, 19.13], ["M9", 182.48, 23.13], ["M9", 182.48, 27.13],
+  ["M9", 225.68, 15.13], ["M9", 225.68, 19.13], ["M9", 225.68, 23.13], ["M9", 225.68, 27.13],
+  ["M9", 31.28, 57.38], ["M9", 31.28, 61.38], ["M9", 31.28, 65.38], ["M9", 31.28, 69.38],
+  ["M9", 74.48, 57.38], ["M9", 74.48, 61.38], ["M9", 74.48, 65.38], ["M9", 74.48, 69.38],
+  ["M9", 117.68, 57.38], ["M9", 117.68, 61.38], ["M9", 117.68, 65.38], ["M9", 117.68, 69.38],
+  ["M9", 160.88, 57.38], ["M9", 160.88, 61.38], ["M9", 160.88, 65.38], ["M9", 160.88, 69.38],
+  ["M9", 204.08, 57.38], ["M9", 204.08, 61.38], ["M9", 204.08, 65.38], ["M9", 204.08, 69.38],
+  ["M9", 247.28, 57.38], ["M9", 247.28, 61.38], ["M9", 247.28, 65.38], ["M9", 247.28, 69.38],
+  ["M9", 9.68, 99.64], ["M9", 9.68, 103.64], ["M9", 9.68, 107.64], ["M9", 9.68, 111.64],
+  ["M9", 52.88, 99.64], ["M9", 52.88, 103.64], ["M9", 52.88, 107.64], ["M9", 52.88, 111.64],
+  ["M9", 96.08, 99.64], ["M9", 96.08, 103.64], ["M9", 96.08, 107.64], ["M9", 96.08, 111.64],
+  ["M9", 139.28, 99.64], ["M9", 139.28, 103.64], ["M9", 139.28, 107.64], ["M9", 139.28, 111.64],
+  ["M9", 182.48, 99.64], ["M9", 182.48, 103.64], ["M9", 182.48, 107.64], ["M9", 182.48, 111.64],
+  ["M9", 225.68, 99.64], ["M9", 225.68, 103.64], ["M9", 225.68, 107.64], ["M9", 225.68, 111.64],
+  ["M9", 31.28, 141.89], ["M9", 31.28, 145.89], ["M9", 31.28, 149.89], ["M9", 31.28, 153.89],
+  ["M9", 74.48, 141.89], ["M9", 74.48, 145.89], ["M9", 74.48, 149.89], ["M9", 74.48, 153.89],
+  ["M9", 117.68, 141.89], ["M9", 117.68, 145.89], ["M9", 117.68, 149.89], ["M9", 117.68, 153.89],
+  ["M9", 160.88, 141.89], ["M9", 160.88, 145.89], ["M9", 160.88, 149.89], ["M9", 160.88, 153.89],
+  ["M9", 204.08, 141.89], ["M9", 204.08, 145.89], ["M9", 204.08, 149.89], ["M9", 204.08, 153.89],
+  ["M9", 247.28, 141.89], ["M9", 247.28, 145.89], ["M9", 247.28, 149.89], ["M9", 247.28, 153.89],
 ]
 sources.VSS = [
-  ["M9", 28.08, 28.26], ["M9", 71.28, 28.26], ["M9", 114.48, 28.26], ["M9", 157.68, 28.26], ["M9", 200.88, 28.26], ["M9", 244.08, 28.26],
-  ["M9", 28.08, 84.78], ["M9", 71.28, 84.78], ["M9", 114.48, 84.78], ["M9", 157.68, 84.78], ["M9", 200.88, 84.78], ["M9", 244.08, 84.78],
-  ["M9", 28.08, 141.30], ["M9", 71.28, 141.30], ["M9", 114.48, 141.30], ["M9", 157.68, 141.30], ["M9", 200.88, 141.30], ["M9", 244.08, 141.30],
+  ["M9", 28.08, 15.13], ["M9", 28.08, 19.13], ["M9", 28.08, 23.13], ["M9", 28.08, 27.13],
+  ["M9", 71.28, 15.13], ["M9", 71.28, 19.13], ["M9", 71.28, 23.13], ["M9", 71.28, 27.13],
+  ["M9", 114.48, 15.13], ["M9", 114.48, 19.13], ["M9", 114.48, 23.13], ["M9", 114.48, 27.13],
+  ["M9", 157.68, 15.13], ["M9", 157.68, 19.13], ["M9", 157.68, 23.13], ["M9", 157.68, 27.13],
+  ["M9", 200.88, 15.13], ["M9", 200.88, 19.13], ["M9", 200.88, 23.13], ["M9", 200.88, 27.13],
+  ["M9", 244.08, 15.13], ["M9", 244.08, 19.13], ["M9", 244.08, 23.13], ["M9", 244.08, 27.13],
+  ["M9", 6.48, 57.38], ["M9", 6.48, 61.38], ["M9", 6.48, 65.38], ["M9", 6.48, 69.38],
+  ["M9", 49.68, 57.38], ["M9", 49.68, 61.38], ["M9", 49.68, 65.38], ["M9", 49.68, 69.38],
+  ["M9", 92.88, 57.38], ["M9", 92.88, 61.38], ["M9", 92.88, 65.38], ["M9", 92.88, 69.38],
+  ["M9", 136.08, 57.38], ["M9", 136.08, 61.38], ["M9", 136.08, 65.38], ["M9", 136.08, 69.38],
+  ["M9", 179.28, 57.38], ["M9", 179.28, 61.38], ["M9", 179.28, 65.38], ["M9", 179.28, 69.38],
+  ["M9", 222.48, 57.38], ["M9", 222.48, 61.38], ["M9", 222.48, 65.38], ["M9", 222.48, 69.38],
+  ["M9", 28.08, 99.64], ["M9", 28.08, 103.64], ["M9", 28.08, 107.64], ["M9", 28.08, 111.64],
+  ["M9", 71.28, 99.64], ["M9", 71.28, 103.64], ["M9", 71.28, 107.64], ["M9", 71.28, 111.64],
+  ["M9", 114.48, 99.64], ["M9", 114.48, 103.64], ["M9", 114.48, 107.64], ["M9", 114.48, 111.64],
+  ["M9", 157.68, 99.64], ["M9", 157.68, 103.64], ["M9", 157.68, 107.64], ["M9", 157.68, 111.64],
+  ["M9", 200.88, 99.64], ["M9", 200.88, 103.64], ["M9", 200.88, 107.64], ["M9", 200.88, 111.64],
+  ["M9", 244.08, 99.64], ["M9", 244.08, 103.64], ["M9", 244.08, 107.64], ["M9", 244.08, 111.64],
+  ["M9", 6.48, 141.89], ["M9", 6.48, 145.89], ["M9", 6.48, 149.89], ["M9", 6.48, 153.89],
+  ["M9", 49.68, 141.89], ["M9", 49.68, 145.89], ["M9", 49.68, 149.89], ["M9", 49.68, 153.89],
+  ["M9", 92.88, 141.89], ["M9", 92.88, 145.89], ["M9", 92.88, 149.89], ["M9", 92.88, 153.89],
+  ["M9", 136.08, 141.89], ["M9", 136.08, 145.89], ["M9", 136.08, 149.89], ["M9", 136.08, 153.89],
+  ["M9", 179.28, 141.89], ["M9", 179.28, 145.89], ["M9", 179.28, 149.89], ["M9", 179.28, 153.89],
+  ["M9", 222.48, 141.89], ["M9", 222.48, 145.89], ["M9", 222.48, 149.89], ["M9", 222.48, 153.89],
 ]
 
 [[allow]]
