@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill final gds views check_floorplan count_slvt picture layout_picture run_script clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill eco final gds views check_floorplan count_slvt picture layout_picture run_script clean FORCE
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -31,6 +31,7 @@ cts: $(RESULTS_DIR)/4_1_cts.odb
 global_route: $(RESULTS_DIR)/5_1_grt.odb
 detail_route: $(RESULTS_DIR)/5_2_route.odb
 fill: $(RESULTS_DIR)/5_3_fill.odb
+eco: $(RESULTS_DIR)/5_4_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 views: $(RESULTS_DIR)/$(DESIGN)_slow.lib $(RESULTS_DIR)/$(DESIGN)_fast.lib
@@ -47,7 +48,7 @@ define run
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR)
 	@rm -f $@
 	$(1) > $(LOGS_DIR)/$(2).log 2>&1 || { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
-	@grep -E '^(synth|scan|floorplan|pdn|place|clock|timing|route):|ERROR' $(LOGS_DIR)/$(2).log || true
+	@grep -E '^(synth|scan|floorplan|pdn|place|clock|timing|route|eco):|ERROR' $(LOGS_DIR)/$(2).log || true
 	@! grep -E '$(CONSTRAINT_FAULTS)' $(LOGS_DIR)/$(2).log || { rm -f $@; exit 1; }
 endef
 
@@ -138,9 +139,24 @@ $(STAMPS_DIR)/fill: FORCE $(RESULTS_DIR)/5_2_route.odb
 $(RESULTS_DIR)/5_3_fill.odb: $(STAMPS_DIR)/fill
 	$(call run,$(OPENROAD) flow/fill.tcl,5_3_fill)
 
+# extraction of the filled block, then the flavour ECO on it
+$(STAMPS_DIR)/extract: FORCE $(RESULTS_DIR)/5_3_fill.odb
+	$(call stamp,$(call settings,$(SETUP_VARS)),$(RESULTS_DIR)/5_3_fill.odb flow/setup.tcl flow/extract.tcl)
+
+$(RESULTS_DIR)/5_3_fill.spef: $(STAMPS_DIR)/extract
+	$(call run,$(OPENROAD) flow/extract.tcl,5_3_extract)
+
+ECO_VARS = $(SETUP_VARS) ECO_SWAP_ROUNDS ECO_SETUP_MARGIN_PS ECO_HOLD_GUARD_PS
+$(STAMPS_DIR)/eco: FORCE $(RESULTS_DIR)/5_3_fill.spef
+	$(call stamp,$(call settings,$(ECO_VARS)),$(RESULTS_DIR)/5_3_fill.odb $(RESULTS_DIR)/5_3_fill.spef flow/setup.tcl \
+	  flow/eco.tcl flow/report.tcl $(FUNC_SDC))
+
+$(RESULTS_DIR)/5_4_eco.odb: $(STAMPS_DIR)/eco
+	$(call run,$(OPENROAD) flow/eco.tcl,5_4_eco)
+
 # database, netlist and DEF, then extraction and the last timing report
-$(STAMPS_DIR)/final: FORCE $(RESULTS_DIR)/5_3_fill.odb
-	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS TAP_CELL),$(RESULTS_DIR)/5_3_fill.odb flow/setup.tcl flow/final.tcl \
+$(STAMPS_DIR)/final: FORCE $(RESULTS_DIR)/5_4_eco.odb
+	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS TAP_CELL),$(RESULTS_DIR)/5_4_eco.odb flow/setup.tcl flow/final.tcl \
 	  flow/report.tcl $(FUNC_SDC))
 
 $(RESULTS_DIR)/6_final.odb: $(STAMPS_DIR)/final

@@ -1624,11 +1624,13 @@ Make target         Script                        Result in ``build/flow/results
 ``place``           ``flow/detail_place.tcl``     ``3_2_place.odb``: design repair and legal
                                                   placement
 ``cts``             ``flow/cts.tcl``              ``4_1_cts.odb``: clock trees, macro clock
-                                                  feeds, gate balance, repair at both corners
+                                                  feeds, tree balance, repair at both corners
 ``global_route``    ``flow/global_route.tcl``     ``5_1_grt.odb``: routes, repair on routed
                                                   parasitics
 ``detail_route``    ``flow/detail_route.tcl``     ``5_2_route.odb``
 ``fill``            ``flow/fill.tcl``             ``5_3_fill.odb``
+``eco``             ``flow/extract.tcl``,         ``5_3_fill.spef``, then ``5_4_eco.odb``: SLVT
+                    ``flow/eco.tcl``              swaps on the worst setup paths
 ``final``           ``flow/final.tcl``            ``6_final.odb``, DEF, netlist
 ``gds``             KLayout ``def2stream.py``     ``6_final.gds``
 ``views``           ``flow/views.tcl``            Liberty for each corner and an abstract LEF
@@ -1718,11 +1720,12 @@ slack allows.
 Status
 ^^^^^^
 
-The flow has run to GDS on the frozen RTL, and the whole sign-off run on
-the routed database ended open on five checks: the register match, the
-static drop, setup and hold, the clock slew and the data slew. Setup misses
-by 21.0 ps at SS on seven paths and hold by 5.4 ps at FF on three. The
-skew between registers and SRAMs is 140.5 ps on ``clk`` at SS on the
-extracted layout, against 35 ps. The static drop is 6.88% on VSS and 4.88%
-on VDD, against 3%, with 18 feed points a rail on M9. No ECO stage is in
-the flow yet.
+The second whole sign-off run, on the routed block after the flavour ECO,
+passes setup at SS (+11.4 ps) and the static drop (1.44% on VDD, 1.16% on
+VSS). It is open on hold at FF (-5.0 ps on two SRAM address pins), on the
+clock slew at TT (237.4 ps on 196 register clock pins, from leaf buffers far
+from their registers), on the data slew after routing (63 pins at SS), and
+on the register match of 64 operand registers. The skew between registers
+and SRAMs is 127.4 ps on ``clk`` at SS on the extracted layout, against
+35 ps. The ECO swaps flavours only, since an ECO that adds cells needs a new
+route, which took as long as the first.

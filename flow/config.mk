@@ -87,6 +87,11 @@ export CAP_MARGIN              = 20
 export ROUTING_ADJUSTMENT      = 0.25
 export ROUTE_ITERATIONS        = 64
 
+# flavour ECO on the filled block
+export ECO_SWAP_ROUNDS     = 8
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_GUARD_PS   = 15
+
 # fill and hand-off
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export CELL_GDS   = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

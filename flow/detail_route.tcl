@@ -1,4 +1,6 @@
 source flow/setup.tcl
+# the shared setup pins the flow's thread count, and the router alone runs wider
+set_thread_count $::env(ROUTE_THREADS)
 set ::clock_tree_built 1
 load_stage 5_1_grt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

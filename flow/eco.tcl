@@ -2,53 +2,64 @@ source flow/setup.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 load_stage 5_3_fill
-
-# extracted parasitics, as in the final stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
-}
-foreach corner {slow fast} {
-  puts [format "eco: before, %s setup wns %.1f tns %.1f, hold wns %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner]]
-}
-
 set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
 
-# setup by flavour swaps alone, which keep every footprint and pin, so no wire moves; rebuffering
-# a routed net stopped on the global router's partial trees (RSZ-0074)
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $::env(SETUP_VT_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -match_cell_footprint -skip_buffering \
-  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down -verbose
-set_dont_use $::env(DONT_USE_CELLS)
-
-# a swap that changed a cell's size would need new wires
-set swapped 0
-foreach inst [$block getInsts] {
-  set before [dict get $masters [$inst getName]]
-  set after [$inst getMaster]
-  if {$before eq $after} {
-    continue
-  }
-  if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
-    utl::error FLW 12 "[$inst getName] changed size from [$before getName] to [$after getName]"
-  }
-  incr swapped
-}
-puts "eco: $swapped cells swapped to another flavour"
-
+# extracted parasitics of the filled block
 foreach corner {slow fast} {
-  puts [format "eco: after, %s setup wns %.1f tns %.1f, hold wns %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner]]
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fill.spef
 }
+report_stage 5_3_fill_extracted
+
+# cells on the worst setup paths take the SLVT flavour of the same footprint, which leaves every pin
+# and wire where it was; a cell on a path with little hold slack keeps its flavour
+proc faster_master {master} {
+  if {![string match *_ASAP7_75t_L $master]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+  if {$faster eq "NULL"} {
+    return ""
+  }
+  return $faster
+}
+
+set swapped 0
+for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN_PS)] {
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+  }
+  set cells {}
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set faster [faster_master [[$inst getMaster] getName]]
+    if {$faster eq "" || [lsearch -exact $cells $inst] >= 0} {
+      continue
+    }
+    set hold_slack [get_property $pin slack_min]
+    if {$hold_slack ne "" && $hold_slack < $::env(ECO_HOLD_GUARD_PS)} {
+      continue
+    }
+    lappend cells $inst
+  }
+  if {[llength $cells] == 0} {
+    break
+  }
+  foreach inst $cells {
+    $inst swapMaster [faster_master [[$inst getMaster] getName]]
+  }
+  incr swapped [llength $cells]
+  puts [format "eco: round %d, %d cells to SLVT, setup %.1f ps at slow, hold %.1f ps at fast" $round \
+    [llength $cells] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+puts "eco: $swapped cells swapped to SLVT"
+
 check_placement -verbose
 save_stage 5_4_eco

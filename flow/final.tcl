@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_stage 5_3_fill
+load_stage 5_4_eco
 global_connect
 
 # database before extraction, which drops the router's patches

@@ -102,16 +102,9 @@ beam lane 0 (``_0828_`` to ``_0934_``) and was left after the stage's
 repair. Its path was not read. This run was not taken on to
 detailed routing in time for the sign-off run, which used the flow's tree.
 
-Open
-----
+Outcome
+-------
 
-The skew stays in ``signoff/pending``. The two trial scripts are kept for
-the flow's next tree. The tree stage runs with::
-
-    make run_script SCRIPT=flow/cts_trial.tcl FLOW_DIR=build/skew_trial THREADS=4 \
-      CLOCK_DELAY_BUFFER=BUFx2_ASAP7_75t_L CLOCK_DELAY_STEP_PS=24 CLOCK_SKEW_GOAL_PS=22 \
-      CLOCK_BALANCE_PASSES=3 MACRO_CLOCK_LEAD_PS=0
-
-with the placed database copied into ``build/skew_trial/results/`` and the
-folders ``reports`` and ``logs`` made beside it, and the global-route stage
-with ``SCRIPT=flow/global_route_trial.tcl`` and the same settings.
+The two trial scripts then became the flow's tree and global-route stages,
+``flow/cts.tcl`` and ``flow/global_route.tcl``, with the trial's settings in
+``flow/config.mk``. Their first full run is recorded in second-signoff.rst.

@@ -5,10 +5,11 @@ The frozen RTL was taken through the flow to GDS with a tie for each
 constant bit (constant-ties.rst) and the flow's own clock tree, and
 ``signoff run signoff/corydalis_ftb.toml -j 12`` then ran every check on
 the routed database in both modes at every corner. The run took 20 minutes.
-The detailed router took 1 h 56 min on eight threads and ended with no
-violation after its fourth iteration (24,695 after the first, 4,375, 3,469,
-then 0). Extraction and the final report gave the same slacks as the
-sign-off, -21.0 ps at SS and -5.4 ps at FF.
+The detailed router took 1 h 56 min and ended with no violation after its
+fourth iteration (24,695 after the first, 4,375, 3,469, then 0). It was
+started with eight threads, but the shared setup script set the count back
+to the flow's four, which was found later. Extraction and the final report
+gave the same slacks as the sign-off, -21.0 ps at SS and -5.4 ps at FF.
 
 Verdict::
 

@@ -31,6 +31,13 @@ tie per constant, global   5_1_grt      +5.3      0         +5.7       0        
 balanced tree, global      5_1_grt      -7.3      -0.01     +10.0      0         n/a     9,821            clock-skew.rst
 tie per constant, routed   6_final      -21.0     -0.058    -5.4       0         0       9,387            first-signoff.rst
 ECO trials, three          5_4_eco      n/a       n/a       n/a        not run   n/a     stopped          first-signoff.rst
+balanced tree, tree        4_1_cts      +20.3     0         +9.0       not run   n/a     9,486            second-signoff.rst
+hold repair stuck, global  5_1_grt      n/a       n/a       -66.3      0         n/a     stopped          second-signoff.rst
+balanced tree, global      5_1_grt      +20.3     0         +3.4       0         n/a     9,791            second-signoff.rst
+balanced tree, routed      6_final      -21.0     -0.106    -5.0       0         0       9,632            second-signoff.rst
+balanced tree, ECO         6_final      +11.4     0         -5.0       0         0       9,632            second-signoff.rst
+leaves centred, tree       4_1_cts      +21.1     0         +7.2       not run   n/a     9,509            second-signoff.rst
+leaves centred, global     5_1_grt      -45.0     -0.205    -5.2       0         n/a     9,875            second-signoff.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from

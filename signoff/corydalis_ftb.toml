@@ -2,10 +2,14 @@ include = "signoff/corydalis_ftb.limits.toml"
 design = "design.json"
 patience = 12
 
+# the flow's build folder, which a trial run can point elsewhere with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -9,22 +9,24 @@ AHB-Lite slave, closed at 1.06 GHz.
 
 ![Routed layout](runs/layout.png)
 
-*Routed layout of the run "tie per constant, routed" in runs/index.rst, from
-its GDS: signal layers M2 to M7 and the outlines of the ten SRAM macros, with
-the eight buffer banks along the north edge and the two weight banks in the
-south-west corner. The picture is made by `make layout_picture`.*
+*Routed layout of the run "balanced tree, ECO" in runs/index.rst,
+from its GDS: signal layers M2 to M7 and the outlines of the ten SRAM macros,
+with the eight buffer banks along the north edge and the two weight banks in
+the south-west corner. The picture is made by `make layout_picture`.*
 
-**State.** The design is not signed off. The block has been taken through
-the whole flow to GDS, and a whole sign-off run on the routed database
-(runs/first-signoff.rst) ended `SIGNOFF OPEN` with 23 checks passed and five
-open: rtl, ir, slack, clocks and electrical. Every miss is listed with its
-figure in `signoff/pending`. The largest are the static drop (6.88% on VSS
-against 3%), the clock slew at the fill banks' registers, the clock skew,
-and 21 ps of setup on seven paths into the buffer's bank-address registers.
+**State.** The design is not signed off. The second whole sign-off run, on
+the routed block after a flavour ECO (runs/second-signoff.rst), passes setup
+and the static drop, which the first run missed. Still open are hold by
+5.0 ps on two SRAM address pins, the clock slew on leaf nets whose buffer
+lies far from its registers, the data slew on long nets after routing, the
+register match of 64 operand registers, and the clock skew. Every miss is
+listed with its figure in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL was frozen at commit b9c95ef. The outline was then fixed from the
+The RTL was frozen at commit b9c95ef. It changed once since, at commit
+27261e9, where the two equal alignment selects of the tree sequencer became
+one register, for the sign-off's register match (runs/first-signoff.rst). The outline was then fixed from the
 scan netlist's standard-cell area, 7,894.09 um2 (`CELL_AREA_UM2` in
 `flow/config.mk`), and the ten macros' 14,348 um2 at 53% starting
 utilization: a die of 253.53 by 169.02 um (42,851.6 um2) with a core of
@@ -34,31 +36,32 @@ review or a failing test, and coverage stays in CI (`make function_check`).
 ## Targets and results
 
 The sign-off figures are from the recorded run of `signoff run` on the
-routed database of "tie per constant, routed" (`runs/signoff.csv`).
+routed database of "balanced tree, ECO" (`runs/signoff.csv`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS -21.0 ps on 7 endpoints (open) | sign-off, routed |
-| Hold at FF | 8 ps uncertainty | WNS -5.4 ps on 3 endpoints (open) | sign-off, routed |
-| Clock slew at TT | 60 ps | 184.4 ps on 126 of 8,710 clock pins (open) | sign-off, routed |
-| Data slew at SS | 320 ps | 342.5 ps on 4 pins (open) | sign-off, routed |
-| Clock skew, registers and SRAMs | 35 ps | 140.5 ps on `clk`, 54.4 ps on `hclk` (open) | `make clock_tree`, routed and extracted |
-| Static IR drop per rail | 3% | 4.88% on VDD, 6.88% on VSS (open) | sign-off, routed |
-| Power on the workload | estimate | 86.4 mW, 62.2 mW of it in the SRAMs | sign-off, routed |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +11.4 ps | sign-off, routed |
+| Hold at FF | 8 ps uncertainty | WNS -5.0 ps on 2 endpoints (open) | sign-off, routed |
+| Clock slew at TT | 60 ps | 237.4 ps on 196 of 8,710 clock pins (open) | sign-off, routed |
+| Data slew | 320 ps | 464.0 ps at SS on 63 pins, also over at TT and FF (open) | sign-off, routed |
+| Clock skew, registers and SRAMs | 35 ps | 127.4 ps on `clk`, 57.9 ps on `hclk` (open) | `make clock_tree`, routed and extracted |
+| Static IR drop per rail | 3% | 1.44% on VDD, 1.16% on VSS | sign-off, routed |
+| Power on the workload | estimate | 87.0 mW, 62.2 mW of it in the SRAMs | sign-off, routed |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | sign-off bench, `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | sign-off bench, `+test=workload` |
 | Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
 | Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/cycle-model.rst |
 | Ready high one cycle in four | 1,280 words per 8,192 cycles | 1,070, every block overruns (open) | bench `+test=sparse_ready` |
-| Placed cells | about 51,000 | 70,315 with taps, tree and repair buffers (54,435 at synthesis) | sign-off, routed |
-| Utilization of the core | 53% at start | 56.97% routed | sign-off, routed |
-| SLVT share | at most 25% | 0.13% | `make count_slvt`, routed |
+| Placed cells | about 51,000 | 73,572 with taps, tree and repair buffers (54,402 at synthesis) | sign-off, routed |
+| Utilization of the core | 53% at start | 57.55% routed | sign-off, routed |
+| SLVT share | at most 25% | 0.29% | `make count_slvt`, routed |
 | Line and branch coverage | 90% | 100% and 99.7% | sign-off coverage |
 | Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
 | Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read`, routed |
 | Scan chains | eight, none across a domain | 7 on `clk`, 1 on `hclk`, each flushed | `make scan_flush`, routed netlist |
 | Mutants caught | 90% | 90% of 30 and 90% of 20 in control logic | sign-off mutants |
 | DRC and LVS | no class beyond a stock block's | pass, 17 stock rules only; LVS pass | sign-off, routed |
+| Register match against the RTL | every register | 64 of 9,404 differ (open) | sign-off rtl |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
@@ -82,7 +85,7 @@ checks, and `signoff --early` on the placed database.
 |---|---|
 | `make synth` | synthesised netlist, `build/flow/results/1_synth.v` |
 | `make place` | placed database, `build/flow/results/3_2_place.odb` |
-| `make cts`, `make global_route`, `make detail_route`, `make fill`, `make final` | later stages, one database each |
+| `make cts`, `make global_route`, `make detail_route`, `make fill`, `make eco`, `make final` | later stages, one database each; `make eco` swaps cells on the worst setup paths to SLVT |
 | `make gds`, `make views` | GDS and the block's timing views |
 | `make signoff` | the block from a clean checkout to GDS, the whole `signoff` run, then `make final_checks` on the final database |
 | `make check_floorplan` | the placed design against the floorplan targets |
