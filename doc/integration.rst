@@ -66,9 +66,9 @@ Item                       Figure                      Basis
 Buffer SRAMs (256x128)     3 mW each, 8 per instance   estimate
 Weight SRAMs (64x256)      4 mW each, 2 per instance   estimate
 SRAMs in all               32 mW per instance          estimate
-Standard cells             24.8 mW per instance        activity of the sustained
+Standard cells             24.9 mW per instance        activity of the sustained
                                                        run (``+test=workload``)
-Static IR drop, block      1.44% on VDD, 1.16% on VSS  sign-off, fed through the
+Static IR drop, block      1.42% on VDD, 1.08% on VSS  sign-off, fed through the
                                                        pads above, within the
                                                        1.5% target
 =========================  ==========================  ==========================
@@ -229,11 +229,11 @@ Figure                       Value                             Basis
 ===========================  ================================  ==========================
 SRAM area                    14,348 um² (8 of 16.72 by 84 um,  abstract model, estimate
                              2 of 33.25 by 46.8 um)
-Standard-cell area           9,632 um² routed                  sign-off
-Placed cells                 73,572 routed, taps included      sign-off
+Standard-cell area           9,716 um² routed                  sign-off
+Placed cells                 74,597 routed, taps included      sign-off
 SRAM clock to output         218 ps                            abstract model, estimate
 SRAM input setup and hold    50 ps                             abstract model, estimate
-Clock insertion delay        371.5 ps at SS                    sign-off
+Clock insertion delay        366.6 ps at SS                    sign-off
 Setup and hold slack         to be measured
 Scan chain lengths           to be measured
 Sustained output             to be measured                    target 1,280 words per

@@ -1696,6 +1696,13 @@ the far end of its macro's pin edge, so it is fed by a chain of BUFx4 that
 starts beside the driver of a tree net and has a repeater every 60 um, which
 keeps the long wire off the trunk.
 
+The tree builder moves leaf buffers off the macros, in places up to 70 um
+from their registers and into another bank channel. Each leaf buffer more
+than 15 um from the median of its registers is therefore moved back there
+with its dummy loads, and before every legalization of the tree stage the
+clock cells are seated on the nearest free sites within 5 um and locked, so
+that the other cells make room around them.
+
 The tree builder balances gated branches against free ones only coarsely,
 so the flow balances the tree afterwards. The target of each clock is its
 latest register at SS less a goal of 22 ps, plus half a step. BUFx2 delay
@@ -1721,11 +1728,11 @@ Status
 ^^^^^^
 
 The second whole sign-off run, on the routed block after the flavour ECO,
-passes setup at SS (+11.4 ps) and the static drop (1.44% on VDD, 1.16% on
-VSS). It is open on hold at FF (-5.0 ps on two SRAM address pins), on the
-clock slew at TT (237.4 ps on 196 register clock pins, from leaf buffers far
-from their registers), on the data slew after routing (63 pins at SS), and
-on the register match of 64 operand registers. The skew between registers
-and SRAMs is 127.4 ps on ``clk`` at SS on the extracted layout, against
-35 ps. The ECO swaps flavours only, since an ECO that adds cells needs a new
-route, which took as long as the first.
+passes setup at SS (+12.2 ps) and the static drop (1.42% on VDD, 1.08% on
+VSS). It is open on hold at FF (-6.6 ps on twelve SRAM address pins), on the
+clock slew at TT (116.6 ps on six register clock pins), on the data slew
+after routing (3 pins at SS, 1 at TT and 17 at FF), and on the register
+match of 64 operand registers. The skew between registers and SRAMs is
+117.4 ps on ``clk`` at SS on the extracted layout, against 35 ps. The ECO
+swaps flavours only, since an ECO that adds cells needs a new route, which
+took as long as the first.

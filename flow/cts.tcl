@@ -22,9 +22,173 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# the tree builder puts each buffer among its registers, and legalizing in the crowded bank channels
+# pushed leaf buffers up to 70 um away from them, so the clock cells are seated first on the nearest
+# free sites and held there while the other cells make room
+proc clock_drivers {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc seat_cells {cells} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::env(CLOCK_SEAT_REACH_UM) * [$block getDbUnitsPerMicron])}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    lappend blocked [$blockage getBBox]
+  }
+
+  set seated {}
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best ""
+    foreach row $rows {
+      lassign $row row_y row_left row_right
+      if {$x < $row_left || $x + $width > $row_right} {
+        continue
+      }
+      set distance [expr {abs($row_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [concat $distance $row]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $reach} {
+      continue
+    }
+    lassign $best distance row_y row_left row_right orient site
+    set seat [expr {$row_left + round(double($x - $row_left) / $site) * $site}]
+    set moved 1
+    while {$moved && [dict exists $taken $row_y]} {
+      set moved 0
+      foreach span [dict get $taken $row_y] {
+        lassign $span left right
+        if {$seat < $right && $seat + $width > $left} {
+          set seat [expr {$row_left + int(ceil(double($right - $row_left) / $site)) * $site}]
+          set moved 1
+        }
+      }
+    }
+    if {$seat + $width > $row_right || $seat - $x > $reach} {
+      continue
+    }
+    set clear 1
+    foreach box $blocked {
+      if {$seat < [$box xMax] && $seat + $width > [$box xMin] && $row_y < [$box yMax] && $row_y + $height > [$box yMin]} {
+        set clear 0
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    $inst setOrient $orient
+    $inst setLocation $seat $row_y
+    $inst setPlacementStatus LOCKED
+    dict lappend taken $row_y [list $seat [expr {$seat + $width}]]
+    lappend seated $inst
+  }
+  return $seated
+}
+
+# the tree builder moves leaf buffers off the macros, up to 70 um from their registers and often into
+# another bank channel, so each leaf buffer and the dummy loads beside it go back to the middle of
+# its registers before legalizing
+# the tree builder's dummy loads are buffers and inverters with a floating output
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc center_leaf_buffers {} {
+  set reach [expr {$::env(CLOCK_LEAF_REACH_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      } elseif {[dummy_load $inst]} {
+        lappend dummies $inst
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || [llength $xs] == 0} {
+      continue
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] from_x from_y
+    if {abs($x - $from_x) + abs($y - $from_y) < $reach} {
+      continue
+    }
+    $buffer setLocation $x $y
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+    }
+    incr moved
+  }
+  puts "clock: $moved leaf buffers moved to the middle of their registers"
+}
+
+proc legalize_around_clock {} {
+  set cells [clock_drivers]
+  set seated [seat_cells $cells]
+  puts "clock: [llength $seated] of [llength $cells] clock cells seated before legalizing"
+  detailed_placement
+  foreach inst $seated {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
-detailed_placement
+center_leaf_buffers
+legalize_around_clock
 
 # a leaf of the register tree is a net that a tree buffer drives and a flop reads
 proc leaf_nets {clock_net} {
@@ -341,13 +505,13 @@ tune_feeds $target
 
 # legalizing moves the stacked delay buffers and the feed stages, which shifted macros by up to 30 ps,
 # so the tree gets one more pass on legal positions
-detailed_placement
+legalize_around_clock
 estimate_parasitics -placement
 foreach root {clk hclk} {
   dict set clock_low $root [balance $root [dict get $clock_target $root] 1 2]
 }
 tune_feeds [expr {[dict get $clock_low clk] - $::env(MACRO_CLOCK_LEAD_PS)}]
-detailed_placement
+legalize_around_clock
 estimate_parasitics -placement
 
 report_clock_skew -setup

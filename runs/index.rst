@@ -38,6 +38,8 @@ balanced tree, routed      6_final      -21.0     -0.106    -5.0       0        
 balanced tree, ECO         6_final      +11.4     0         -5.0       0         0       9,632            second-signoff.rst
 leaves centred, tree       4_1_cts      +21.1     0         +7.2       not run   n/a     9,509            second-signoff.rst
 leaves centred, global     5_1_grt      -45.0     -0.205    -5.2       0         n/a     9,875            second-signoff.rst
+leaves centred, routed     6_final      -39.0     -0.200    -6.6       0         0       9,716            second-signoff.rst
+leaves centred, ECO        6_final      +12.2     0         -6.6       0         0       9,716            second-signoff.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from

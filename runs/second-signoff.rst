@@ -77,9 +77,8 @@ round swapped 81 cells::
     timing: 5_3_fill_extracted slow setup wns -21.0 tns -106.2, hold wns 19.5 ps
     eco: round 0, 81 cells to SLVT, setup 11.4 ps at slow, hold -5.0 ps at fast
 
-The sign-off's setup check then passed, and the recorded run on the
-database after the ECO (``--record``, which wrote ``runs/signoff.csv``)
-ended::
+The sign-off's setup check then passed, and a whole run on the database
+after the ECO ended::
 
     SIGNOFF OPEN corydalis_ftb (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -101,26 +100,47 @@ a hold clock of fill bank 5, has its buffer at (167.3, 116.1) and its eleven
 registers at x = 120 to 123 um, in another bank channel. Global routing gave
 that net 26.5 fF of wire and 285 ps of slew at SS.
 
-``flow/cts_trial.tcl`` is the tree stage with two additions. After the tree
-is built, each leaf buffer that lies more than 15 um from the median of its
-registers is moved there with its dummy loads. Before every legalization,
-the clock cells are then seated on the nearest free sites within 5 um and
-locked, so that the other cells make room around them. On the same placed
-database it moved 55 leaf buffers and seated 1,362 of 1,437 clock cells,
-and the tree stage ended at +21.1 ps of setup and +7.2 ps of hold. It runs
-with::
+The tree stage then took two additions. After the tree is built, each leaf
+buffer that lies more than 15 um from the median of its registers is moved
+there with its dummy loads. Before every legalization, the clock cells are
+then seated on the nearest free sites within 5 um and locked, so that the
+other cells make room around them. On the same placed database this moved
+55 leaf buffers and seated 1,362 of 1,437 clock cells, and the tree stage
+ended at +21.1 ps of setup and +7.2 ps of hold.
 
-    make run_script SCRIPT=flow/cts_trial.tcl FLOW_DIR=build/flow_b \
-      CLOCK_SEAT_REACH_UM=5 CLOCK_LEAF_REACH_UM=15
+Its global route took fewer hold buffers (409 in the first repair against
+1,507), but the repair stopped at -30.4 ps on the address of weight bank 1,
+and the padding then put four BUFx2 on that pin. The same pin ends a long
+setup path from the input stage, and global routing ended at -45.0 ps of
+setup. The padding allows 20 ps a buffer at SS where its buffers took 21 to
+35 ps, and it does not know that hold repair had stopped there for lack of
+setup slack.
 
-with the placed database in ``build/flow_b/results/``. Its global route
-took fewer hold buffers (409 in the first repair against 1,507), but the
-repair stopped at -30.4 ps on the address of weight bank 1, and the padding
-then put four BUFx2 on that pin. The same pin ends a long setup path from
-the input stage, and global routing ended at -45.0 ps of setup. The padding
-allows 20 ps a buffer at SS where its buffers took 21 to 35 ps, and it does
-not know that hold repair had stopped there for lack of setup slack. The
-trial's routed result is not part of this record.
+Detailed routing took 1 h 32 min on 12 threads, sharing the machine with
+the sign-off runs of the first tree, and ended with no violation after
+eight iterations. Extracted, setup stood at -39.0 ps, and the flavour ECO
+swapped 129 cells and brought it to +12.2 ps. A sign-off run of the
+timing and electrical checks compared the two trees after their ECO:
+
+==========================  ========================  ========================
+Figure                      Leaf buffers as built     Leaf buffers centred
+==========================  ========================  ========================
+Setup at SS                 +11.4 ps                  +12.2 ps
+Hold at FF                  -5.0 ps, 2 endpoints      -6.6 ps, 12 endpoints
+Clock slew at TT            237.4 ps, 196 pins        116.6 ps, 6 pins
+Data slew at SS             464.0 ps, 63 pins         332.7 ps, 3 pins
+Data slew at FF             367.0 ps, 69 pins         328.5 ps, 17 pins
+==========================  ========================  ========================
+
+The centred tree is now the flow's tree stage. The recorded run on its
+layout after the ECO (``--record``, which wrote ``runs/signoff.csv``) ended::
+
+    SIGNOFF OPEN corydalis_ftb (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with a static drop of 1.42% on VDD and 1.08% on VSS, 74,597 placed cells,
+9,715.5 um2 of cell area and 716,480 um of wire. The own checks on its final
+database passed except the clock skew (117.4 ps on ``clk``, 46.2 ps on
+``hclk``), and 0.37% of the cells are SLVT.
 
 Other open items
 ----------------

@@ -9,7 +9,7 @@ AHB-Lite slave, closed at 1.06 GHz.
 
 ![Routed layout](runs/layout.png)
 
-*Routed layout of the run "balanced tree, ECO" in runs/index.rst,
+*Routed layout of the run "leaves centred, ECO" in runs/index.rst,
 from its GDS: signal layers M2 to M7 and the outlines of the ten SRAM macros,
 with the eight buffer banks along the north edge and the two weight banks in
 the south-west corner. The picture is made by `make layout_picture`.*
@@ -17,9 +17,9 @@ the south-west corner. The picture is made by `make layout_picture`.*
 **State.** The design is not signed off. The second whole sign-off run, on
 the routed block after a flavour ECO (runs/second-signoff.rst), passes setup
 and the static drop, which the first run missed. Still open are hold by
-5.0 ps on two SRAM address pins, the clock slew on leaf nets whose buffer
-lies far from its registers, the data slew on long nets after routing, the
-register match of 64 operand registers, and the clock skew. Every miss is
+6.6 ps on twelve SRAM address pins, the clock slew on six register clock
+pins, the data slew on a few long nets after routing, the register match of
+64 operand registers, and the clock skew. Every miss is
 listed with its figure in `signoff/pending`.
 
 ## RTL freeze
@@ -36,25 +36,25 @@ review or a failing test, and coverage stays in CI (`make function_check`).
 ## Targets and results
 
 The sign-off figures are from the recorded run of `signoff run` on the
-routed database of "balanced tree, ECO" (`runs/signoff.csv`).
+routed database of "leaves centred, ECO" (`runs/signoff.csv`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +11.4 ps | sign-off, routed |
-| Hold at FF | 8 ps uncertainty | WNS -5.0 ps on 2 endpoints (open) | sign-off, routed |
-| Clock slew at TT | 60 ps | 237.4 ps on 196 of 8,710 clock pins (open) | sign-off, routed |
-| Data slew | 320 ps | 464.0 ps at SS on 63 pins, also over at TT and FF (open) | sign-off, routed |
-| Clock skew, registers and SRAMs | 35 ps | 127.4 ps on `clk`, 57.9 ps on `hclk` (open) | `make clock_tree`, routed and extracted |
-| Static IR drop per rail | 3% | 1.44% on VDD, 1.16% on VSS | sign-off, routed |
-| Power on the workload | estimate | 87.0 mW, 62.2 mW of it in the SRAMs | sign-off, routed |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +12.2 ps | sign-off, routed |
+| Hold at FF | 8 ps uncertainty | WNS -6.6 ps on 12 endpoints (open) | sign-off, routed |
+| Clock slew at TT | 60 ps | 116.6 ps on 6 of 8,710 clock pins (open) | sign-off, routed |
+| Data slew | 320 ps | 332.7 ps at SS on 3 pins, also over at TT (1) and FF (17) (open) | sign-off, routed |
+| Clock skew, registers and SRAMs | 35 ps | 117.4 ps on `clk`, 46.2 ps on `hclk` (open) | `make clock_tree`, routed and extracted |
+| Static IR drop per rail | 3% | 1.42% on VDD, 1.08% on VSS | sign-off, routed |
+| Power on the workload | estimate | 87.1 mW, 62.2 mW of it in the SRAMs | sign-off, routed |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | sign-off bench, `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | sign-off bench, `+test=workload` |
 | Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
 | Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/cycle-model.rst |
 | Ready high one cycle in four | 1,280 words per 8,192 cycles | 1,070, every block overruns (open) | bench `+test=sparse_ready` |
-| Placed cells | about 51,000 | 73,572 with taps, tree and repair buffers (54,402 at synthesis) | sign-off, routed |
-| Utilization of the core | 53% at start | 57.55% routed | sign-off, routed |
-| SLVT share | at most 25% | 0.29% | `make count_slvt`, routed |
+| Placed cells | about 51,000 | 74,597 with taps, tree and repair buffers (54,402 at synthesis) | sign-off, routed |
+| Utilization of the core | 53% at start | 57.75% routed | sign-off, routed |
+| SLVT share | at most 25% | 0.37% | `make count_slvt`, routed |
 | Line and branch coverage | 90% | 100% and 99.7% | sign-off coverage |
 | Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
 | Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read`, routed |
