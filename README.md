@@ -9,10 +9,10 @@ AHB-Lite slave, closed at 1.06 GHz.
 
 ![Routed layout](runs/layout.png)
 
-*Routed layout of the run "leaves centred, ECO" in runs/index.rst,
-from its GDS: signal layers M2 to M7 and the outlines of the ten SRAM macros,
-with the eight buffer banks along the north edge and the two weight banks in
-the south-west corner. The picture is made by `make layout_picture`.*
+*Routed layout of the run "leaves centred, ECO" in runs/index.rst, from its
+GDS, with layers M2 to M7 shown. Signals cross the macros on M5 to M7, and
+the dark areas are where only supply straps run. The picture is made by
+`make layout_picture`.*
 
 **State.** The design is not signed off. The second whole sign-off run, on
 the routed block after a flavour ECO (runs/second-signoff.rst), passes setup
