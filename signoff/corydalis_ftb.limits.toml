@@ -82,3 +82,9 @@ min = 1280
 [[goal]]
 figure = "bench_tree_conflict_stalls"
 max = 0
+
+# outline fixed at RTL freeze: 3:2 die of 253.53 by 169.02 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 42851
+max = 42852
