@@ -394,6 +394,10 @@ module ftb_tree_sequencer #(
   end
 
   // read selects for the cycle after the issue
+  logic [1:0] byte_select;
+  logic       wide_select;
+  logic [3:0] halfword_select;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
@@ -413,15 +417,20 @@ module ftb_tree_sequencer #(
     end
     low_carry <= !low_fetch && !low_zero;
     if (op_narrow) begin
-      a_lane_select <= op_entry[0] ? 3'b100 : 3'b010;
-      even_select <= op_entry[0] ? 6'b100000 : 6'b010000;
+      byte_select <= op_entry[0] ? 2'b10 : 2'b01;
+      wide_select <= 1'b0;
+      halfword_select <= 4'b0000;
     end else begin
-      a_lane_select <= 3'b001;
-      even_select <= 6'b000001 << (2'd3 - op_trial[1:0]);
+      byte_select <= 2'b00;
+      wide_select <= 1'b1;
+      halfword_select <= 4'b0001 << (2'd3 - op_trial[1:0]);
     end
   end
 
-  // both halves align alike; one register serves them, since synthesis would merge two
+  // the byte selects of all three operands are one register, and both halves align alike,
+  // since synthesis merges registers that load the same value and the copies then have no flop
+  assign a_lane_select = {byte_select, wide_select};
+  assign even_select = {byte_select, halfword_select};
   assign odd_select = even_select;
 
   // operation tags down the read and add stages
