@@ -4,7 +4,9 @@ Corydalis-FTB design review
 This table is the review of the plan, made before design work began, in which
 concrete cases were worked through the plan to break it. Cases 1 to 8 come
 from the first review and cases 9 to 13 from a second one. Cases 14 to 16 were
-found by recomputing the plan's power, counter and reset budgets.
+found by recomputing the plan's power, counter and reset budgets. Cases 17 to
+27 come from the review of the spill queue, a later change to the
+architecture that closes case 9 (see the last section).
 
 .. list-table::
    :header-rows: 1
@@ -116,12 +118,14 @@ found by recomputing the plan's power, counter and reset budgets.
        block 17,440, and draining the FIFO during the next stream's stages 1
        to 4 saves only about 320 of the 1,056 cycles over.
      - serious
-     - Open. No fix fits in ten macros. A queue that absorbs the worst pattern
-       needs about 297 more 64-bit words, or 19 more words per bank against
-       the 8 spare (see below), and a second workspace needs 48 per bank. The
-       block keeps its overrun behaviour, and the specification states the
-       tolerated pattern, which this one falls outside.
-     - ``+test=sparse_ready``, runs/cycle-model.rst
+     - Left open at first, since a queue that absorbs the worst pattern needs
+       about 297 more 64-bit words, or 19 more words per bank against the 8
+       spare (see below), and a second workspace needs 48 per bank. Closed by
+       the spill queue (cases 17 to 27), which holds 384 words in the 8 spare
+       words and 16 ring words of each bank that no read needs while a block
+       is in stage 5. This receiver is now within the tolerated pattern.
+     - runs/spill-queue.rst; ``+test=sparse_ready`` still expects the old
+       overruns and fails until the testbench follows the specification
    * - 10
      - A 2 ns pulse on ``rst_n`` clears the compute side's last-seen swap
        toggle, but the ``hclk`` domain never sees the reset and keeps its
@@ -188,8 +192,8 @@ found by recomputing the plan's power, counter and reset budgets.
        ``rst_n`` until ``STATUS.CRESET`` reads 0.
      - none, because the testbench keeps both clocks running
 
-Output queue for case 9
------------------------
+Queue size for case 9
+---------------------
 
 The worst pattern keeps ``m_axis_tready`` high while the engine is in stages 1
 to 4, so the queue drains, and low in stage 5 whenever the queue holds a word,
@@ -199,4 +203,148 @@ stages 1 to 4 and 1,837 in stage 5, and ready may be low on 1,638 of them. A
 queue of Q words ends stage 5 full, so stage 5 needs 512 - Q high cycles and
 lasts (512 - Q) + 1,638 cycles. That fits in 1,837 cycles only when Q is at
 least 314. The output stage holds 17 words (16 in the FIFO and one in the skid
-register), so about 297 more would be needed.
+register), so about 297 more would be needed. The spill queue gives 384.
+
+Spill queue review
+------------------
+
+The spill queue puts stage 5 results that the port cannot take into free bank
+words, so that the next stream's stages 1 to 4 overlap the output. Before its
+RTL was written it was reviewed in the same way as the plan, with the ring
+word reuse checked on the address sets of blocks 0 to 9. Ring word reuse,
+output order with slots taken at the issue, the absence of tree stalls,
+compute and ``hclk`` resets, framing errors and input gaps held. The cases
+below did not, and each is fixed in the RTL and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - Tail and count move when a spilled result lands. An operation that
+       issues while the last spilled operation is still in the add stages
+       sees an empty queue, goes straight to the FIFO and overtakes it.
+     - serious
+     - A slot is taken at the issue, so the count includes operations in the
+       add stages. The direct route needs a count of 0 and no drain in
+       flight. Head and tail wrap from 191 to 0.
+     - order of every word in the unit comparison runs and in the cycle
+       model (runs/spill-queue.rst)
+   * - 18
+     - A slot holds only the two output words, so a last-word flag carried
+       with the result is lost, and a stream whose last word is spilled ends
+       without ``m_axis_tlast``.
+     - serious
+     - The output stage decodes ``m_axis_tlast`` from the word's own fields
+       at the head of the FIFO (trial 31, word 15), the same for both routes.
+     - ``m_axis_tlast`` of every word in the unit comparison runs
+   * - 19
+     - At the deadline a spilled result lands, a drained word is on its way
+       to the FIFO and a waiting word is granted its bank in the same cycle.
+       Without one cut edge, words that enter the FIFO after the deadline are
+       sent, or a spilled word is written into a ring word that the fill is
+       about to use.
+     - serious
+     - One cut edge for every route: words that enter the FIFO at the edge
+       that starts cycle ``E`` are sent, and later ones are dropped with the
+       operations in the add stages. The queue and the spilled write buffer
+       words are cleared, and no write is granted in cycle ``E``. A block
+       whose last word is still on its way at ``E`` is abandoned.
+     - unit comparison runs that abandon blocks, each checked as a prefix
+       with the overrun count; bench runs with the last word entering at
+       ``E - 1``, ``E`` and ``E + 1`` are not yet written
+   * - 20
+     - The FIFO room reserved for a drain in flight is not given back when
+       the drain is dropped at an abandonment. After about eight such
+       abandonments the FIFO looks full for ever and stage 5 never issues
+       again.
+     - serious
+     - The room is counted in every cycle from the FIFO count and the valid
+       bits of the results and drains in flight, which the abandonment
+       clears, so nothing is carried from one block to the next.
+     - three abandonments in a row followed by a whole block in the unit
+       comparison runs; the bench run with ten abandonments in a row and a
+       drain in flight is not yet written
+   * - 21
+     - The ring base of the slots kept by its own count of samples drifts
+       from the ring when a 32-bit count wraps (2^32 mod 160 is 96) or after
+       a compute reset, and spilled words then overwrite ring words that
+       stage 1 still reads.
+     - serious
+     - The base is the register that the stage 1 address generator uses, the
+       ring word of sample ``64k - 32``, loaded when the block becomes ready.
+     - unit comparison runs over four blocks (bases 8, 2, 6 and 0) with every
+       word checked; the cycle model's check of spilled ring words against
+       the fill and the next block
+   * - 22
+     - The figures of the change came from a model apart from the one that
+       the RTL follows, with the reactive receiver at one fill phase only, and
+       did not show that square stretches of 1,408 cycles still hold at 12
+       entries.
+     - minor
+     - The spill queue is part of the cycle model that the RTL follows cycle
+       for cycle. The specification gives busy figures at 12, 16 and 20
+       entries for ready high, random, square stretches and the reactive
+       receiver at both fill phases, and the cycles that stage 5 waits on a
+       full queue. Stretches of 1,408 still hold at 12 entries.
+     - ``model/cycle_model.py``, runs/spill-queue.rst
+   * - 23
+     - ``count_busy`` is described as ending when the last words of stage 5
+       enter the FIFO, and its figures are those of stage 5 bound to the
+       port. With the queue, words reach the FIFO after stage 5 has ended.
+     - minor
+     - ``count_busy`` counts from the block's start until its last word is in
+       the FIFO, and the figures are replaced.
+     - busy of every block equal in RTL and model in the unit comparison runs
+   * - 24
+     - The specification already calls the path to the 16-word FIFO the
+       output queue, and its bank map calls addresses 248 to 255 spare and
+       unused.
+     - minor
+     - The new structure is named the spill queue. The bank map gives the
+       spill slots, and the specification has a slot map.
+     - none, a change of documents
+   * - 25
+     - The stall text and the bank schedule name only workspace writes and
+       fetches. Which request wins when a spilled write or a drain meets the
+       fill, a fetch or a write is not stated, nor whether a drained pair and
+       a direct pair can reach the FIFO at one edge.
+     - minor
+     - The specification gives the order of the bank schedule and a table of
+       the requests that meet on a bank: the fill wins, a write waits at most
+       one cycle for it, a write wins over a fetch or a drain, and a fetch
+       wins over a drain. A drained and a direct pair cannot meet, because
+       the direct route needs no drain in flight.
+     - bank conflicts 0 in every cycle model run; ``no_shared_bank`` and
+       ``one_push`` assertions in every unit comparison run
+   * - 26
+     - The change states that no spilled write reaches the banks after the
+       abandonment edge, but a waiting word granted in cycle ``E`` reaches
+       its bank at edge ``E + 2``.
+     - minor
+     - Grants are gated in cycle ``E``. The last spilled word to reach a bank
+       is one granted in cycle ``E - 1``, which the bank takes at edge
+       ``E + 1``, at least 10 cycles before the fill's first access for the
+       next sample.
+     - unit comparison runs, in which the RTL before the change granted a
+       write in cycle ``E`` that the model does not make and the RTL after
+       it agrees with the model
+   * - 27
+     - The drain decision follows the fetch choice, which is already the
+       longest path from the fill's requests to the bank pins, and the head
+       test compares tags of four write buffer words and two add stages.
+     - minor
+     - The head test is registered a cycle ahead for the head and for the
+       slot after it, and the drain decision is made for both outcomes of
+       the issue, as the fetch choice is. The overrun count and ``BUSY``
+       are taken a cycle late, which keeps the end-of-block test out of
+       their carry chains. Synthesis gives 55,689 cells against 54,407
+       before.
+     - ``make synth``; an estimate of the synthesized netlist sized by
+       OpenROAD without placement (runs/spill-queue.rst); placed timing and
+       power activity not yet run

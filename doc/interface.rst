@@ -56,6 +56,24 @@ The output follows AXI4-Stream: a word moves when ``m_axis_tvalid`` and
 ``m_axis_tready`` are both 1, and a word once offered stays unchanged until it
 moves.
 
+Blocks come out in order, the five streams of a block in order, and the 512
+words of a stream in the order of the specification section "Output order".
+``m_axis_tlast`` is 1 on word 511 of each stream (trial 31, word 15) and on
+no other word.
+
+The receiver may hold ``m_axis_tready`` low on up to half of the cycles, in
+low stretches of up to 1,024 cycles. This includes a receiver that takes one
+word, then holds ``m_axis_tready`` low for three cycles, and is ready whenever
+no word is offered. Under that rule every word of every block is sent, 1,280
+words per 8,192 cycles, and ``OVERRUNS`` stays 0. The specification derives
+the rule in section "Tolerated output stalls".
+
+A receiver that holds ``m_axis_tready`` low for longer can make the block
+abandon a block. The words sent from an abandoned block are then a prefix of
+its order, possibly empty, and the stream cut short ends without
+``m_axis_tlast``. ``OVERRUNS`` goes up by one, ``FLAGS.OVERRUN`` is set, and
+the next block is sent from its first word.
+
 AHB-Lite slave
 --------------
 
@@ -116,8 +134,9 @@ Offset   Name           Type  Reset     Contents
 0x044    ``OVERRUNS``   RO    0         snapshot: blocks dropped by overrun
 0x048    ``WORDS``      RO    0         snapshot: output words sent
 0x04C    ``FRAMING``    RO    0         snapshot: framing errors
-0x050    ``BUSY``       RO    0         snapshot: tree busy cycles of the last
-                                        finished block
+0x050    ``BUSY``       RO    0         snapshot: cycles of the last finished
+                                        block, from its start until its last word
+                                        was in the output FIFO
 0x054    ``SAMPLES``    RO    0         snapshot: time samples counted
 0x058    ``FLAGS``      RO    0         snapshot: compute-side flags, below
 =======  =============  ====  ========  ==============================================

@@ -207,9 +207,9 @@ Overrun
 
 The engine must finish block ``k`` before the first sample of block ``k+2``
 is written to the buffer. If it has not, it drops the words of block ``k``
-that it has not yet computed, sets the sticky overrun flag, counts the event,
-and starts block ``k+1``. No word is ever computed from overwritten samples.
-Words already in the output FIFO are still sent.
+that have not entered the output FIFO, sets the sticky overrun flag, counts
+the event, and starts block ``k+1``. No word is ever computed from overwritten
+samples, and words already in the output FIFO are still sent.
 
 Clocks and resets
 -----------------
@@ -633,9 +633,10 @@ Time-frequency buffer
 
 The buffer is eight single-port SRAMs of 256 words by 128 bits. Each holds
 the powers of its share of the 160 input rows (32 channels by 5 streams) and
-of the 32 workspace rows of the stream that the tree engine is working on. A
-bank takes one read or one write per cycle and returns read data in the cycle
-after the edge that took the read.
+of the 32 workspace rows of the stream that the tree engine is working on,
+and it lends words to the tree engine's spill queue. A bank takes one read or
+one write per cycle and returns read data in the cycle after the edge that
+took the read.
 
 Bank map
 ~~~~~~~~
@@ -661,11 +662,15 @@ Workspace    200-247    ``200 + 12 r[4:3] + w``                8 samples of 16 b
                                                                block ``k`` holds samples
                                                                ``64k - 32 + 8w`` to ``64k - 25 + 8w``,
                                                                lane ``i`` in bits ``16i+15:16i``
-Spare        248-255                                           not used
+Spill        248-255    ``248 + n / 8``                        spill slot ``n`` from 0 to 63, two
+                                                               output words
 ===========  =========  =====================================  ======================================
 
 The ring holds the last 160 samples of every row, which is enough for block
 ``k`` to be read while samples ``64k + 64`` to ``64k + 127`` are written.
+While block ``k`` is in stage 5, spill slots 64 to 191 also take the ring
+words of stream 0 that hold samples ``64k - 32`` to ``64k + 31`` (see Spill
+queue).
 
 Valid bits
 ~~~~~~~~~~
@@ -747,7 +752,8 @@ The engine runs the five streams of a block one after another, and for each
 stream the five stages of the recursion in the specification section
 "Dedispersion". Stage 1 reads 8-bit samples from the ring and writes 16-bit
 samples to the workspace, stages 2 to 4 work in place in the workspace, and
-stage 5 sends its sums to the output queue.
+stage 5 sends its sums to the output queue, either straight into the output
+FIFO or through the spill queue.
 
 Stages
 ~~~~~~
@@ -827,9 +833,9 @@ readable in the cycle after its write.
 ==============  ==============  ==============  ====================
 ``RF_ENTRIES``  A ring (words)  B ring (words)  Busy cycles per block
 ==============  ==============  ==============  ====================
-12              1               2               11,842
-16              2               2               10,580
-20              2               3               10,352
+12              1               2               11,421
+16              2               2               10,171
+20              2               3               9,989
 ==============  ==============  ==============  ====================
 
 Busy cycles are from the cycle model with ``m_axis_tready`` always 1. Other
@@ -849,20 +855,51 @@ Cycle of an operation
 ~~~~~~~~~~~~~~~~~~~~~
 
 An operation issues when its A word and its B words have been fetched at
-least two cycles earlier and, in stage 5, when the output queue and the
-operations in flight leave room for two more words. It reads the register
-file in the next cycle, adds in the cycle after, and lands at the following
-edge, either in the output queue or in the write buffer. The write buffer
-keeps, for each of the four rows, the first half of the next word and one
-whole word waiting for its bank.
+least two cycles earlier. In stage 5 it also needs a place for its two words,
+in the output FIFO or in a spill slot, by the issue rule of the spill queue
+below. An operation of any other stage waits while a spilled word is still in
+the add stages or in the write buffer, because spilled words use the same
+four write buffer words. An operation reads the register file in the next
+cycle, adds in the cycle after, and lands at the following edge, in the
+output FIFO or in the write buffer. The write buffer keeps, for each of the
+four rows, the first half of the next word and one whole word waiting for its
+bank. A spilled pair of output words takes one whole write buffer word.
 
 In every cycle the sequencer, having seen the fill's requests for the next
-cycle, first writes each waiting word whose bank is free, and then fetches
-one word into the register file, on a bank that is neither taken by the fill
-nor written, for the ring with room that holds the fewest words. A stage
-starts to fetch only when the previous stage has issued its last operation
-and written its last word, except that stage 1 of the next stream follows
-stage 5 without that wait.
+cycle, does the following in order:
+
+1. It writes each waiting word, workspace or spilled, whose bank the fill
+   leaves free.
+2. It fetches one word into the register file, on a bank that is neither
+   taken by the fill nor written, for the ring with room that holds the
+   fewest words.
+3. If it fetches nothing, it drains the head slot of the spill queue when
+   the drain rule below allows.
+
+A stage starts to fetch only when the previous stage has issued its last
+operation and written its last word, except that stage 1 of the next stream
+follows stage 5 without that wait. The tree side uses the cycles that the fill
+leaves free on a bank, its own and the fill's alike, so requests meet on a
+bank as follows.
+
+==================================  ==========================================
+Requests for one bank in one cycle  Outcome
+==================================  ==========================================
+fill and any tree access            the fill; the tree chooses after seeing the
+                                    fill's request, and a waiting word waits
+                                    at most one cycle for the fill
+write and fetch                     the write; the fetch takes another bank or
+                                    waits
+write and drain                     the write; the drain waits
+fetch and drain                     the fetch; a drain takes place only in a
+                                    cycle without a fetch
+==================================  ==========================================
+
+Two waiting words never share a bank. The four rows of a couple lie in four
+banks, and the spilled words waiting at one time are in different write
+buffer words, so their slot numbers differ modulo 4 and their banks differ.
+A drained pair and a direct pair never reach the FIFO at one edge, because a
+stage 5 operation goes straight to the FIFO only when no drain is in flight.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -870,60 +907,172 @@ Cycle budget
 ================================  ==============================
 Item                              Cycles per stream (ready high)
 ================================  ==============================
-Stage 1                           439 to 447
-Stage 2                           507 to 515
-Stage 3                           470 to 480
-Stage 4                           423 to 433
-Stage 5                           510 to 511
-Block, five streams               11,842 busy of 16,368 available
+Stage 1                           438 to 447
+Stage 2                           505 to 511
+Stage 3                           471 to 480
+Stage 4                           421 to 430
+Stage 5                           347 to 360
+Block, five streams               11,421 busy of 16,368 available
 ================================  ==============================
 
-Stage 5 is bound by the output port at one word per cycle. With
-``m_axis_tready`` random at half duty a block takes 14,200 to 14,300 cycles.
-The figures come from ``model/cycle_model.py --rf-entries 12`` for a block
-that runs beside the fill at the slower of the fill's two phases (11,779
-cycles at the other). The RTL follows the model cycle for cycle at 12, 16
-and 20 entries, with ready high, random or in square patterns
-(runs/cycle-model.rst). The ``BUSY`` register of a run's last block reads
-fewer cycles (11,462 at 12 entries), because no fill runs beside that block.
+Stage 5 issues up to one operation, two words, per cycle, and the port takes
+one word per cycle. Once the FIFO is full the spill queue takes the results,
+and since the direct route needs an empty queue, nearly all of them pass
+through it (94% with ``m_axis_tready`` high). The queue drains while the next
+stream runs stages 1 to 4. With ``m_axis_tready`` random at half duty a block
+takes 11,800 to 11,950 cycles. The figures come from ``model/cycle_model.py
+--rf-entries 12`` for a block that runs beside the fill at the slower of the
+fill's two phases (11,401 cycles at the other). The RTL follows the model
+cycle for cycle at 12, 16 and 20 entries, with ready high, random, in square
+patterns and from the reactive receiver below (runs/spill-queue.rst). The
+``BUSY`` register of a run's last block reads fewer cycles (10,984 at 12
+entries), because no fill runs beside that block.
 
 Output queue
 ~~~~~~~~~~~~
 
-Stage 5 pushes two words per operation into a 16-word FIFO. A skid register
-and the output register follow, so the FIFO is read only from registers and
-``m_axis_tready`` reaches only the output and skid registers.
-``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` come straight from
-the output register. A word once offered stays unchanged until it moves, and
+Stage 5 pushes two words per operation into a 16-word FIFO, directly or
+through the spill queue, and a drained slot pushes its two words in the same
+way. A skid register and the output register follow, so the FIFO is read only
+from registers and ``m_axis_tready`` reaches only the output and skid
+registers. ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` come
+straight from the output register. ``m_axis_tlast`` is decoded from the word
+at the head of the FIFO (trial 31, word 15, bits 60:52 all 1), so both routes
+give it alike. A word once offered stays unchanged until it moves, and
 ``m_axis_tvalid`` is 0 from the first edge of compute reset until a word is
 offered.
+
+Spill queue
+~~~~~~~~~~~
+
+The spill queue holds stage 5 results that the port cannot take yet, so that
+the next stream's stages 1 to 4 run while the port sends them. It has 192
+slots. A slot is one 128-bit bank word and holds one operation's two output
+words, the first (even trial) in bits 63:0 and the second in bits 127:64.
+Slot ``n`` lies in bank ``n mod 8`` at line ``n / 8``.
+
+=========  ==================================================  ==============
+Line       Word address                                        Words per bank
+=========  ==================================================  ==============
+0 to 7     ``248 + line``                                      8 spare
+8 to 23    ``10 (m mod 4) + ((B + m / 4) mod 10)``,            16 ring
+           with ``m = line - 8``
+=========  ==================================================  ==============
+
+``B`` is the ring word that holds sample ``64k - 32``, the first ring word
+that stage 1 reads for block ``k``, so ``B = ((64k - 32) mod 160) / 16``. It
+is the register that the stage 1 address generator uses, loaded when block
+``k`` becomes ready, and it is 8 for block 0 after compute reset. Lines 8 to
+23 are therefore the ring words of stream 0 that hold samples ``64k - 32``
+to ``64k + 31``, one in each row group of every bank.
+
+Those ring words are free while block ``k`` is in stage 5:
+
+* Stage 5 of any stream starts after stage 1 of stream 0 has read them, and
+  no later stage of block ``k`` reads the ring.
+* Block ``k + 1`` reads samples from ``64k + 32`` on.
+* The fill writes those words again only for sample ``64k + 128``, and its
+  first access to them is at least 10 cycles after the ``sample_end`` that
+  completes block ``k + 1``. By then block ``k`` has finished with an empty
+  queue or has been abandoned and its queue cleared (see Overrun).
+
+After a compute reset the ring words may hold old spilled words, which read
+as zero through the valid bits, and a spare word is always written before it
+is read.
+
+The queue keeps a head, a tail and a count. A slot is taken at the tail when
+a stage 5 operation issues into the queue, so the count includes operations
+still in the add stages, and it is freed at the head when its drain is
+decided. Head and tail wrap from 191 to 0. A stage 5 operation issues as
+follows:
+
+1. Straight into the FIFO when the count is 0, no drain is in flight, and
+   the FIFO has room for two words. Room counts the words in the FIFO, two
+   for each direct operation in the add stages and two for each drain in
+   flight, against 16.
+2. Otherwise into the tail slot, when the count is below 192 and write
+   buffer word ``tail mod 4`` holds no spilled word waiting for its bank.
+3. Otherwise stage 5 waits.
+
+The direct route is taken only behind an empty queue and slots drain in the
+order they were taken, so the output order is unchanged. A spilled operation
+lands in write buffer word ``slot mod 4`` and is written to its slot like any
+waiting word. Four consecutive slots lie in four banks.
+
+The head slot is drained in a cycle without a fetch when its word has left
+the write buffer, its bank is neither taken by the fill nor written, and the
+FIFO has room for two words by the count above. Whether the head's word has
+left the write buffer is worked out in the cycle before, for the head and for
+the slot after it, and registered, so the drain decision uses one flop and the
+bank state. The decision is also made for both outcomes of the operation
+issue, as the fetch choice is. The slot is read through the fetch's path to
+the register file, which does not store it, and the word goes into a drain
+register and enters the FIFO at the fourth edge after the decision.
 
 Tolerated output stalls
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine keeps up when ``m_axis_tready`` is low on at most half of the
-cycles, in low stretches of at most 1,024 cycles. The cycle model holds this
-with margin. With ready low for ``L`` cycles and high for ``L`` cycles at
-every phase tried, it finishes every block for ``L`` up to 1,408 and overruns
-at 1,536 (with 16 entries, up to 1,536 and overruns at 1,664). A receiver that takes
-one word and then holds ready low for three cycles lets the port carry one
-word in four cycles while the engine has words, which is too slow: blocks are
-abandoned at every deadline and about 2,048 of the 2,560 words of each block
-are sent.
+The engine keeps up with every receiver that the interface document allows
+in its section "Output stream", so that all 2,560 words of every block are
+sent and no block is abandoned. That includes the reactive receiver, which
+takes one word, holds ready low for three cycles and is ready whenever no word
+is offered. It holds ready low on 47% of the cycles in stretches of three.
+The cycle model shows this at 12 entries, at both fill phases and at power
+latencies of 6 to 8, in 60 runs of three blocks. The figures below are for
+fill phase 0 and a power latency of 8 unless stated.
+
+====================================  ===============  ===============  ========
+``m_axis_tready``                     Busy per block   Words per 8,192  Overruns
+====================================  ===============  ===============  ========
+always high                           11,421           1,280            0
+random at half duty, four seeds       11,834 - 11,938  1,280            0
+reactive, one word then three low     13,085           1,280            0
+reactive, fill phase 1                13,179           1,280            0
+low 1,024 and high 1,024, phase 512   12,905           1,280            0
+longest of the 60 runs                14,038           1,280            0
+====================================  ===============  ===============  ========
+
+With ready low for ``L`` cycles and high for ``L`` cycles at eight phases, the
+engine finishes every block for ``L`` up to 1,408 and overruns at 1,536 (with
+16 and 20 entries, up to 1,536 and overruns at 1,664). The reactive receiver
+costs more at larger sizes, because drains take only cycles without a fetch:
+a block takes 14,898 cycles at 16 entries and 15,352 at 20. A receiver that
+takes one word and then holds ready low for five cycles is beyond the
+tolerance, and its blocks are abandoned with 1,215 words per 8,192 cycles
+sent. At 12 entries stage 5 waits on a full queue for 108 cycles per block
+with ready high and 628 with the reactive receiver (725 at fill phase 1).
+The command is ``python3 model/cycle_model.py --rf-entries 12`` (40 seconds
+on five cores).
 
 Overrun
 ~~~~~~~
 
-At the ``sample_end`` that completes block ``k + 1``, block ``k`` is
-abandoned if it has not finished or not yet started. The first power of
-sample ``64k + 128``, which overwrites the first sample that block ``k``
-reads, comes after that ``sample_end``, so no word is computed from an
-overwritten sample. Words of block ``k`` that entered the output FIFO before
-that cycle are still sent, and no other word of block ``k`` is. The words sent
-from an abandoned block are therefore a prefix of its order, possibly empty,
-and the stream cut short has no ``m_axis_tlast``. The overrun flag is set and
-stays set until compute reset, the overrun count goes up by one, and block
-``k + 1`` starts 16 cycles later as usual.
+Let cycle ``E`` be the cycle of the ``sample_end`` that completes block
+``k + 1``. Block ``k`` has finished when its last word is in the output FIFO,
+and it is abandoned at ``E`` if it has not finished by then or not yet
+started. A last word that enters the FIFO at edge ``E`` is in time. The first
+power of sample ``64k + 128``, which overwrites the first sample that block
+``k`` reads, comes after ``E``, so no word is computed from an overwritten
+sample.
+
+Words of block ``k`` that entered the output FIFO at edge ``E`` or before are
+still sent, and no other word of block ``k`` is. At ``E`` the engine:
+
+* drops the results and drained words that would enter the FIFO at edge
+  ``E + 1`` or later, and every operation in the add stages,
+* clears the spill queue and the spilled words in the write buffer, and
+  grants no bank to a waiting word in cycle ``E``, so the last spilled word
+  to reach a bank is one granted in cycle ``E - 1``, which the bank takes at
+  edge ``E + 1``, while the fill's first access for sample ``64k + 128``
+  comes at least 10 cycles after ``E``,
+* releases the FIFO room counted for the dropped words, since the room is
+  counted from the same valid bits that the abandonment clears.
+
+The words sent from an abandoned block are therefore a prefix of its order,
+possibly empty, and the stream cut short has no ``m_axis_tlast``. The overrun
+flag is set and stays set until compute reset, the overrun count goes up by
+one, both at the second edge after cycle ``E``, and block ``k + 1`` starts 16
+cycles after ``E`` as usual.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -933,8 +1082,10 @@ Counter                Counts
 =====================  =================================================================
 ``count_words``        words moved at the output port, one cycle after each transfer
 ``count_overruns``     abandoned blocks
-``count_busy``         cycles of the last finished block, from its start through the
-                       cycle in which its last words entered the output FIFO
+``count_busy``         cycles of the last finished block, from its start until its
+                       last word entered the output FIFO, counting the first cycle in
+                       which that word is in the FIFO; taken at the second edge after
+                       that cycle
 ``count_stalls``       tree accesses displaced by a fill access, which is 0 in every
                        condition
 =====================  =================================================================
@@ -943,10 +1094,12 @@ A tree stall from a bank conflict would be a cycle in which a tree access
 already chosen loses its bank to the fill. The fill uses a bank only in its
 own cycles and the tree chooses every access after seeing the fill's
 requests for that cycle, so no such cycle exists, with or without input
-gaps, framing errors or output stalls. ``count_stalls`` is tied to 0 and no
-test can make it count. Cycles in which the engine waits for an operand
-while the read port is busy with other words are part of the budget above and
-are not stalls.
+gaps, framing errors or output stalls. Spilled words and drains obey the same
+rule, since they use only banks that the fill leaves free. ``count_stalls`` is
+tied to 0 and no test can make it count. Waits between tree-side accesses
+are part of the budget above and are not stalls: a fetch behind a write of a
+workspace or spilled word, a drain behind a fetch or a write, an operation
+waiting for its operands, and stage 5 waiting for a spill slot.
 
 Fabric interface
 ----------------

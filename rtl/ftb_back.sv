@@ -125,6 +125,11 @@ module ftb_back #(
   logic [2:0]           land_stream;
   logic [4:0]           land_trial;
   logic [3:0]           land_word;
+  logic                 land_spill;
+  logic [1:0]           land_register;
+  logic                 drain_load;
+  logic                 drain_push;
+  logic [127:0]         fetched_word;
   logic [4:0]           fifo_count;
 
   ftb_tree_sequencer #(
@@ -163,6 +168,10 @@ module ftb_back #(
     .land_stream     (land_stream),
     .land_trial      (land_trial),
     .land_word       (land_word),
+    .land_spill      (land_spill),
+    .land_register   (land_register),
+    .drain_load      (drain_load),
+    .drain_push      (drain_push),
     .overrun_flag    (overrun_flag),
     .count_overruns  (count_overruns),
     .count_busy      (count_busy)
@@ -186,6 +195,7 @@ module ftb_back #(
     .fetch_narrow    (fetch_narrow),
     .fetch_ring_word (fetch_ring_word),
     .read_data       (read_data),
+    .fetched_word    (fetched_word),
     .mask_word       (mask_word),
     .mask            (mask),
     .read_valid      (read_valid),
@@ -218,26 +228,29 @@ module ftb_back #(
     .sum       (sum_odd)
   );
 
-  ftb_write_buffer u_write_buffer (
-    .clk         (clk),
-    .test_enable (test_enable),
-    .land_valid  (land_valid),
-    .land_output (land_output),
-    .land_high   (land_high),
-    .land_side   (land_side),
-    .sum_even    (sum_even),
-    .sum_odd     (sum_odd),
-    .slot_word   (slot_word)
-  );
-
-  // output queue
+  // output words of stage 5, to the fifo or to a spill slot
   logic        push;
   logic [63:0] push_first;
   logic [63:0] push_second;
 
-  assign push = land_valid && land_output;
+  assign push = land_valid && land_output && !land_spill;
   assign push_first = {land_stream, land_trial, land_word, sum_even};
   assign push_second = {land_stream, land_trial | 5'd1, land_word, sum_odd};
+
+  ftb_write_buffer u_write_buffer (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .land_valid    (land_valid),
+    .land_output   (land_output),
+    .land_high     (land_high),
+    .land_side     (land_side),
+    .land_spill    (land_spill),
+    .land_register (land_register),
+    .sum_even      (sum_even),
+    .sum_odd       (sum_odd),
+    .spill_word    ({push_second, push_first}),
+    .slot_word     (slot_word)
+  );
 
   ftb_output_stage u_output (
     .clk           (clk),
@@ -246,6 +259,9 @@ module ftb_back #(
     .push          (push),
     .push_first    (push_first),
     .push_second   (push_second),
+    .drain_load    (drain_load),
+    .drain_push    (drain_push),
+    .drain_data    (fetched_word),
     .fifo_count    (fifo_count),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),

@@ -13,6 +13,7 @@ module ftb_regfile #(
   input  logic                     fetch_narrow,
   input  logic [3:0]               fetch_ring_word,
   input  logic [7:0][127:0]        read_data,
+  output logic [127:0]             fetched_word,
   output logic [3:0]               mask_word,
   input  logic [15:0]              mask,
 
@@ -65,6 +66,8 @@ module ftb_regfile #(
   for (genvar sample = 0; sample < 16; sample++) begin : g_mask
     assign write_word[8 * sample +: 8] = bank_word[8 * sample +: 8] & {8{!write_narrow || mask[sample]}};
   end
+
+  assign fetched_word = write_word;
 
   // entries: index 2k of a ring holds the low half of word k, 2k+1 the high half
   logic [63:0] a_entry [A_ENTRIES];

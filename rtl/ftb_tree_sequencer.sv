@@ -39,6 +39,11 @@ module ftb_tree_sequencer #(
   output logic [2:0]           land_stream,
   output logic [4:0]           land_trial,
   output logic [3:0]           land_word,
+  output logic                 land_spill,
+  output logic [1:0]           land_register,
+
+  output logic                 drain_load,
+  output logic                 drain_push,
 
   output logic                 overrun_flag,
   output logic [31:0]          count_overruns,
@@ -152,6 +157,22 @@ module ftb_tree_sequencer #(
     next_slot = slot == 2'(words - 1) ? 2'd0 : slot + 2'd1;
   endfunction
 
+  // spill slot n lies in bank n[2:0] at line n[7:3]. Lines 0 to 7 are the spare words and lines 8 to 23
+  // are stream 0's ring words of samples 64k - 32 to 64k + 31, which no later read of block k or k + 1 needs.
+  function automatic logic [7:0] spill_address(input logic [4:0] line, input logic [3:0] base);
+    logic [2:0] quarter;
+    logic [4:0] ring_sum;
+    logic [3:0] ring_word;
+    quarter = line[4:2] - 3'd2;
+    ring_sum = {1'b0, base} + {2'b00, quarter};
+    ring_word = ring_sum >= 5'd10 ? 4'(ring_sum - 5'd10) : ring_sum[3:0];
+    spill_address = line[4:3] == 2'b00 ? {5'b11111, line[2:0]} : ring_address(3'd0, line[1:0], ring_word);
+  endfunction
+
+  function automatic logic [7:0] next_spill(input logic [7:0] slot);
+    next_spill = slot == 8'd191 ? 8'd0 : slot + 8'd1;
+  endfunction
+
   // block control
   logic [5:0]  sample_count;
   logic        block_ready;
@@ -162,6 +183,8 @@ module ftb_tree_sequencer #(
   logic [3:0]  wait_count;
   logic [3:0]  block_base;
   logic        finished;
+  logic        finished_last;
+  logic        overrun;
   logic [31:0] busy_count;
 
   assign block_ready = sample_end && sample_count == 6'd63;
@@ -175,22 +198,24 @@ module ftb_tree_sequencer #(
       waiting <= 1'b0;
       running <= 1'b0;
       wait_count <= '0;
+      overrun <= 1'b0;
       overrun_flag <= 1'b0;
       count_overruns <= '0;
     end else begin
       if (sample_end) begin
         sample_count <= sample_count + 6'd1;
       end
+      overrun <= block_ready && (waiting || (running && !finished));
+      if (overrun) begin
+        overrun_flag <= 1'b1;
+        if (count_overruns != 32'hFFFF_FFFF) begin
+          count_overruns <= count_overruns + 32'd1;
+        end
+      end
       if (block_ready) begin
         waiting <= 1'b1;
         running <= 1'b0;
         wait_count <= '0;
-        if (waiting || running) begin
-          overrun_flag <= 1'b1;
-          if (count_overruns != 32'hFFFF_FFFF) begin
-            count_overruns <= count_overruns + 32'd1;
-          end
-        end
       end else if (waiting) begin
         wait_count <= wait_count + 4'd1;
         if (wait_count == 4'd14) begin
@@ -209,14 +234,18 @@ module ftb_tree_sequencer #(
     end
   end
 
+  // the overrun count and the busy figure are taken a cycle late, which keeps the end-of-block
+  // test out of their 32-bit carry chains
   always_ff @(posedge clk) begin
     if (reset) begin
       busy_count <= '0;
       count_busy <= '0;
+      finished_last <= 1'b0;
     end else begin
       busy_count <= running ? busy_count + 32'd1 : 32'd0;
-      if (finished) begin
-        count_busy <= busy_count + 32'd1;
+      finished_last <= finished;
+      if (finished_last) begin
+        count_busy <= busy_count;
       end
     end
   end
@@ -318,11 +347,29 @@ module ftb_tree_sequencer #(
     end
   end
 
+  // spill queue and write buffer state
+  logic [7:0]      spill_head;
+  logic [7:0]      spill_tail;
+  logic [7:0]      spill_count;
+  logic            head_ready;
+  logic [2:0]      drain_stage;
+  logic [3:0]      pending;
+  logic [3:0][2:0] pending_bank;
+  logic [3:0][7:0] pending_address;
+  logic [3:0]      spill_held;
+  logic [3:0][5:0] spill_tag;
+  logic            draining;
+  logic            spill_open;
+  logic            spill_unwritten;
+
   // operation issue
   logic       present_a;
   logic       present_b;
   logic [5:0] queued;
+  logic       fifo_room;
+  logic       direct;
   logic       issue;
+  logic       spill_issue;
   logic       pop_a;
   logic       pop_b;
   logic [3:0] pop_ready;
@@ -330,6 +377,8 @@ module ftb_tree_sequencer #(
 
   logic        tag1_valid;
   logic        tag1_output;
+  logic        tag1_spill;
+  logic [7:0]  tag1_slot;
   logic        tag1_high;
   logic        tag1_side;
   logic [2:0]  tag1_stream;
@@ -339,6 +388,8 @@ module ftb_tree_sequencer #(
   logic [1:0][7:0] tag1_address;
   logic        tag2_valid;
   logic        tag2_output;
+  logic        tag2_spill;
+  logic [7:0]  tag2_slot;
   logic        tag2_high;
   logic        tag2_side;
   logic [2:0]  tag2_stream;
@@ -349,17 +400,32 @@ module ftb_tree_sequencer #(
 
   assign present_a = position_delay[{op_side, 1'b0}] > {op_stream, op_stage, op_couple, a_need};
   assign present_b = position_delay[{op_side, 1'b1}] > {op_stream, op_stage, op_couple, b_need};
-  assign queued = {1'b0, fifo_count} + {3'b000, tag1_valid && tag1_output, 1'b0}
-                + {3'b000, tag2_valid && tag2_output, 1'b0};
+
+  // fifo places counted with the words on their way to it
+  assign draining = drain_stage != 3'b000;
+  assign queued = {1'b0, fifo_count} + {3'b000, tag1_valid && tag1_output && !tag1_spill, 1'b0}
+                + {3'b000, tag2_valid && tag2_output && !tag2_spill, 1'b0}
+                + {3'b000, drain_stage[0], 1'b0} + {3'b000, drain_stage[1], 1'b0}
+                + {3'b000, drain_stage[2], 1'b0};
+  assign fifo_room = queued <= 6'd14;
+
+  // stage 5 goes straight to the fifo only behind an empty spill queue, which keeps the order.
+  // Other stages wait while spilled words still need the write buffer.
+  assign direct = spill_count == 8'd0 && !draining && fifo_room;
+  assign spill_open = spill_count != 8'd192 && !(pending[spill_tail[1:0]] && spill_held[spill_tail[1:0]]);
+  assign spill_unwritten = (pending & spill_held) != 4'b0000
+                        || (tag1_valid && tag1_spill) || (tag2_valid && tag2_spill);
   assign issue = running && !op_done && !block_ready && present_a && present_b
-              && (op_stage != 3'd5 || queued <= 6'd14);
+              && (op_stage == 3'd5 ? direct || spill_open : !spill_unwritten);
+  assign spill_issue = issue && op_stage == 3'd5 && !direct;
   // words the operation releases if it issues, from flops
   assign pop_a = op_narrow ? op_entry[1:0] == 2'b11 : op_entry[0];
   assign pop_b = op_narrow ? op_entry[1:0] == 2'b11 : low_fetch || b_high[0] || op_last;
   assign pop_ready = op_side ? {pop_b, pop_a, 2'b00} : {2'b00, pop_b, pop_a};
   assign pop = issue ? pop_ready : 4'b0000;
 
-  assign finished = running && op_done && !tag1_valid && !tag2_valid;
+  // a block finishes when its last word is in the fifo, which at the deadline itself is in time
+  assign finished = running && op_done && !tag1_valid && !tag2_valid && spill_count == 8'd0 && !draining;
 
   always_ff @(posedge clk) begin
     if (reset || block_ready) begin
@@ -446,16 +512,21 @@ module ftb_tree_sequencer #(
 
   always_ff @(posedge clk) begin
     tag1_output <= op_stage == 3'd5;
+    tag1_spill <= op_stage == 3'd5 && !direct;
+    tag1_slot <= spill_tail;
     tag1_high <= op_entry[0];
     tag1_side <= op_side;
     tag1_stream <= op_stream;
     tag1_trial <= {op_trial, 1'b0};
     tag1_word <= 4'(op_entry - 5'd8);
-    tag1_bank[0] <= bank_function(op_row_a) ^ op_stream;
+    tag1_bank[0] <= op_stage == 3'd5 ? spill_tail[2:0] : bank_function(op_row_a) ^ op_stream;
     tag1_bank[1] <= bank_function(op_row_b) ^ op_stream;
-    tag1_address[0] <= workspace_address(op_row_a[4:3], op_entry[4:1]);
+    tag1_address[0] <= op_stage == 3'd5 ? spill_address(spill_tail[7:3], block_base)
+                                        : workspace_address(op_row_a[4:3], op_entry[4:1]);
     tag1_address[1] <= workspace_address(op_row_b[4:3], op_entry[4:1]);
     tag2_output <= tag1_output;
+    tag2_spill <= tag1_spill;
+    tag2_slot <= tag1_slot;
     tag2_high <= tag1_high;
     tag2_side <= tag1_side;
     tag2_stream <= tag1_stream;
@@ -472,11 +543,10 @@ module ftb_tree_sequencer #(
   assign land_stream = tag2_stream;
   assign land_trial = tag2_trial;
   assign land_word = tag2_word;
+  assign land_spill = tag2_spill;
+  assign land_register = tag2_slot[1:0];
 
   // words waiting in the write buffer
-  logic [3:0]      pending;
-  logic [3:0][2:0] pending_bank;
-  logic [3:0][7:0] pending_address;
   logic [3:0]      write_grant;
   logic [7:0]      write_taken;
   logic [7:0]      write_wanted;
@@ -495,20 +565,32 @@ module ftb_tree_sequencer #(
     end
   end
 
-  assign write_taken = write_wanted & ~fill_claim;
+  // no write reaches the banks in the cycle of an abandonment, spilled words included
+  assign write_taken = write_wanted & ~fill_claim & {8{!block_ready}};
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_grant
     assign write_grant[slot] = pending[slot] && write_taken[pending_bank[slot]]
                             && write_slot[pending_bank[slot]] == 2'(slot);
   end
 
+  // a workspace result lands in both words of its side, a spilled one in word slot[1:0]
+  logic [3:0] land_workspace;
+  logic [3:0] land_spilled;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_land
+    assign land_workspace[slot] = land_valid && !land_output && land_high && land_side == 1'(slot / 2);
+    assign land_spilled[slot] = land_valid && land_spill && land_register == 2'(slot);
+  end
+
   always_ff @(posedge clk) begin
     if (reset || block_ready) begin
       pending <= '0;
+      spill_held <= '0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
-        if (land_valid && !land_output && land_high && land_side == 1'(slot / 2)) begin
+        if (land_workspace[slot] || land_spilled[slot]) begin
           pending[slot] <= 1'b1;
+          spill_held[slot] <= land_spilled[slot];
         end else if (write_grant[slot]) begin
           pending[slot] <= 1'b0;
         end
@@ -518,9 +600,13 @@ module ftb_tree_sequencer #(
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (land_valid && !land_output && land_high && land_side == 1'(slot / 2)) begin
+      if (land_workspace[slot]) begin
         pending_bank[slot] <= tag2_bank[slot % 2];
         pending_address[slot] <= tag2_address[slot % 2];
+      end else if (land_spilled[slot]) begin
+        pending_bank[slot] <= tag2_bank[0];
+        pending_address[slot] <= tag2_address[0];
+        spill_tag[slot] <= tag2_slot[7:2];
       end
     end
   end
@@ -595,11 +681,24 @@ module ftb_tree_sequencer #(
   assign fetch_go = |chosen;
   assign fetch_choice = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
 
+  // drain of the head slot, only in a cycle without a fetch and, like the fetch,
+  // decided for both outcomes of the issue
+  logic [2:0] drain_bank;
+  logic [7:0] drain_address;
+  logic       drain_free;
+  logic       drain_go;
+
+  assign drain_bank = spill_head[2:0];
+  assign drain_address = spill_address(spill_head[7:3], block_base);
+  assign drain_free = running && !block_ready && head_ready && fifo_room
+                   && !fill_claim[drain_bank] && !write_wanted[drain_bank];
+  assign drain_go = issue ? drain_free && chosen_issued == 4'b0000 : drain_free && chosen_held == 4'b0000;
+
   // bank requests for the next cycle
   logic [7:0] fetch_address;
 
   always_comb begin
-    fetch_address = '0;
+    fetch_address = drain_address & {8{drain_go}};
     for (int role = 0; role < 4; role++) begin
       fetch_address = fetch_address | (fetch_address_of[role] & {8{chosen[role]}});
     end
@@ -607,7 +706,7 @@ module ftb_tree_sequencer #(
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      tree_enable[bank] = write_taken[bank];
+      tree_enable[bank] = write_taken[bank] || (drain_go && drain_bank == 3'(bank));
       tree_write[bank] = write_taken[bank];
       tree_slot[bank] = write_slot[bank];
       tree_address[bank] = write_taken[bank] ? pending_address[write_slot[bank]] : fetch_address;
@@ -643,11 +742,12 @@ module ftb_tree_sequencer #(
     end
   end
 
+  // a drained word takes the fetch's read path to the register file, which does not store it
   always_ff @(posedge clk) begin
     fetch_role <= fetch_choice;
     fetch_slot <= chosen_slot;
-    fetch_bank <= chosen_bank;
-    fetch_narrow <= fetch_stage == 3'd1;
+    fetch_bank <= chosen_bank | (drain_bank & {3{drain_go}});
+    fetch_narrow <= fetch_stage == 3'd1 && !drain_go;
     fetch_ring_word <= chosen_ring_word;
   end
 
@@ -701,5 +801,52 @@ module ftb_tree_sequencer #(
       end
     end
   end
+
+  // spill slots are taken at the issue and freed at the drain
+  logic [7:0] head_next;
+  logic [3:0] still_held;
+  logic       head_held;
+  logic       next_held;
+  logic       ready_same;
+  logic       ready_next;
+
+  assign head_next = next_spill(spill_head);
+
+  // the drain test is registered a cycle ahead, for the head and for the slot after it in case this
+  // cycle drains. A slot is ready once its word is neither in the add stages nor in the write buffer.
+  assign still_held = pending & spill_held & ~write_grant;
+  assign head_held = (tag1_valid && tag1_spill && tag1_slot == spill_head)
+                  || (tag2_valid && tag2_spill && tag2_slot == spill_head)
+                  || (still_held[spill_head[1:0]] && spill_tag[spill_head[1:0]] == spill_head[7:2]);
+  assign next_held = (tag1_valid && tag1_spill && tag1_slot == head_next)
+                  || (tag2_valid && tag2_spill && tag2_slot == head_next)
+                  || (still_held[head_next[1:0]] && spill_tag[head_next[1:0]] == head_next[7:2]);
+  assign ready_same = spill_count != 8'd0 && !head_held;
+  assign ready_next = spill_count >= 8'd2 && !next_held;
+
+  always_ff @(posedge clk) begin
+    if (reset || block_ready) begin
+      spill_head <= '0;
+      spill_tail <= '0;
+      spill_count <= '0;
+      head_ready <= 1'b0;
+      drain_stage <= '0;
+    end else begin
+      if (spill_issue) begin
+        spill_tail <= next_spill(spill_tail);
+      end
+      if (drain_go) begin
+        spill_head <= head_next;
+      end
+      spill_count <= spill_count + 8'(spill_issue) - 8'(drain_go);
+      head_ready <= drain_go ? ready_next : ready_same;
+      drain_stage <= {drain_stage[1:0], drain_go};
+    end
+  end
+
+  // the drained word is on the read path two cycles after the drain and enters the fifo at the
+  // edge after its register is loaded, unless the block is abandoned in that cycle
+  assign drain_load = drain_stage[1];
+  assign drain_push = drain_stage[2] && !block_ready;
 
 endmodule

@@ -16,6 +16,7 @@ module regfile_read_tb;
   logic                 fetch_narrow = 1'b0;
   logic [3:0]           fetch_ring_word = '0;
   logic [7:0][127:0]    read_data = 'x;
+  logic [127:0]         fetched_word;
   logic [3:0]           mask_word;
   logic [15:0]          mask = '1;
   logic                 read_valid = 1'b0;
