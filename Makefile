@@ -96,7 +96,7 @@ PLACE_VARS = $(SETUP_VARS) DONT_USE_CELLS PLACE_DENSITY UNIT_SLACK_PS PLACE_PAD_
   KEEPOUT_FRACTION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN
 $(STAMPS_DIR)/global_place: FORCE $(RESULTS_DIR)/2_2_pdn.odb
 	$(call stamp,$(call settings,$(PLACE_VARS)),$(RESULTS_DIR)/2_2_pdn.odb flow/setup.tcl flow/global_place.tcl \
-	  flow/scan_stitch.tcl flow/pins.tcl flow/report.tcl $(FUNC_SDC))
+	  flow/scan_stitch.tcl flow/scan_domain.tcl flow/pins.tcl flow/report.tcl $(FUNC_SDC))
 
 $(RESULTS_DIR)/3_1_global_place.odb: $(STAMPS_DIR)/global_place
 	$(call run,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
@@ -112,16 +112,18 @@ CTS_VARS = $(PLACE_VARS) CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOC
   CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP_PS CLOCK_SKEW_GOAL_PS \
   CLOCK_BALANCE_PASSES MACRO_CLOCK_LEAD_PS CLOCK_SEAT_REACH_UM CLOCK_LEAF_REACH_UM SETUP_VT_CELLS SETUP_MARGIN_PS HOLD_MARGIN_PS
 $(STAMPS_DIR)/cts: FORCE $(RESULTS_DIR)/3_2_place.odb
-	$(call stamp,$(call settings,$(CTS_VARS)),$(RESULTS_DIR)/3_2_place.odb flow/setup.tcl flow/cts.tcl \
+	$(call stamp,$(call settings,$(CTS_VARS)),$(RESULTS_DIR)/3_2_place.odb flow/setup.tcl flow/cts.tcl flow/clock.tcl \
+	  flow/scan_domain.tcl flow/scan_order.tcl \
 	  flow/report.tcl $(FUNC_SDC))
 
 $(RESULTS_DIR)/4_1_cts.odb: $(STAMPS_DIR)/cts
 	$(call run,$(OPENROAD) flow/cts.tcl,4_1_cts)
 
-ROUTE_VARS = $(CTS_VARS) ROUTING_ADJUSTMENT HOLD_REPAIR_ITERATIONS HOLD_PAD_BUFFER HOLD_PAD_STEP_PS
+ROUTE_VARS = $(CTS_VARS) MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_SLEW_MARGIN HOLD_REPAIR_ITERATIONS \
+  HOLD_PAD_BUFFER HOLD_PAD_STEP_PS MACRO_HOLD_MARGIN_PS
 $(STAMPS_DIR)/global_route: FORCE $(RESULTS_DIR)/4_1_cts.odb
 	$(call stamp,$(call settings,$(ROUTE_VARS)),$(RESULTS_DIR)/4_1_cts.odb flow/setup.tcl flow/global_route.tcl \
-	  flow/report.tcl $(FUNC_SDC))
+	  flow/clock.tcl flow/report.tcl $(FUNC_SDC))
 
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS_DIR)/global_route
 	$(call run,$(OPENROAD) flow/global_route.tcl,5_1_grt)

@@ -64,8 +64,8 @@ export UNIT_SLACK_PS     = 50
 export CLOCK_WIRE_LAYER = M5
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER  = BUFx12_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export MACRO_CLOCK_REPEATER_UM = 60
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_REPEATER_UM = 50
 export CLOCK_DELAY_BUFFER   = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP_PS  = 24
 export CLOCK_SKEW_GOAL_PS   = 22
@@ -79,13 +79,17 @@ export HOLD_MARGIN_PS   = 10
 export HOLD_REPAIR_ITERATIONS = 1000
 export HOLD_PAD_BUFFER  = BUFx2_ASAP7_75t_L
 export HOLD_PAD_STEP_PS = 10
+# SRAM inputs lost 16 ps of hold between global and detailed routing
+export MACRO_HOLD_MARGIN_PS = 30
 
 # routing
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+# clock nets kept to M5 and above left global routing congested, so they start on M4
 export MIN_CLOCK_ROUTING_LAYER = M4
 export SLEW_MARGIN             = 20
 export CAP_MARGIN              = 20
+export ROUTE_SLEW_MARGIN       = 30
 export ROUTING_ADJUSTMENT      = 0.25
 export ROUTE_ITERATIONS        = 64
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/report.tcl
+source flow/clock.tcl
 set ::clock_tree_built 1
 load_stage 4_1_cts
 set_dont_use $::env(DONT_USE_CELLS)
@@ -9,15 +10,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 
 # clock cells stay where the tree put them
-set clock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_cells $inst
-      break
-    }
-  }
-}
+set clock_cells [clock_drivers]
 foreach inst $clock_cells {
   $inst setPlacementStatus LOCKED
 }
@@ -25,28 +18,41 @@ puts "route: [llength $clock_cells] clock cells locked"
 
 # hold repair leaves a few scan inputs between gated fill-bank clocks unrepaired while it keeps
 # adding buffers elsewhere, so its iterations are capped and each pin still short of the margin
-# gets a chain of delay buffers of its own, where setup allows
+# gets a chain of delay buffers of its own, where setup allows; SRAM inputs are padded to a wider
+# margin, because their hold fell by 16 ps from here to the routed block
 proc pad_hold {} {
   global pad_index
   set step $::env(HOLD_PAD_STEP_PS)
+  set widest [expr {max($::env(HOLD_MARGIN_PS), $::env(MACRO_HOLD_MARGIN_PS))}]
   set short {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $::env(HOLD_MARGIN_PS)] {
+      -slack_max $widest] {
     lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   set padded 0
+  set counted 0
   foreach {name slack} $short {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin is_port]} {
       continue
     }
-    set count [expr {int(ceil(($::env(HOLD_MARGIN_PS) - $slack) / $step))}]
-    if {[get_property $pin slack_max] < $::env(SETUP_MARGIN_PS) + 2.0 * $step * $count} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set margin [expr {[[$inst getMaster] isBlock] ? $::env(MACRO_HOLD_MARGIN_PS) : $::env(HOLD_MARGIN_PS)}]
+    if {$slack >= $margin} {
+      continue
+    }
+    incr counted
+    set count [expr {int(ceil(($margin - $slack) / $step))}]
+    # a pad buffer takes about three hold steps of setup at slow
+    if {[get_property $pin slack_max] < $::env(SETUP_MARGIN_PS) + 3.0 * $step * $count} {
       puts "route: $name short of hold by [format %.1f $slack] ps, left for lack of setup slack"
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set location [lmap value [$inst getLocation] {expr {$value / 1000.0}}]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       insert_buffer -buffer_cell $::env(HOLD_PAD_BUFFER) -load_pins [get_pins $name] -location $location \
         -buffer_name holdpad_$pad_index -net_name holdpadnet_$pad_index
@@ -54,7 +60,7 @@ proc pad_hold {} {
     }
     incr padded
   }
-  puts "route: [expr {[llength $short] / 2}] pins short of the hold margin at fast, $padded padded"
+  puts "route: $counted pins short of the hold margin at fast, $padded padded"
 }
 set pad_index 0
 
@@ -63,9 +69,34 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
-# repair on routed parasitics, setup with SLVT allowed and hold with it barred again
+# the routes of the gated fill and compute branches came out longer than the tree's wire model,
+# up to 80 ps later at slow, so the tree is balanced again on routed parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set step $::env(CLOCK_DELAY_STEP_PS)
+set delay_index 900000
+# the legalizer is set up once, on the legal placement, before the first buffer goes in
+detailed_placement
+for {set round 0} {$round < 2} {incr round} {
+  report_clock_spread "route: round $round"
+  global_route -start_incremental
+  rebalance_on_routes [expr {$round == 1}]
+  foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+  }
+  legalize_around_clock
+  set clock_cells [clock_drivers]
+  foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+report_clock_spread "route: balanced"
+
+# repair on routed parasitics, setup with SLVT allowed and hold with it barred again
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 unset_dont_use $::env(SETUP_VT_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
@@ -81,7 +112,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_co
 # the incremental route moves some long nets onto thin layers, so slew and hold are repaired
 # once more on the final routes
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -verbose
 pad_hold
 global_route -start_incremental

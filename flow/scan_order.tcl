@@ -1,0 +1,110 @@
+# chains were stitched by location before the tree, so neighbours often hang on different leaves and
+# each such shift path needs hold buffers; here every chain keeps its registers but takes them leaf
+# by leaf, in the order in which its leaves first appear along the old chain
+
+# the register whose scan input a net reaches, through buffers that placement repair added
+proc next_register {net} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc leaf_changes {chain} {
+  set changes 0
+  set previous ""
+  foreach inst $chain {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+set block [ord::get_db_block]
+for {set index 0} {$index < 8} {incr index} {
+  # walk the chain from its input port
+  set first_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  set iterm [next_register $first_net]
+  set first_net [$iterm getNet]
+  while {$iterm ne ""} {
+    set inst [$iterm getInst]
+    lappend chain $inst
+    set iterm [next_register [[$inst findITerm QN] getNet]]
+  }
+  set last_net [[[lindex $chain end] findITerm QN] getNet]
+
+  # the output port is reached through the port buffer and repair buffers, and the topmost of them
+  # that serves the port alone moves to the new last register
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set out_load ""
+  set net [$port getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      break
+    }
+    set out_load [[$driver getInst] findITerm A]
+    set net [$out_load getNet]
+  }
+  if {$out_load eq "" && [$port getNet] ne $last_net} {
+    utl::error FLW 12 "scan_out\[$index\] is not reached from the end of its chain"
+  }
+
+  # leaf order
+  set leaf_rank [dict create]
+  set keyed {}
+  set position 0
+  foreach inst $chain {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_rank $leaf]} {
+      dict set leaf_rank $leaf $position
+    }
+    lappend keyed [list $inst [dict get $leaf_rank $leaf] $position]
+    incr position
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend order [lindex $entry 0]
+  }
+  set domain [clock_source [[lindex $order end] findITerm CLK]]
+  if {[first_stage [lindex $order end] $domain]} {
+    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  }
+
+  # restitch
+  foreach inst $chain {
+    [$inst findITerm SI] disconnect
+  }
+  set previous $first_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {$out_load ne ""} {
+    $out_load disconnect
+    $out_load connect $previous
+  } else {
+    $port connect $previous
+  }
+  puts "scan: chain $index of [llength $order] registers reordered by leaf, leaf changes\
+    [leaf_changes $chain] before and [leaf_changes $order] after"
+}
