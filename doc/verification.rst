@@ -6,11 +6,14 @@ written from the specification and the interface document. It keeps its own
 behavioural model of the block (beam sums, rounding and saturation, shifts
 per weight set, sample validity, the tree with its history and the output
 format) and checks every output word that appears, each tag once per block,
-``m_axis_tlast`` on the last word of every stream of a block, AXI4-Stream
-stability and silence during reset. The golden run ties the bench's model to
-the bit-exact reference model in ``model/``. The installed ``signoff`` command
-runs the bench with Verilator, and CI runs it with coverage and mutants on
-every landing (``make function_check``).
+``m_axis_tlast`` on the last word of every stream of a block and AXI4-Stream
+stability. In every run with a compute reset, ``s_axis_tready`` must fall at
+most four ``clk`` edges after ``rst_n`` falls (two synchronizer stages,
+``compute_reset`` and the port flop), ``m_axis_tvalid`` must be 0 from that
+cycle on, and both stay 0 until 32 cycles after ``rst_n`` rises. The golden run
+ties the bench's model to the bit-exact reference model in ``model/``. The
+installed ``signoff`` command runs the bench with Verilator, and CI runs it
+with coverage and mutants on every landing (``make function_check``).
 
 Runs
 ----
@@ -27,10 +30,20 @@ Run                        What it shows
                            samples read as zero, counters exact
 ``+test=swap``             commands refused while a swap waits, COMMIT and SWAP in one write,
                            swaps at adjacent samples, shifts changed at a boundary
-``+test=compute_reset``    compute reset in mid-traffic with a commit and a swap pending, a
-                           framing storm before it, history zero after it, ``LOST``
-``+test=hclk_reset``       ``hclk`` reset in mid-traffic and inside an error response, access
-                           in the first cycle after release, ``HLOST``
+``+test=compute_reset``    compute reset while words move on both streams, status reads are in
+                           flight and a commit and a swap wait, with ``hresetn`` high, after a
+                           framing storm and a dropped swap that sets ``HLOST``. ``CRESET``
+                           changes 2 to 3 ``hclk`` edges after ``compute_reset``, registers stay
+                           readable and unchanged and ``COMMAND`` is refused in reset, ``LOST``
+                           is set, counters and flags are cleared, history reads zero, and the
+                           first word taken after release, which carries ``s_axis_tlast``,
+                           ends sample 0
+``+test=hclk_reset``       ``hclk`` reset with a swap waiting, with a commit and a swap waiting,
+                           inside an error response, and while words move on both streams
+                           with reads in flight. The streams, the active set and ``HLOST`` are
+                           kept, and accesses from the first cycle after release see
+                           ``STATUS`` and the snapshot registers at 0 and the staging registers
+                           unchanged
 ``+test=overrun``          ready low in 4,096-cycle stretches; block dropped, later blocks whole
 ``+test=saturate``         shifts 0 and 15, saturation at both ends
 ``+test=short_reset``      a 2 ns ``rst_n`` pulse after a swap; no false swap or commit
@@ -40,7 +53,7 @@ Run                        What it shows
                            open miss)
 =========================  =====================================================================
 
-The twelve runs take about 37 s together under the sign-off's Verilator
+The twelve runs take about 45 s together under the sign-off's Verilator
 build. Each unit also has a bench of its own under ``tb/unit/``, run by hand
 during design and not in CI.
 
@@ -85,7 +98,10 @@ Not covered
 The bench does not run on the synthesised or routed netlist yet. Only
 ``RF_ENTRIES`` = 12, the built size, runs in the top-level bench. The unit
 bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or ``SAMPLES`` at
-2^32 is out of reach of a short run.
+2^32 is out of reach of a short run. The AHB outputs while ``hresetn`` is low
+are not checked, because the interface gives no values for them. A word that
+meets the first edge of a compute reset is dropped, but the reset clears every
+count that could show it, so no run can see it at the ports.
 
 Own checks
 ----------

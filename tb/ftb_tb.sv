@@ -448,6 +448,11 @@ module ftb_tb;
   int inject_word = 0;
   int pause_time = -1;
   int pause_length = 0;
+  int accepted_words = 0;
+
+  // every word carries s_axis_tlast until one is taken, and the next word starts a sample
+  bit     release_marker = 0;
+  longint release_taken_cycle = -1;
 
   function automatic logic [31:0] make_sample_word();
     logic [31:0] word;
@@ -503,6 +508,14 @@ module ftb_tb;
         golden_index++;
         if (golden_index == GOLDEN_WORDS)
           send_mode = SEND_IDLE;
+      end else if (release_marker) begin
+        data = make_sample_word();
+        last = 1'b1;
+        if (s_axis_tready) begin
+          release_marker = 0;
+          release_taken_cycle = cycle;
+          sender_word = 0;
+        end
       end else begin
         if (sender_word == 0) begin
           inject_kind = inject_next_kind;
@@ -529,8 +542,10 @@ module ftb_tb;
       s_axis_tvalid = 1'b1;
       s_axis_tdata = data;
       s_axis_tlast = last;
-      if (s_axis_tready)
+      if (s_axis_tready) begin
+        accepted_words++;
         receive_word(data, last, $realtime + clk_period / 2.0);
+      end
 
       if (send_mode == SEND_SHORT && sender_word == 0 && model_time >= fast_until && !rx_discard)
         send_mode = SEND_WHOLE;
@@ -817,11 +832,36 @@ module ftb_tb;
   longint rst_rise_cycle = -1000;
   longint reset_switched = -1;
 
-  always @(negedge rst_n)
-    rst_fall_cycle = cycle;
+  // s_axis_tready moves one clk edge after compute_reset does, so the edge before it is the entry or exit
+  bit     entry_seen = 1;
+  longint entry_cycle = 6;
+  longint entry_hclk_edge = -1;
+  bit     exit_seen = 1;
+  longint exit_cycle = -1;
+  longint exit_hclk_edge = -1;
 
-  always @(posedge rst_n)
+  always @(negedge rst_n) begin
+    rst_fall_cycle = cycle;
+    entry_seen = 0;
+  end
+
+  always @(posedge rst_n) begin
     rst_rise_cycle = cycle;
+    exit_seen = 0;
+  end
+
+  // hclk edges, read at each clk edge so that status reads can be placed against clk events
+  longint hclk_edges = 0;
+  longint hclk_edges_at_clk = 0;
+  longint hclk_edges_at_previous_clk = 0;
+
+  always @(posedge hclk)
+    hclk_edges <= hclk_edges + 1;
+
+  always @(posedge clk) begin
+    hclk_edges_at_previous_clk = hclk_edges_at_clk;
+    hclk_edges_at_clk = hclk_edges;
+  end
 
   // output monitor
   bit          held_valid = 0;
@@ -833,7 +873,23 @@ module ftb_tb;
     bit in_reset;
     bit settling;
 
-    in_reset = cycle >= rst_fall_cycle + 6 && (!rst_n || cycle <= rst_rise_cycle + 32);
+    // two synchronizer stages, compute_reset and the port flop
+    if (!entry_seen && cycle > rst_fall_cycle && (!s_axis_tready || cycle - rst_fall_cycle > 4)) begin
+      entry_seen = 1;
+      entry_cycle = cycle;
+      entry_hclk_edge = hclk_edges_at_previous_clk;
+      if (cycle - rst_fall_cycle > 4) begin
+        fail("s_axis_tready was still high 4 clk edges after rst_n fell");
+        entry_hclk_edge = -1;
+      end
+    end
+    if (!exit_seen && entry_seen && rst_n && cycle > rst_rise_cycle && cycle > entry_cycle && s_axis_tready) begin
+      exit_seen = 1;
+      exit_cycle = cycle;
+      exit_hclk_edge = hclk_edges_at_previous_clk;
+    end
+
+    in_reset = entry_seen && cycle >= entry_cycle && (!rst_n || cycle <= rst_rise_cycle + 32);
     settling = !rst_n || cycle <= rst_rise_cycle + 45;
     if (cycle >= rst_fall_cycle + 6 && reset_switched != rst_fall_cycle) begin
       reset_switched = rst_fall_cycle;
@@ -844,7 +900,8 @@ module ftb_tb;
       if (s_axis_tready)
         fail("s_axis_tready is high during a compute reset");
       if (m_axis_tvalid)
-        fail("m_axis_tvalid is high during a compute reset");
+        fail($sformatf("m_axis_tvalid is high during a compute reset, %0d cycles after s_axis_tready fell",
+                       cycle - entry_cycle));
     end
     if (rst_n && rst_rise_cycle > rst_fall_cycle && cycle > rst_rise_cycle + 40 && !s_axis_tready)
       fail("s_axis_tready is low out of reset");
@@ -887,6 +944,7 @@ module ftb_tb;
   int           ahb_completed = 0;
   logic [31:0]  ahb_result_data [256];
   logic         ahb_result_error [256];
+  longint       ahb_result_edge [256];
 
   ahb_request_t address_request;
   bit           address_valid = 0;
@@ -930,6 +988,7 @@ module ftb_tb;
   function automatic void ahb_record(input logic [31:0] data, input logic error);
     ahb_result_data[ahb_completed % 256] = data;
     ahb_result_error[ahb_completed % 256] = error;
+    ahb_result_edge[ahb_completed % 256] = hclk_edges;
     ahb_completed++;
   endfunction
 
@@ -942,12 +1001,16 @@ module ftb_tb;
   always @(negedge hclk) begin : ahb_master
     bit bus_ready;
 
-    // a transfer cut off by hresetn is recorded as refused, so that later ids stay in step
+    // a transfer cut off by hresetn, or still queued, is recorded as refused, so that later ids stay in step
     if (!hresetn) begin
       if (data_valid)
         ahb_record('0, 1'b1);
       if (address_valid)
         ahb_record('0, 1'b1);
+      while (ahb_queue.size() > 0) begin
+        void'(ahb_queue.pop_front());
+        ahb_record('0, 1'b1);
+      end
       address_valid = 0;
       address_taken = 0;
       data_valid = 0;
@@ -1022,6 +1085,17 @@ module ftb_tb;
       end
       address_taken = address_valid && bus_ready;
     end
+  end
+
+  // traffic when rst_n falls
+  bit output_at_reset = 0;
+  bit input_at_reset = 0;
+  bit ahb_at_reset = 0;
+
+  always @(negedge rst_n) begin
+    output_at_reset = m_axis_tvalid;
+    input_at_reset = s_axis_tvalid && s_axis_tready;
+    ahb_at_reset = data_valid || (hsel && htrans[1]);
   end
 
   function automatic ahb_request_t transfer(input bit write, input logic [11:0] address, input logic [31:0] data);
@@ -1103,6 +1177,100 @@ module ftb_tb;
     read_okay(address, data);
     if ((data & mask) != (value & mask))
       fail($sformatf("%s: %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  // staging registers, which neither reset clears
+  function automatic logic [11:0] staging_address(input int n);
+    if (n == 0)
+      return WADDR_REG;
+    if (n == 1)
+      return SHIFT_REG;
+    if (n == 2)
+      return ISHIFT_REG;
+    return WDATA_REG + 12'(4 * (n - 3));
+  endfunction
+
+  function automatic logic [31:0] staging_value(input int n);
+    if (n == 0)
+      return {26'h0, staged_address};
+    if (n == 1)
+      return staged_shift;
+    if (n == 2)
+      return {28'h0, staged_ishift};
+    return staged_word[32 * (n - 3) +: 32];
+  endfunction
+
+  task automatic expect_staging(input int n, input string what);
+    expect_read(staging_address(n), 32'hffff_ffff, staging_value(n), what);
+  endtask
+
+  task automatic stage_random();
+    for (int n = 0; n < 11; n++)
+      write_okay(staging_address(n), $urandom);
+  endtask
+
+  function automatic int push_status_reads(input int count);
+    int first;
+
+    first = ahb_push(transfer(0, STATUS_REG, '0));
+    for (int n = 1; n < count; n++)
+      void'(ahb_push(transfer(0, STATUS_REG, '0)));
+    return first;
+  endfunction
+
+  // CRESET must change 2 to 3 hclk edges after the clk edge at which compute_reset changed
+  function automatic void check_creset_change(input int first, input int count, input logic level,
+                                              input longint change_edge, input logic [31:0] mask_before,
+                                              input logic [31:0] status_before, input logic [31:0] status_after,
+                                              input string what);
+    logic [31:0] status;
+    int          found;
+    longint      edges;
+
+    found = -1;
+    for (int n = 0; n < count; n++) begin
+      status = ahb_data_of(first + n);
+      if (ahb_error_of(first + n)) begin
+        fail($sformatf("status read %0d as compute_reset %s got an error response", n, what));
+        return;
+      end
+      if (n > 0 && ahb_result_edge[(first + n) % 256] != ahb_result_edge[(first + n - 1) % 256] + 1)
+        fail($sformatf("stimulus: the status reads as compute_reset %s are not back to back", what));
+      if (found < 0 && status[CRESET] == level)
+        found = n;
+      if (found < 0 && (status & mask_before) != (status_before & mask_before))
+        fail($sformatf("STATUS read %0d as compute_reset %s is %h, expected %h under mask %h", n, what, status,
+                       status_before, mask_before));
+      if (found >= 0 && status != status_after)
+        fail($sformatf("STATUS read %0d as compute_reset %s is %h, expected %h", n, what, status, status_after));
+    end
+    if (found <= 0) begin
+      fail($sformatf("stimulus: the status reads as compute_reset %s do not bracket the change of STATUS.CRESET", what));
+      return;
+    end
+    if (change_edge < 0) begin
+      fail($sformatf("the clk edge at which compute_reset %s is not known", what));
+      return;
+    end
+    edges = ahb_result_edge[(first + found) % 256] - change_edge;
+    if (edges < 2 || edges > 3)
+      fail($sformatf("STATUS.CRESET becomes %0d %0d hclk edges after compute_reset %s, not 2 to 3",
+                     level, edges, what));
+    note($sformatf("STATUS.CRESET becomes %0d %0d hclk edges after compute_reset %s", level, edges, what));
+  endfunction
+
+  // an output word is offered early in a stream, so that several hundred more follow
+  task automatic wait_output_moving(input int limit);
+    longint last_cycle;
+    int     position;
+
+    last_cycle = cycle + longint'(limit);
+    do begin
+      @(negedge clk);
+      position = relaxed ? rel_position : out_count % STREAM_WORDS;
+    end while (!(m_axis_tvalid && position >= 16 && position <= 256) && cycle < last_cycle);
+    if (!(m_axis_tvalid && position >= 16 && position <= 256))
+      fail($sformatf("stimulus: no output word was offered early in a stream within %0d cycles", limit));
   endtask
 
   task automatic wait_not_busy(input bit swap_outstanding = 0, input int limit = 4000);
@@ -1457,11 +1625,14 @@ module ftb_tb;
 
   task automatic run_compute_reset();
     logic [31:0] counts [7];
+    logic [31:0] value [7];
     logic [31:0] status;
-    logic [31:0] value;
     logic        error;
-    logic [31:0] flags;
     int          attempts;
+    int          command_id;
+    int          first_id;
+    int          step;
+    int          samples_at_request;
 
     // tlast on every word gives a framing error every two words, past 2^14 in all,
     // and the storm ends where ring positions 129 to 159 fill with valid samples,
@@ -1477,24 +1648,73 @@ module ftb_tb;
     fast_until = 128 + 160 * 205;
     sender_word = 0;
     send_mode = SEND_SHORT;
+
+    // a swap dropped by an hclk reset sets HLOST, which only a compute reset clears
+    wait_time(fast_until + 4);
+    stage_shifts(SHIFTS_B);
+    wait_safe_point(30);
+    write_okay(COMMAND_REG, SWAP);
+    repeat (12)
+      @(posedge hclk);
+    assert_hresetn();
+    repeat (4)
+      @(posedge hclk);
+    release_hresetn();
     wait_time(fast_until + 42);
     snapshot(counts);
     if (counts[3] != 32'(model_framing))
       fail($sformatf("FRAMING reads %0d after a framing storm, but %0d framing errors were sent", counts[3], model_framing));
-    note($sformatf("%0d framing errors in %0d samples before the reset", model_framing, model_time));
-    wait_safe_point();
+    if (!counts[6][HLOST] || !counts[6][OVERRUN])
+      fail($sformatf("FLAGS reads %h before the compute reset, expected OVERRUN and HLOST set", counts[6]));
+    note($sformatf("%0d framing errors in %0d samples before the reset, FLAGS %h", model_framing, model_time, counts[6]));
 
-    // commit and swap pending, then the reset
+    // commit and swap pending, words moving on both streams and status reads in flight
     write_okay(WADDR_REG, 32'd21);
     write_okay(WDATA_REG + 12'h004, $urandom);
     stage_shifts(SHIFTS_B);
-    write_okay(COMMAND_REG, COMMIT | SWAP);
+    wait_output_moving(20000);
+    command_id = ahb_push(transfer(1, COMMAND_REG, COMMIT | SWAP));
+    first_id = push_status_reads(16);
+    ahb_wait(command_id);
+    if (ahb_error_of(command_id))
+      fail("the COMMIT and SWAP write before the compute reset got an error response");
     @(posedge hclk);
     fork
-      pulse_rst_n(40.0);
+      pulse_rst_n(300.0);
     join_none
+    ahb_wait(first_id + 15);
+    if (!output_at_reset || !input_at_reset || !ahb_at_reset || !hresetn)
+      fail($sformatf("stimulus: traffic when rst_n fell was output %0d, input %0d, ahb %0d, hresetn %0d",
+                     output_at_reset, input_at_reset, ahb_at_reset, hresetn));
+    check_creset_change(first_id, 16, 1'b1, entry_hclk_edge, 32'h3d, 32'h15, 32'h70, "rose");
 
-    // snapshot requests through the reset and just past its end
+    // the hclk side keeps serving in compute reset, and the first input word taken afterwards ends sample 0
+    release_marker = 1;
+    if (rst_n)
+      fail("stimulus: rst_n rose before the accesses in compute reset began");
+    write_okay(WDATA_REG + 12'h008, $urandom);
+    step = 0;
+    while (!rst_n) begin
+      case (step % 4)
+        0: write_refused(COMMAND_REG, SNAPSHOT, "in compute reset");
+        1: expect_read(STATUS_REG, 32'hffff_ffff, 32'h70, "STATUS in compute reset");
+        2: expect_staging((step / 4) % 11, "staging register in compute reset");
+        default: expect_read(STALLS_REG + 12'(4 * ((step / 4) % 7)), 32'hffff_ffff, counts[(step / 4) % 7],
+                             "snapshot register in compute reset");
+      endcase
+      step++;
+    end
+    first_id = push_status_reads(24);
+    ahb_wait(first_id + 23);
+    check_creset_change(first_id, 24, 1'b0, exit_seen ? exit_hclk_edge : -1, 32'hffff_ffff, 32'h70, 32'h50, "fell");
+    if (release_marker)
+      fail("no input word was taken after the compute reset");
+    note($sformatf("%0d accesses in compute reset, traffic at the reset: output %0d input %0d ahb %0d",
+                   step, output_at_reset, input_at_reset, ahb_at_reset));
+    note($sformatf("s_axis_tready fell %0d cycles after rst_n and rose %0d cycles after its release; the first word taken, with s_axis_tlast, came %0d cycles after the release",
+                   entry_cycle - rst_fall_cycle, exit_cycle - rst_rise_cycle, release_taken_cycle - rst_rise_cycle));
+
+    // snapshot requests from just past the end of the reset
     attempts = 0;
     do begin
       ahb_write(COMMAND_REG, SNAPSHOT, error);
@@ -1504,17 +1724,25 @@ module ftb_tb;
         finish_run();
       end
     end while (error);
+    samples_at_request = model_time;
     read_okay(STATUS_REG, status);
     if (status[CRESET])
       fail($sformatf("a snapshot was accepted while STATUS.CRESET is set (STATUS %h)", status));
     wait_not_busy();
-    read_okay(FLAGS_REG, flags);
-    if (flags[ACTIVE_SET] != 1'b1 || flags[SET_VALID] || flags[OVERRUN] || flags[HLOST])
-      fail($sformatf("FLAGS reads %h just after a compute reset", flags));
-    read_okay(STALLS_REG + 12'h014, value);
-    if (int'(value) > model_time)
-      fail($sformatf("SAMPLES reads %0d just after a compute reset, but only %0d samples were sent", value, model_time));
-    note($sformatf("snapshot accepted %0d attempts after the reset began, SAMPLES %0d", attempts, value));
+    for (int n = 0; n < 7; n++)
+      read_okay(STALLS_REG + 12'(4 * n), value[n]);
+    if (value[6][ACTIVE_SET] != 1'b1 || value[6][SET_VALID] || value[6][OVERRUN] || value[6][HLOST])
+      fail($sformatf("FLAGS reads %h just after a compute reset", value[6]));
+    if (value[0] != 0 || value[1] != 0 || value[2] != 0 || value[3] != 0)
+      fail($sformatf("STALLS %0d, OVERRUNS %0d, WORDS %0d and FRAMING %0d just after a compute reset, expected 0",
+                     value[0], value[1], value[2], value[3]));
+    if (samples_at_request != 1 || model_time != 1)
+      fail($sformatf("stimulus: the snapshot after the reset fell in samples %0d to %0d, not in sample 1",
+                     samples_at_request, model_time));
+    else if (value[5] != 1)
+      fail($sformatf("SAMPLES reads %0d after the first word taken out of reset carried s_axis_tlast, expected 1",
+                     value[5]));
+    note($sformatf("snapshot accepted %0d attempts after the reset ended, SAMPLES %0d", attempts, value[5]));
 
     read_okay(STATUS_REG, status);
     if (!status[LOST])
@@ -1525,6 +1753,8 @@ module ftb_tb;
     expect_read(STATUS_REG, 32'h1 << LOST, 32'h0, "STATUS.LOST after CLEAR");
     lost_expected = 0;
     lost_possible = 0;
+    for (int n = 0; n < 11; n++)
+      expect_staging(n, "staging register after a compute reset");
 
     // history from before the reset must read as zero
     relaxed = 0;
@@ -1540,12 +1770,16 @@ module ftb_tb;
   task automatic release_with_access(input logic [5:0] address);
     int          id [3];
     logic [31:0] data;
+    longint      release_edge;
 
     release_hresetn();
+    release_edge = hclk_edges;
     id[0] = ahb_push(transfer(1, WADDR_REG, 32'(address)));
     id[1] = ahb_push(transfer(1, COMMAND_REG, SNAPSHOT));
     id[2] = ahb_push(transfer(0, WADDR_REG, '0));
     ahb_wait(id[2]);
+    if (ahb_result_edge[id[0] % 256] != release_edge + 1)
+      fail("stimulus: the first access after hresetn rose is not in the first cycle");
     for (int n = 0; n < 3; n++)
       if (ahb_error_of(id[n]))
         fail($sformatf("access %0d after hresetn rose got an error response", n));
@@ -1555,12 +1789,53 @@ module ftb_tb;
     wait_not_busy();
   endtask
 
+  // reads from the first cycle after hresetn rises, with the compute domain running
+  task automatic release_with_reads();
+    int          id [19];
+    logic [31:0] data;
+    longint      release_edge;
+
+    release_hresetn();
+    release_edge = hclk_edges;
+    id[0] = ahb_push(transfer(0, STATUS_REG, '0));
+    for (int n = 0; n < 7; n++)
+      id[1 + n] = ahb_push(transfer(0, STALLS_REG + 12'(4 * n), '0));
+    for (int n = 0; n < 11; n++)
+      id[8 + n] = ahb_push(transfer(0, staging_address(n), '0));
+    ahb_wait(id[18]);
+    if (ahb_result_edge[id[0] % 256] != release_edge + 1)
+      fail("stimulus: the first read after hresetn rose is not in the first cycle");
+    for (int n = 0; n < 19; n++)
+      if (ahb_error_of(id[n]))
+        fail($sformatf("read %0d after hresetn rose got an error response", n));
+    data = ahb_data_of(id[0]);
+    if (data != 32'h0)
+      fail($sformatf("STATUS reads %h in the first cycle after hresetn rose, expected 0", data));
+    for (int n = 0; n < 7; n++) begin
+      data = ahb_data_of(id[1 + n]);
+      if (data != 32'h0)
+        fail($sformatf("snapshot register %h reads %h after an hclk reset, expected 0", STALLS_REG + 12'(4 * n), data));
+    end
+    for (int n = 0; n < 11; n++) begin
+      data = ahb_data_of(id[8 + n]);
+      if (data != staging_value(n))
+        fail($sformatf("staging register %h reads %h after an hclk reset, expected %h", staging_address(n), data,
+                       staging_value(n)));
+    end
+  endtask
+
   task automatic run_hclk_reset();
     logic [31:0]  flags;
     ahb_request_t request;
+    int           id [11];
+    int           cut;
+    int           words_before;
+    int           taken_before;
+    int           words_during;
+    int           taken_during;
 
     ready_mode = READY_RANDOM;
-    stop_time = 64;
+    stop_time = 96;
     bring_up(0, SHIFTS_A);
 
     // a swap that has reached the compute side but waits for its boundary
@@ -1611,7 +1886,41 @@ module ftb_tb;
     load_set(0);
     request_swap(SHIFTS_C, 1);
     note($sformatf("second set active from sample %0d", swap_sample));
-    wait_time(64);
+
+    // an hclk reset while words move on both streams, with staging reads in flight
+    stage_random();
+    wait_output_moving(30000);
+    if (model_time > stop_time - 8)
+      fail($sformatf("stimulus: output moves only from sample %0d, too late for input beside it", model_time));
+    for (int n = 0; n < 11; n++)
+      id[n] = ahb_push(transfer(0, staging_address(n), '0));
+    ahb_wait(id[2]);
+    assert_hresetn();
+    words_before = words_epoch;
+    taken_before = accepted_words;
+    repeat (8)
+      @(posedge hclk);
+    words_during = words_epoch - words_before;
+    taken_during = accepted_words - taken_before;
+    ahb_wait(id[10]);
+    cut = 0;
+    for (int n = 0; n < 11; n++)
+      if (ahb_error_of(id[n]))
+        cut++;
+      else if (ahb_data_of(id[n]) != staging_value(n))
+        fail($sformatf("staging register %h reads %h before an hclk reset, expected %h", staging_address(n),
+                       ahb_data_of(id[n]), staging_value(n)));
+    if (cut == 0)
+      fail("stimulus: no read was in flight when hresetn fell");
+    if (words_during == 0)
+      fail("no output word moved while hresetn was low");
+    if (taken_during == 0)
+      fail("no input word was taken while hresetn was low");
+    release_with_reads();
+    note($sformatf("hclk reset at sample %0d with %0d reads cut off; %0d output and %0d input words moved during it",
+                   model_time, cut, words_during, taken_during));
+
+    wait_time(96);
     wait_output(20000);
     check_counters();
   endtask
