@@ -834,8 +834,10 @@ readable in the cycle after its write.
 
 Busy cycles are from the cycle model with ``m_axis_tready`` always 1. Other
 values of ``RF_ENTRIES`` are rejected at elaboration. The block is built with
-12 entries, the size that brings the placed design nearest the planned cell
-count, and the figures below are for 12.
+12 entries, and the figures below are for 12. Its synthesized netlist at 12
+entries, 54,407 cells, is the planned size of the block. The placed and
+routed block has more cells, because taps, ties, the clock tree, hold
+buffers and repair buffers are added to it.
 
 There are three read ports: the A entry, the upper B entry and the lower B
 entry. Each is selected by a one-hot register written in the cycle before,
@@ -1594,8 +1596,10 @@ so every stage of a chain inverts.
 After the first global placement the flops are stitched into eight chains.
 Chains 0 to 6 take the ``clk`` flops, cut into seven strips of equal count
 from west to east, and chain 7 takes the ``hclk`` flops. Each chain runs up
-and down its strip in 10 um bands. A chain never ends on the first stage of a
-synchronizer. The scan output buffers that synthesis left behind the constant
+and down its strip in 10 um bands. After the clock tree, each chain keeps
+its registers and ends but takes them leaf by leaf, in the order in which
+its leaves first appear along the chain, so that neighbours share a clock
+leaf. A chain never ends on the first stage of a synchronizer. The scan output buffers that synthesis left behind the constant
 ``scan_out`` now repeat the last flop of each chain.
 
 Clock tree
@@ -1605,7 +1609,15 @@ The tree is to be built with a wire model on M5, since the platform's default
 overstates clock wire resistance. The SRAM clock pins are taken off the
 clock net before the tree is built and hung on the register tree afterwards,
 because the tree builder would otherwise give them a tree of their own with
-a different insertion delay. The target skew is 35 ps. After the tree the
+a different insertion delay.
+
+The skew target is 35 ps, about 4% of the 943 ps period. It is set by what
+the shortest register-to-register paths can absorb at FF without hold
+buffers: a clock-to-QN of about 29 ps and one gate of about 10 ps, less the
+5% early derate, against a hold time of about -3 ps and the 8 ps hold
+uncertainty. A scan shift path has no gate and absorbs about 25 ps, so each
+chain is taken leaf by leaf after the tree, and most shift paths then join
+registers of one leaf. After the tree the
 constraints are read again with ``clock_tree_built`` set, so that port delays
 follow the built tree before timing repair.
 

@@ -81,7 +81,7 @@ detailed_placement
 for {set round 0} {$round < 2} {incr round} {
   report_clock_spread "route: round $round"
   global_route -start_incremental
-  rebalance_on_routes [expr {$round == 1}]
+  rebalance_on_routes 0
   foreach inst $clock_cells {
     $inst setPlacementStatus PLACED
   }
