@@ -5,18 +5,28 @@ The block is verified by one self-checking testbench, ``tb/ftb_tb.sv``,
 written from the specification and the interface document. It keeps its own
 behavioural model of the block (beam sums, rounding and saturation, shifts
 per weight set, sample validity, the tree with its history and the output
-format) and checks every output word that appears, each tag once per block,
-``m_axis_tlast`` on the last word of every stream of a block and AXI4-Stream
-stability. In every run with a compute reset, ``s_axis_tready`` must fall at
-most four ``clk`` edges after ``rst_n`` falls (two synchronizer stages,
-``compute_reset`` and the port flop), ``m_axis_tvalid`` must be 0 from that
-cycle on, and both stay 0 until 32 cycles after ``rst_n`` rises. The golden run
-ties the bench's model to the bit-exact reference model in ``model/``. The
-installed ``signoff`` command runs the bench with Verilator, and CI runs it
-with coverage and mutants on every landing (``make function_check``).
+format) and checks every output word of every run as it moves. A word must
+carry the stream, trial and word index that the specification section
+"Output order" gives for its place, so a word out of order fails at once, its
+value must equal the model's, and ``m_axis_tlast`` must be 1 on word 511 of
+its stream and on no other word. In runs that abandon blocks, each block must
+come out as a prefix of its own order with no ``m_axis_tlast`` on the stream
+cut short, the next block must begin at its first word, and ``OVERRUNS`` must
+equal the number of blocks that came out incomplete. AXI4-Stream stability is
+checked in every cycle. In every run with a compute reset, ``s_axis_tready``
+must fall at most four ``clk`` edges after ``rst_n`` falls (two synchronizer
+stages, ``compute_reset`` and the port flop), ``m_axis_tvalid`` must be 0 from
+that cycle on, and both stay 0 until 32 cycles after ``rst_n`` rises. The
+golden run ties the bench's model to the bit-exact reference model in
+``model/``. The installed ``signoff`` command runs the bench with Verilator,
+and CI runs it with coverage and mutants on every landing
+(``make function_check``).
 
 Runs
 ----
+
+The reactive receiver below takes one word, holds ``m_axis_tready`` low for
+the next three cycles and is ready whenever no word is offered.
 
 =========================  =====================================================================
 Run                        What it shows
@@ -24,73 +34,142 @@ Run                        What it shows
 ``+test=workload``         four blocks at one word per cycle, ready random at half duty in
                            stretches up to 1,024; prints ``out_words_per_8192`` and
                            ``tree_conflict_stalls``, read over AHB
-``+test=gaps``             random input gaps and a swap in a pause; every word correct, stall
-                           counter 0
-``+test=framing``          early and missing ``s_axis_tlast``; discard, time advance, invalid
-                           samples read as zero, counters exact
+``+test=gaps``             random input gaps and a swap in a pause, with the reactive receiver;
+                           every word correct, no overrun, stall counter 0
+``+test=framing``          early and missing ``s_axis_tlast`` with ready low and high in
+                           alternate stretches of 1,024 cycles; discard, time advance, invalid
+                           samples read as zero, counters exact, no overrun
 ``+test=swap``             commands refused while a swap waits, COMMIT and SWAP in one write,
                            swaps at adjacent samples, shifts changed at a boundary
 ``+test=compute_reset``    compute reset while words move on both streams, status reads are in
                            flight and a commit and a swap wait, with ``hresetn`` high, after a
-                           framing storm and a dropped swap that sets ``HLOST``. ``CRESET``
-                           changes 2 to 3 ``hclk`` edges after ``compute_reset``, registers stay
-                           readable and unchanged and ``COMMAND`` is refused in reset, ``LOST``
-                           is set, counters and flags are cleared, history reads zero, and the
-                           first word taken after release, which carries ``s_axis_tlast``,
-                           ends sample 0
+                           framing storm and a dropped swap that sets ``HLOST``. The reactive
+                           receiver keeps the spill queue in use when the reset comes.
+                           ``CRESET`` changes 2 to 3 ``hclk`` edges after ``compute_reset``,
+                           registers stay readable and unchanged and ``COMMAND`` is refused in
+                           reset, ``LOST`` is set, counters and flags are cleared, the first
+                           word taken after release, which carries ``s_axis_tlast``, ends
+                           sample 0, history reads zero, and the two blocks after the reset
+                           come out whole
 ``+test=hclk_reset``       ``hclk`` reset with a swap waiting, with a commit and a swap waiting,
                            inside an error response, and while words move on both streams
                            with reads in flight. The streams, the active set and ``HLOST`` are
                            kept, and accesses from the first cycle after release see
                            ``STATUS`` and the snapshot registers at 0 and the staging registers
                            unchanged
-``+test=overrun``          ready low in 4,096-cycle stretches; block dropped, later blocks whole
+``+test=overrun``          13 blocks, of which 1 to 10 are abandoned with words in the spill
+                           queue and 0, 11 and 12 run with ready high. Blocks 1 and 10 meet
+                           their deadline with the queue full, ready low from 5,632 cycles
+                           into the block period until 512 cycles after the deadline, and
+                           send 17 or 18 words after it. Ready rises 60 to 480 cycles before
+                           the deadlines of blocks 2 to 9, so the queue is draining then.
+                           ``OVERRUNS`` reads 10, and block 11 comes out whole with the same
+                           ``BUSY`` as block 0
 ``+test=saturate``         shifts 0 and 15, saturation at both ends
 ``+test=short_reset``      a 2 ns ``rst_n`` pulse after a swap; no false swap or commit
 ``+test=ahb``              every register, error responses and their timing, unmapped addresses
 ``+test=golden``           the ``swap`` case of ``tests/cases``, 7,680 words against the model
-``+test=sparse_ready``     ready high one cycle in four; overrun behaviour (throughput is an
-                           open miss)
+``+test=sparse_ready``     three blocks at one word per cycle with the reactive receiver; every
+                           word in order, at least 1,280 words per 8,192 cycles over the two
+                           block periods from sample 64 to sample 192, no overrun, stall
+                           counter 0
 =========================  =====================================================================
 
-The twelve runs take about 45 s together under the sign-off's Verilator
-build. Each unit also has a bench of its own under ``tb/unit/``, run by hand
-during design and not in CI.
+The twelve runs take 24 s of processor time together under the sign-off's
+Verilator build, of which the overrun run takes 7 s. The sign-off allows
+twelve runs, so the spill queue cases are checks within existing runs rather
+than runs of their own. Each unit also has a bench of its own under
+``tb/unit/``, run by hand during design and not in CI.
+
+Spill queue results
+-------------------
+
+The runs that exercise the spill queue gave the following at ``RF_ENTRIES`` =
+12. ``BUSY`` was read by a snapshot after each block named.
+
+=========================  ==================================================================
+Run                        Result
+=========================  ==================================================================
+``+test=sparse_ready``     1,280 words per 8,192 cycles over 32,768 cycles, ``OVERRUNS`` 0,
+                           ``STALLS`` 0. ``BUSY`` 13,085 for blocks 0 and 1, the figure of
+                           the specification at fill phase 0, and 15,299 for block 2, which
+                           has no fill beside it
+``+test=gaps``             5,120 words checked, ``OVERRUNS`` 0, ``STALLS`` 0
+``+test=framing``          7,680 words checked, ``OVERRUNS`` 0, ``STALLS`` 0
+``+test=compute_reset``    5,120 words checked after the reset, ``OVERRUNS`` 0
+``+test=overrun``          blocks 1 and 10 sent 1,042 words each, 18 of them after the
+                           deadline, blocks 2 to 9 sent 50 to 438 words, ``OVERRUNS`` 10,
+                           ``BUSY`` 11,421 for blocks 0 and 11
+=========================  ==================================================================
+
+Each check that the spill queue brought into the bench was seen to fail once
+on a perturbed copy of the bench or of its stimulus, which was then
+restored.
+
+==============================  ===========================================  ==========================================
+Check                           Perturbation                                 Failure
+==============================  ===========================================  ==========================================
+1,280 words per 8,192 cycles    window and input taken on to sample 200,     1,213 words per 8,192 cycles
+with the reactive receiver      into the start of the next block
+no overrun with the reactive    receiver holds ready low for five cycles     block 0 cut after 382 words of stream 4
+receiver                                                                     in ``sparse_ready`` and ``compute_reset``,
+                                                                             ``BUSY`` 19,244 in ``gaps``
+no overrun with 1,024-cycle     2,048-cycle stretches                        block 0 cut before stream 4
+stretches
+17 or 18 words sent after a     ready high from 300 cycles before the        4, 5 and 7 words after the deadline
+deadline met with the queue     deadline of blocks 1 and 10 until 0, 2
+full                            and 4 cycles before it
+``BUSY`` of block 11 equal to   ready low for 3,000 cycles rather than 512   12,350 against 11,421
+that of block 0                 after each stalled deadline
+ten abandonments                block 5 run with ready high                  ``OVERRUNS`` 9, 9 blocks incomplete
+block 11 whole                  block 11 stalled as well                     1,024 words sent, ``OVERRUNS`` 11
+order of every word             expected order with words 300 and 301 of     word 300 of stream 0 fails in every run
+                                each stream swapped                          tried (workload, golden, overrun,
+                                                                             sparse_ready)
+two blocks after a compute      one power of sample 100 raised by 1 in the   words of block 1 differ from the model
+reset                           bench's model
+==============================  ===========================================  ==========================================
 
 Coverage and mutants
 --------------------
 
-The runs reach 100% of lines and 99.7% of branches. The missed branch is the
-saturation of the overrun counter, which needs 2^32 - 1 dropped blocks.
+The runs reach 100% of lines (909) and 99.8% of branches (410 of 411). The
+missed branch is the saturation of the overrun counter in
+``ftb_tree_sequencer``, which needs 2^32 - 1 dropped blocks.
 
-The mutant check catches 27 of 30 mutants over all modules and 18 of 20 in
-control logic on the default draw, and 29 of 30 and 17 of 20 with
-``--seed 2``. The survivors below were studied and no port-level test was
-found for them. Each is listed with the reason.
+The mutant check catches 28 of 30 mutants over all modules and 17 of 20 in
+control logic on the default draw, and 30 of 30 and 17 of 20 with ``--seed 2``. The
+survivors below were studied and no port-level test was found for them. Each
+is listed by module and signal, with the reason.
 
-================================================  ================================================
-Survivor                                          Reason no test shows it
-================================================  ================================================
-``ftb_weight_banks.sv:192``, bank 0 enable        adds reads of bank 0 whose data no register
-stuck at 1                                        takes
-``ftb_fill.sv:47``, ``owned[4]`` inverted         moves bank 4 accesses by a cycle; the sequencer
-                                                  steps around the fill, so only output timing
-                                                  changes, which the specification leaves free
-``ftb_write_buffer.sv:51``, ``low_odd[44]``       bit 12 of a workspace lane, which sums of at
-stuck at 1                                        most 4,080 never reach and the butterfly never
-                                                  reads
-``ftb_input_stage.sv:145``, saturation of         needs 2^32 - 1 framing errors
+==================================================  ==================================================
+Survivor                                            Reason no test shows it
+==================================================  ==================================================
+``ftb_weight_banks``, enable of bank 0, its         adds reads of bank 0 whose data no register
+``write`` term stuck at 1                           takes
+``ftb_fill``, ``owned[4]`` inverted                 moves bank 4 accesses by a cycle; the sequencer
+                                                    steps around the fill, so only output timing
+                                                    changes, which the specification leaves free
+``ftb_input_stage``, saturation of                  needs 2^32 - 1 framing errors
 ``count_framing``
-``ftb_weight_banks.sv:62``, ``commit_request``    the fabric never delivers a commit while a
-in the swap arm                                   swap is pending, so the guard never acts
-``ftb_write_buffer.sv:30`` (seed 2)               corrupts a word only after four cycles of
-                                                  waiting for its bank; writes drain in one or two
-``ftb_tf_buffer.sv:27`` (seed 2)                  enables bank 0 during reset, where writes land
-                                                  in positions the reset marks invalid
-``ftb_ring_valid.sv:17`` (seed 2)                 clears a valid bit only while that position's
-                                                  own sample arrives, when the tree never reads it
-``ftb_tree_sequencer.sv:605`` (seed 2)            adds bank reads that nothing uses
-================================================  ================================================
+``ftb_weight_banks``, ``commit_request`` in the     the fabric never delivers a commit while a
+swap arm                                            swap is pending, so the guard never acts
+``ftb_tree_sequencer``, ``spill_open``,             the test of write buffer word ``tail mod 4``
+``spill_tail[1]`` stuck at 0 in the index of        only delays a stage 5 issue by a cycle, because
+``spill_held``                                      a spilled word waits at most one cycle for its
+                                                    bank and the next spill into the same word lands
+                                                    three cycles after its issue. The mutant reads
+                                                    the word two places away, which changes the
+                                                    issue in a few cycles of the workload and
+                                                    framing runs and leaves every word and every
+                                                    ``BUSY`` figure as it was
+``ftb_tf_buffer``, enable of bank 0 in reset        enables bank 0 during reset, where writes land
+(seed 2)                                            in positions the reset marks invalid
+``ftb_ring_valid``, ``sample_end`` stuck at 1 in    clears a valid bit only while that position's
+``valid`` (seed 2)                                  own sample arrives, when the tree never reads it
+``ftb_tree_sequencer``, ``chosen[1]`` stuck at 1    adds bank reads that nothing uses
+in ``tree_enable`` (seed 2)
+==================================================  ==================================================
 
 Not covered
 -----------
@@ -102,6 +181,27 @@ bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or ``SAMPLES`` at
 are not checked, because the interface gives no values for them. A word that
 meets the first edge of a compute reset is dropped, but the reset clears every
 count that could show it, so no run can see it at the ports.
+
+Some spill queue cases cannot be placed from the ports, or are left to the
+unit comparison runs of the back end (runs/spill-queue.rst):
+
+* A block whose last word enters the FIFO one cycle before, at or after its
+  deadline. The bench runs blocks that end far from the deadline or are cut
+  well before their last word.
+* An abandonment with the head slot's word in each place (bank only, write
+  buffer, add stages, each drain stage). Only a full queue and a draining
+  queue are set up, and where the words are at the deadline is not seen.
+* The switch between the direct route and the queue at each cycle after the
+  last drain, bank meetings at each fill phase, and a read of a slot just
+  after its write.
+* A check that the queue base equals the first ring word of stage 1 at each
+  block start, which would need the sequencer's registers.
+* A framing storm with the queue in use. The storm of the compute reset run
+  ends blocks every two words, before any reaches stage 5, and the framing
+  run meets the queue with eight errors only.
+* The queue being full when the input stops. The last block of the reactive
+  runs drains through the queue after the input has stopped, but its fill is
+  not seen at the ports.
 
 Own checks
 ----------

@@ -562,6 +562,7 @@ module ftb_tb;
   int     rel_position = 0;
   int     dropped_blocks = 0;
   int     block_words [MAX_SAMPLES / BLOCK_SAMPLES];
+  int     late_words [MAX_SAMPLES / BLOCK_SAMPLES];
 
   // trial and word index of word i of a stream, in the order of the stage 5 couples
   function automatic int order_trial(input int position);
@@ -699,6 +700,8 @@ module ftb_tb;
                      rel_block, rel_stream, last, rel_position));
     rel_position++;
     block_words[rel_block]++;
+    if (model_time >= BLOCK_SAMPLES * (rel_block + 2))
+      late_words[rel_block]++;
     words_checked++;
   endfunction
 
@@ -756,8 +759,10 @@ module ftb_tb;
     rel_stream = 0;
     rel_position = 0;
     dropped_blocks = 0;
-    for (int b = 0; b < MAX_SAMPLES / BLOCK_SAMPLES; b++)
+    for (int b = 0; b < MAX_SAMPLES / BLOCK_SAMPLES; b++) begin
       block_words[b] = 0;
+      late_words[b] = 0;
+    end
     window_open = 0;
   endfunction
 
@@ -781,6 +786,13 @@ module ftb_tb;
   localparam int READY_FIXED = 2;
   localparam int READY_SPARSE = 3;
   localparam int READY_RANDOM = 4;
+  localparam int READY_BLOCKS = 5;
+
+  // READY_BLOCKS patterns, keyed to the input's place in the block period
+  localparam int PERIOD_HIGH = 0;
+  localparam int PERIOD_STALL = 1;
+  localparam int PERIOD_WINDOW = 2;
+  localparam int PERIOD_CYCLES = 256 * BLOCK_SAMPLES;
 
   int ready_mode = READY_ALWAYS;
   int ready_low_limit = 1024;
@@ -792,6 +804,42 @@ module ftb_tb;
   int sparse_hold = 0;
   int ready_low_cycles = 0;
   int ready_cycles = 0;
+  int period_kind [MAX_SAMPLES / BLOCK_SAMPLES];
+  int period_lead [MAX_SAMPLES / BLOCK_SAMPLES];
+  int stall_high = 5632;
+  int stall_after = 512;
+  int window_after = 256;
+
+  initial begin
+    for (int b = 0; b < MAX_SAMPLES / BLOCK_SAMPLES; b++) begin
+      period_kind[b] = PERIOD_HIGH;
+      period_lead[b] = 0;
+    end
+  end
+
+  // block b runs while samples 64(b+1) to 64(b+2)-1 arrive, and its deadline ends that period.
+  // A stall holds ready low from long before the deadline until after it, so the queue is full then.
+  // A window raises ready shortly before the deadline, so the queue is draining when it comes.
+  function automatic bit block_period_ready();
+    int block;
+    int position;
+    int kind;
+
+    block = model_time / BLOCK_SAMPLES - 1;
+    position = 256 * (model_time % BLOCK_SAMPLES) + rx_word;
+    if (block < 0)
+      return 1;
+    kind = period_kind[block];
+    if (block > 0 && period_kind[block - 1] == PERIOD_STALL && position < stall_after)
+      return 0;
+    if (block > 0 && period_kind[block - 1] == PERIOD_WINDOW && position < window_after)
+      return 1;
+    if (kind == PERIOD_STALL)
+      return position < stall_high;
+    if (kind == PERIOD_WINDOW)
+      return position >= PERIOD_CYCLES - period_lead[block];
+    return 1;
+  endfunction
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -822,6 +870,8 @@ module ftb_tb;
       end
       READY_RANDOM:
         return $urandom_range(99) < 70;
+      READY_BLOCKS:
+        return block_period_ready();
       default:
         return 1;
     endcase
@@ -1520,7 +1570,7 @@ module ftb_tb;
   endtask
 
   task automatic run_gaps();
-    ready_mode = READY_RANDOM;
+    ready_mode = READY_SPARSE;
     bring_up(0, SHIFTS_A);
     gap_permille = 30;
     gap_longest = 6;
@@ -1545,7 +1595,9 @@ module ftb_tb;
   endtask
 
   task automatic run_framing();
-    ready_mode = READY_RANDOM;
+    ready_mode = READY_FIXED;
+    ready_low_length = 1024;
+    ready_high_length = 1024;
     stop_time = 192;
     bring_up(0, SHIFTS_A);
     wait_time(24);
@@ -1668,7 +1720,9 @@ module ftb_tb;
       fail($sformatf("FLAGS reads %h before the compute reset, expected OVERRUN and HLOST set", counts[6]));
     note($sformatf("%0d framing errors in %0d samples before the reset, FLAGS %h", model_framing, model_time, counts[6]));
 
-    // commit and swap pending, words moving on both streams and status reads in flight
+    // commit and swap pending, words moving on both streams and status reads in flight. The reactive
+    // receiver keeps the spill queue in use once a stream is under way, so the reset finds words in it.
+    ready_mode = READY_SPARSE;
     write_okay(WADDR_REG, 32'd21);
     write_okay(WDATA_REG + 12'h004, $urandom);
     stage_shifts(SHIFTS_B);
@@ -1756,12 +1810,12 @@ module ftb_tb;
     for (int n = 0; n < 11; n++)
       expect_staging(n, "staging register after a compute reset");
 
-    // history from before the reset must read as zero
+    // history from before the reset must read as zero, and the next two blocks come out whole
     relaxed = 0;
-    stop_time = 64;
+    stop_time = 128;
     load_set(0);
     request_swap(SHIFTS_C, 1);
-    wait_time(64);
+    wait_time(128);
     wait_output(20000);
     check_counters();
   endtask
@@ -1925,20 +1979,67 @@ module ftb_tb;
     check_counters();
   endtask
 
+  task automatic wait_block_sent(input int block, input int limit);
+    longint last_cycle;
+
+    last_cycle = cycle + longint'(limit);
+    while (block_words[block] < BLOCK_WORDS && cycle < last_cycle)
+      @(negedge clk);
+    if (block_words[block] < BLOCK_WORDS)
+      fail($sformatf("block %0d sent only %0d words within %0d cycles", block, block_words[block], limit));
+  endtask
+
+  // blocks 1 to 10 are abandoned with words in the spill queue, 1 and 10 with the queue full and ready
+  // low across the deadline, 2 to 9 with ready rising 60 to 480 cycles before it, so that the queue
+  // is draining at the deadline. Blocks 0, 11 and 12 run with ready high.
   task automatic run_overrun();
-    ready_mode = READY_FIXED;
-    ready_low_length = 4096;
-    ready_high_length = 512;
+    logic [31:0] value [7];
+    logic [31:0] reference_busy;
+    logic [31:0] later_busy;
+
+    ready_mode = READY_BLOCKS;
+    period_kind[1] = PERIOD_STALL;
+    for (int b = 2; b < 10; b++) begin
+      period_kind[b] = PERIOD_WINDOW;
+      period_lead[b] = 60 * (b - 1);
+    end
+    period_kind[10] = PERIOD_STALL;
     relaxed = 1;
-    stop_time = 140;
+    stop_time = 13 * BLOCK_SAMPLES;
     bring_up(0, SHIFTS_A);
-    wait_time(140);
-    ready_mode = READY_ALWAYS;
+
+    wait_block_sent(0, 40000);
+    snapshot(value);
+    reference_busy = value[4];
+    if (value[1] != 0)
+      fail($sformatf("OVERRUNS reads %0d after block 0 with ready high", value[1]));
+
+    // nothing of an abandoned block may be left behind in the fifo room, the queue or the write buffer
+    wait_block_sent(11, 12 * PERIOD_CYCLES);
+    snapshot(value);
+    later_busy = value[4];
+    if (later_busy != reference_busy)
+      fail($sformatf("block 11 took %0d cycles after ten abandoned blocks, block 0 took %0d", later_busy,
+                     reference_busy));
+    if (value[1] != 10 || !value[6][OVERRUN])
+      fail($sformatf("OVERRUNS reads %0d and FLAGS %h after ten abandoned blocks", value[1], value[6]));
+
+    wait_time(stop_time);
     wait_output(20000);
     check_counters();
-    note($sformatf("block 0 sent %0d words and block 1 sent %0d", block_words[0], block_words[1]));
-    if (dropped_blocks == 0)
-      fail("4096-cycle output stalls abandoned no block");
+    for (int b = 1; b <= 10; b++)
+      note($sformatf("block %0d sent %0d words, %0d of them after its deadline", b, block_words[b],
+                     late_words[b]));
+    note($sformatf("BUSY %0d for block 0 and %0d for block 11", reference_busy, later_busy));
+    if (dropped_blocks != 10)
+      fail($sformatf("%0d blocks were abandoned, not 10", dropped_blocks));
+
+    // with ready low from long before the deadline, the fifo is full and the skid and output registers
+    // hold a word each, and exactly those words go out once ready rises
+    for (int b = 1; b <= 10; b += 9)
+      if (late_words[b] < 17 || late_words[b] > 18)
+        fail($sformatf("block %0d sent %0d words after a deadline met with a full queue, not 17 or 18", b,
+                       late_words[b]));
   endtask
 
   task automatic run_saturate();
@@ -2238,16 +2339,24 @@ module ftb_tb;
                    model_time, words_checked, mismatches));
   endtask
 
+  // reactive receiver at full input rate
   task automatic run_sparse_ready();
-    int figure;
+    logic [31:0] value [7];
+    int          figure;
 
     ready_mode = READY_SPARSE;
-    relaxed = 1;
     window_start_time = 64;
-    window_end_time = 128;
-    stop_time = 140;
+    window_end_time = 192;
+    stop_time = 192;
     bring_up(0, SHIFTS_A);
-    wait_time(140);
+
+    // blocks 0 and 1 run beside the fill
+    for (int block = 0; block < 2; block++) begin
+      wait (out_count >= BLOCK_WORDS * (block + 1));
+      snapshot(value);
+      note($sformatf("block %0d: BUSY %0d", block, value[4]));
+    end
+    wait_time(192);
     wait_output(40000);
     check_counters();
     if (window_end_cycle <= window_start_cycle) begin
@@ -2255,11 +2364,13 @@ module ftb_tb;
       window_end_cycle = window_start_cycle + 1;
     end
     figure = window_words * 8192 / int'(window_end_cycle - window_start_cycle);
-    note($sformatf("sparse ready: out_words_per_8192 %0d, tree_conflict_stalls %0d, overruns %0d, ready low on %0d of %0d cycles",
-                   figure, stall_count, overrun_count, ready_low_cycles, ready_cycles));
-    note($sformatf("block 0 sent %0d words and block 1 sent %0d", block_words[0], block_words[1]));
-    if (dropped_blocks == 0)
-      fail("the sparse ready pattern abandoned no block");
+    note($sformatf("sparse ready: out_words_per_8192 %0d over %0d cycles, tree_conflict_stalls %0d, overruns %0d, BUSY %0d, ready low on %0d of %0d cycles",
+                   figure, window_end_cycle - window_start_cycle, stall_count, overrun_count, busy_count,
+                   ready_low_cycles, ready_cycles));
+    if (figure < 1280)
+      fail($sformatf("the reactive receiver got %0d words per 8192 cycles, not 1280", figure));
+    if (stall_count != 0)
+      fail($sformatf("the reactive receiver run counted %0d tree stalls", stall_count));
   endtask
 
   // watchdog, in clk cycles
@@ -2287,7 +2398,7 @@ module ftb_tb;
       "swap":          begin watchdog_limit = 70000;  run_swap(); end
       "compute_reset": begin watchdog_limit = 140000; run_compute_reset(); end
       "hclk_reset":    begin watchdog_limit = 70000;  run_hclk_reset(); end
-      "overrun":       begin watchdog_limit = 90000;  run_overrun(); end
+      "overrun":       begin watchdog_limit = 260000; run_overrun(); end
       "saturate":      begin watchdog_limit = 70000;  run_saturate(); end
       "short_reset":   begin watchdog_limit = 70000;  run_short_reset(); end
       "ahb":           begin watchdog_limit = 40000;  run_ahb(); end
