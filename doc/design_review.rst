@@ -124,8 +124,8 @@ architecture that closes case 9 (see the last section).
        the spill queue (cases 17 to 27), which holds 384 words in the 8 spare
        words and 16 ring words of each bank that no read needs while a block
        is in stage 5. This receiver is now within the tolerated pattern.
-     - runs/spill-queue.rst; ``+test=sparse_ready`` still expects the old
-       overruns and fails until the testbench follows the specification
+     - runs/spill-queue.rst; ``+test=sparse_ready`` (1,280 words per 8,192
+       cycles, no overrun)
    * - 10
      - A 2 ns pulse on ``rst_n`` clears the compute side's last-seen swap
        toggle, but the ``hclk`` domain never sees the reset and keeps its
@@ -256,8 +256,9 @@ below did not, and each is fixed in the RTL and the specification.
        words are cleared, and no write is granted in cycle ``E``. A block
        whose last word is still on its way at ``E`` is abandoned.
      - unit comparison runs that abandon blocks, each checked as a prefix
-       with the overrun count; bench runs with the last word entering at
-       ``E - 1``, ``E`` and ``E + 1`` are not yet written
+       with the overrun count, and ``+test=overrun`` with ten blocks abandoned
+       while words are queued; a bench run with the last word entering at
+       ``E - 1``, ``E`` and ``E + 1`` is not written
    * - 20
      - The FIFO room reserved for a drain in flight is not given back when
        the drain is dropped at an abandonment. After about eight such
@@ -268,8 +269,9 @@ below did not, and each is fixed in the RTL and the specification.
        bits of the results and drains in flight, which the abandonment
        clears, so nothing is carried from one block to the next.
      - three abandonments in a row followed by a whole block in the unit
-       comparison runs; the bench run with ten abandonments in a row and a
-       drain in flight is not yet written
+       comparison runs, and ``+test=overrun``: ten abandonments in a row with
+       the queue in use, then a whole block with the first block's busy
+       cycles
    * - 21
      - The ring base of the slots kept by its own count of samples drifts
        from the ring when a 32-bit count wraps (2^32 mod 160 is 96) or after
