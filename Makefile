@@ -34,7 +34,6 @@ fill: $(RESULTS_DIR)/5_3_fill.odb
 eco: $(RESULTS_DIR)/5_4_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
-views: $(RESULTS_DIR)/$(DESIGN)_slow.lib $(RESULTS_DIR)/$(DESIGN)_fast.lib
 
 # a stage runs again only when the content of its inputs or settings changes
 define stamp
@@ -174,9 +173,32 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb
 	  -rd tech_file=$(FLOW_DIR)/gds/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS_DIR)/6_gds.log 2>&1 \
 	  || { tail -30 $(LOGS_DIR)/6_gds.log; exit 1; }
 
-# hand-off views: Liberty for each corner, the abstract LEF with the slow one
-$(RESULTS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb flow/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS_DIR)/views_$*.log 2>&1 || { tail -30 $(LOGS_DIR)/views_$*.log; exit 1; }
+# hand-off views of the final database, all in one folder
+export VIEWS_DIR ?= build/views
+VIEW_CORNERS = ss tt ff
+VIEW_MODES   = func shift
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _physical.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+  $(VIEW_MODES:%=_%.sdc))
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v &: $(RESULTS_DIR)/6_final.odb \
+  flow/views.tcl
+	$(call run,VIEW=abstract $(OPENROAD) flow/views.tcl,views_abstract)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
+	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(RESULTS_DIR)/6_final.odb flow/views.tcl constraints/%.sdc
+	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+# the kit has one set of extraction rules, so every corner gets a copy of the final extraction
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/6_final.spef $@
 
 # floorplan targets on a placed design and the flow's settings, and the flavour count; neither builds anything
 CHECK_DB ?= $(RESULTS_DIR)/3_2_place.odb

@@ -6,71 +6,128 @@ one incoherent sum from 32 stations and dedisperses the five power streams,
 for one 132 MHz subband of 32 channels. The back-end ASIC places four
 instances, one per subband. Each instance takes its subband from the
 corner-turn on a 32-bit input stream, sends its trials to the second-stage
-dedisperser on a 64-bit output stream, and is configured over its own AHB-Lite
-slave. Every instance needs its own connection to each of the ports below.
+dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
+slave of its own.
 
-Outline and pins
-----------------
+The block is not signed off. The views described here come from the routed
+database of the run "leaves centred, ECO" in the table of runs, and the items
+that were still open on that database are listed at the end.
 
-The outline is a 3:2 rectangle of 253.53 by 169.02 um, fixed at RTL freeze
-from the area of the scan netlist at 53% starting utilization. The LEF view
-gives it with every pin position and layer.
+Placement of the instances
+--------------------------
 
-=========  ===================================================================
-Edge       Ports
-=========  ===================================================================
-West       ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
-           ``s_axis_tready``
-East       ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
-           ``m_axis_tready``, all below the keep-out
-South      AHB-Lite slave, ``clk``, ``rst_n``, ``hclk``, ``hresetn``,
-           ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-North      none
-=========  ===================================================================
-
+The outline is a 3:2 rectangle of 253.53 by 169.02 um (42,851.6 um²), fixed
+at RTL freeze from the area of the scan netlist at 53% starting utilization.
 The input budget assumes that the corner-turn's output registers are next to
 the west edge, and the output budget assumes a short path from the east edge
-to the second stage. The block routes signals on M1 to M7 and carries its
-power mesh on M8 and M9, so chip wiring must go around it.
+to the second stage's input registers. The four instances are therefore
+placed as a column between the corner-turn on the west and the second stage
+on the east. The channel along the south edge of each instance carries its
+AHB, clock, reset and scan wiring, and the north edge has no pins.
+
+The views describe the block in R0. An instance may also be placed in MX, MY
+or R180, which move the pin edges, the keep-out and the supply straps with
+it. It must never be turned by 90 degrees, because the pins of the west and
+east edges are on the horizontal layer M4 and those of the south edge on the
+vertical layer M5.
+
+Each instance has its own stream ports, its own ``hsel`` and its own scan
+ports. It decodes ``haddr[11:0]``, so it takes a 4 KB region of the fabric,
+and its ``hrdata``, ``hreadyout`` and ``hresp`` go to the fabric's response
+multiplexer like those of any other AHB-Lite slave. The clocks, the resets,
+``scan_en``, ``test_mode`` and the AHB address, control and write data can be
+shared between the instances.
+
+Pins
+----
+
+Every signal pin is a 24 nm wide, 84 nm deep rectangle on the edge of the
+outline. The LEF view gives the exact position of each.
+
+=========  ===========================================  =====  =====  ======================
+Edge       Ports                                        Count  Layer  Span
+=========  ===========================================  =====  =====  ======================
+West       ``s_axis_tdata``, ``s_axis_tvalid``,         35     M4     y = 50.9 to 59.1 um
+           ``s_axis_tlast``, ``s_axis_tready``
+East       ``m_axis_tdata``, ``m_axis_tvalid``,         67     M4     y = 22.3 to 122.0 um,
+           ``m_axis_tlast``, ``m_axis_tready``                        below the keep-out
+South      AHB-Lite slave, ``clk``, ``rst_n``,          108    M5     x = 84.6 to 223.8 um
+           ``hclk``, ``hresetn``, ``scan_en``,
+           ``test_mode``, ``scan_in``, ``scan_out``
+North      none
+=========  ===========================================  =====  =====  ======================
+
+The block routes its signals on M1 to M7 and carries its power mesh on M8 and
+M9. The LEF view obstructs M1 to M8 over the whole outline, except the
+keep-out corner on M1 to M4, so chip wiring must go around the instance or
+cross it on M9 between the supply straps, where the chip grid leaves room.
+
+Input pin capacitance at SS is at most 2.6 fF, except ``s_axis_tvalid``
+(24.0 fF), ``clk`` (15.8 fF) and ``hclk`` (4.7 fF). ``htrans[0]`` is not
+connected inside, because the slave serves SEQ and NONSEQ transfers alike.
 
 Process-monitor keep-out
 ------------------------
 
-The northeast corner holds a square keep-out for the chip's process monitor,
-41 um on a side, which is a quarter of the short edge and follows the outline
-if that changes at RTL freeze. The block places no cells or macros there and
-blocks M1 to M4 over it. Only those layers are blocked, so block signals on M5
-to M7 and the M8 and M9 mesh can pass over the corner, and the monitor must be
-built and wired on M1 to M4 alone. Two sides of the square lie on the north and
-east edges of the outline, so the monitor can be wired out across them without
-running under block logic.
+The northeast corner holds a keep-out for the chip's process monitor. It is a
+quarter of the short edge on a side, rounded out to the row and site grid, so
+it spans x = 211.248 to 253.53 um and y = 126.63 to 169.02 um (42.28 by
+42.39 um). The block places no cells or macros there, its rows end at its
+west edge, and it blocks M1 to M4 over it.
 
-Power
------
+Block signals may cross the corner on M5 to M7, and the power mesh crosses it
+on M8 and M9. The LEF view therefore leaves the corner open on M1 to M4 and
+on the implant layers and obstructs it on M5 to M8. The monitor must be
+built and wired on M1 to M4 alone, and its supply must also come in on those
+layers, because no rail of the block reaches the corner and the straps above
+it cannot be reached through M5 to M8. Two sides of the square lie on the
+north and east edges of the outline, so the monitor's wiring can leave across
+them without running under block logic. Each instance has its own corner, so
+the chip can place up to four monitors.
+
+Supply pins and straps
+----------------------
 
 The supply pins are the M9 straps of ``VDD`` and ``VSS``, the top layer of the
-block's M8 and M9 mesh. The chip grid must connect to every strap. The LEF view
-gives their width, pitch and offset. The block's drop was judged with each
-rail landing on its straps through 16 um pads on an array of 21.6 by 42.3 um,
-the rails alternating along each row and from row to row, so the chip grid
-must land on the straps at least that densely.
+block's M8 and M9 mesh. The straps run the full height of the outline.
 
-The static IR-drop budget of 3% per rail covers the path from the bumps to the
+====  ==========  ==========  ========  =====  ====================================
+Net   Layer       Width       Pitch     Count  Centres
+====  ==========  ==========  ========  =====  ====================================
+VSS   M9          1.6 um      10.8 um   23     x = 6.48 + 10.8 k um, k = 0 to 22
+VDD   M9          1.6 um      10.8 um   23     x = 9.68 + 10.8 k um, k = 0 to 22
+====  ==========  ==========  ========  =====  ====================================
+
+The chip grid must connect to the straps at least as densely as the block's
+drop analysis assumed. That analysis feeds each rail through 16 um pads on an
+array of 21.6 by 42.3 um, the rails alternating along each row and from row to
+row, which gives 24 pads a rail, and each pad feeds its strap at four points
+4 um apart.
+
+Static IR drop
+--------------
+
+The static IR-drop limit of 3% per rail covers the path from the bumps to the
 cells, and the drops in the chip grid and in the block add. The block's share
-is a target of 1.5% per rail, from its M9 straps to any cell or macro pin. The
-chip grid has the other 1.5%, from the bumps to the straps of each instance.
+is a target of 1.5% per rail, from its M9 straps to any cell or macro pin,
+and the chip grid has the other 1.5%, from the bumps to the straps of each
+instance.
+
+In the last recorded sign-off run (run record "Second whole sign-off run",
+section Clock slew), the block took 1.42% on ``VDD`` and 1.08% on ``VSS`` of
+the 3%, fed through the pads above. Both are within the 1.5% share. The
+analysis takes a fixed estimate of 3 mW or 4 mW for each SRAM, so the drop is
+an estimate as well.
 
 =========================  ==========================  ==========================
 Item                       Figure                      Basis
 =========================  ==========================  ==========================
-Buffer SRAMs (256x128)     3 mW each, 8 per instance   estimate
-Weight SRAMs (64x256)      4 mW each, 2 per instance   estimate
-SRAMs in all               32 mW per instance          estimate
-Standard cells             24.9 mW per instance        activity of the sustained
-                                                       run (``+test=workload``)
-Static IR drop, block      1.42% on VDD, 1.08% on VSS  sign-off, fed through the
-                                                       pads above, within the
-                                                       1.5% target
+Buffer SRAMs (256x128)     3 mW each, 8 per instance   estimate, used for the drop
+Weight SRAMs (64x256)      4 mW each, 2 per instance   estimate, used for the drop
+Power on the workload      87.1 mW per instance,       sign-off, activity of the
+                           62.2 mW of it in the SRAMs  sustained run, with the
+                                                       SRAM part an estimate
+Static IR drop, block      1.42% on VDD, 1.08% on VSS  sign-off, estimate
 =========================  ==========================  ==========================
 
 Clocks
@@ -88,31 +145,36 @@ Clock      Functional             Scan shift        Source
 =========  =====================  ================  =============================
 
 The two clocks are asynchronous, and the block needs no phase relation between
-them. In scan shift both come from the tester. The stream ports are timed
-against ``clk`` at the block's ``clk`` pin, so the chip must balance its clock
-to the corner-turn and the second stage against the insertion delay of the
-block, which is to be measured and will be given in the Liberty view. The
-block's constraints carry a setup uncertainty of 3% of each period and 8 ps for
-hold, and the jitter delivered at the clock pins must fit within them.
+them. In scan shift both come from the tester. Inside the block, the port
+budgets count from the mean clock arrival at the registers, not from the clock
+pin. The chip must therefore balance its clock to the corner-turn and the
+second stage against the block's insertion delay, which the timing models give
+as a minimum and a maximum clock tree path for each clock and corner (see
+Timing models). The constraints carry a setup uncertainty of 3% of each period
+and 8 ps for hold, and the jitter delivered at the clock pins must fit within
+them.
 
 Resets
 ------
 
-``rst_n`` is asynchronous and active low, and it may be asserted and released
-at any time for any width. The block passes it through a two-flop synchronizer
-on ``clk`` and holds the compute domain in reset for 32 ``clk`` cycles after
-the synchronized release. Every flop has a synchronous reset, so ``clk`` must
-run while ``rst_n`` is low. ``hclk`` must also run, from the assertion of
-``rst_n`` until ``STATUS.CRESET`` reads 0, because the fabric side clears its
-ends of the handshakes on ``hclk`` edges. A compute reset with ``hclk`` stopped
-can leave a toggle set and start a swap or a commit that software did not
-request.
+``rst_n`` is asynchronous and active low. The block passes it through a
+two-flop synchronizer on ``clk`` and holds the compute domain in reset while
+the synchronized ``rst_n`` is low and for 32 ``clk`` cycles after it rises. A
+pulse on ``rst_n`` must be at least one ``clk`` period wide to be caught, and
+the compute reset then lasts at least 33 cycles (31 ns). A shorter pulse may be
+missed. Every flop has a synchronous reset, so ``clk`` must run while
+``rst_n`` is low. ``hclk`` must also run, from the assertion of ``rst_n`` until
+``STATUS.CRESET`` reads 0, because the fabric side clears its ends of the
+handshakes on ``hclk`` edges. A compute reset with ``hclk`` stopped can leave a
+toggle set and start a swap or a commit that software did not request. The
+path from ``rst_n`` to its synchronizer is bounded inside the block to one
+compute period, so the chip needs no timing on it.
 
 ``hresetn`` follows the AHB convention and is active low. The block uses it as
 a synchronous reset with no synchronizer, so both of its edges must come from
-a flop on ``hclk`` within the AHB input budget, and it must be low across at
-least one rising edge of ``hclk``. The slave accepts a transfer in the first
-cycle after release.
+a flop on ``hclk`` within the AHB input budget of 1.8 ns, and it must be low
+across at least one rising edge of ``hclk``. The slave accepts a transfer in
+the first cycle after release.
 
 Either reset may be asserted alone, and the two may be asserted and released
 in either order.
@@ -169,29 +231,45 @@ compute reset, and words offered then are lost. After every compute reset and
 every framing error the block discards words up to and including the next
 ``s_axis_tlast``, so the corner-turn needs no restart sequence.
 
-The output stream follows AXI4-Stream. The second stage must keep
-``m_axis_tready`` within the pattern that the specification allows (section
-Overrun). Ready low on less than half of the cycles is not enough by itself,
-because short low stretches in step with the words can still overrun the
-engine (design review, case 9). When that happens the block drops the rest of
-the block in progress, sets ``FLAGS.OVERRUN`` and counts the event in
-``OVERRUNS``. Words already in the output FIFO are still sent, and no word is
-formed from overwritten samples. The stream, trial and word index in each word
-let the second stage find the words that are missing.
+The output stream follows AXI4-Stream. The block emits 1,280 words per 8,192
+cycles on average, and the second stage must keep ``m_axis_tready`` within the
+pattern that the specification tolerates (section Tolerated output stalls).
+``m_axis_tready`` may be low on at most half of the cycles, in low stretches
+of at most 1,024 cycles. The engine's cycle budget assumes ready high on half
+of the cycles of its output stage, so a receiver that holds ready low mostly
+while words are offered can overrun the engine even when it is low on less
+than half of all cycles (design review, case 9).
+
+============================================  ====================================
+Ready pattern                                 Result
+============================================  ====================================
+low for ``L`` cycles, high for ``L`` cycles   every block finished for ``L`` up to
+                                              1,408, overrun at 1,536 (cycle model,
+                                              12 entries as built)
+high for one cycle after each word, low for   too slow: 1,070 words per 8,192
+three                                         cycles, every block overruns (bench
+                                              ``+test=sparse_ready``)
+============================================  ====================================
+
+When the engine overruns, the block drops the rest of the block in progress,
+sets ``FLAGS.OVERRUN`` and counts the event in ``OVERRUNS``. Words already in
+the output FIFO are still sent, and no word is formed from overwritten
+samples. The stream, trial and word index in each word let the second stage
+find the words that are missing.
 
 Scan and test mode
 ------------------
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
-0 to 6 are on ``clk`` and chain 7 is on ``hclk``, so no chain crosses a clock
-domain. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks
-run at 100 MHz. ``test_mode`` holds every clock gate open, since the test
-enable of each gate is ``test_mode | scan_en``. In functional operation both
-must be 0. The chains are stitched by location after placement, and their
-lengths are to be measured.
+0 to 6 are on ``clk`` and hold 1,163 or 1,164 registers each, and chain 7 is on
+``hclk`` and holds 566, so no chain crosses a clock domain. Every stage of a
+chain inverts. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 100 MHz. ``test_mode`` holds every clock gate open, since the
+test enable of each gate is ``test_mode | scan_en``. In functional operation
+both must be 0.
 
-Software after a reset
-----------------------
+AHB programming sequence
+------------------------
 
 After a compute reset no weight set is active and every sample reads as zero
 until software loads a set and swaps it in. After an ``hclk`` reset alone the
@@ -217,12 +295,134 @@ and has no effect. Each output sample reads the 31 samples before it, so the
 output words of the first 31 samples after the swap are formed partly from
 zeros.
 
+Views
+-----
+
+``make views`` writes every view into one folder, ``build/views/`` (the
+variable ``VIEWS_DIR`` moves it). It builds the final database and the GDS
+first if they are missing or out of date. Each OpenROAD session leaves its log
+in ``build/flow/logs/views_*.log``.
+
+============================  =====================  ==============================================
+File                          Make target            Contents
+============================  =====================  ==============================================
+``corydalis_ftb.gds``         ``make gds``, copied   routed and filled block with the kit's cell
+                              by ``make views``      layouts, in which the fakeram macros have no
+                                                     layout and stay empty for the chip to merge
+``corydalis_ftb.lef``         ``make views``         abstract with the outline, 210 signal pins
+                                                     on their edges and layers, ``VDD`` and ``VSS``
+                                                     on the M9 straps, and obstructions on M1 to
+                                                     M8 with the keep-out corner open on M1 to M4
+``corydalis_ftb_ss.lib``      ``make views``         timing model at SS 0.63 V 100 C
+``corydalis_ftb_tt.lib``      ``make views``         timing model at TT 0.70 V 25 C
+``corydalis_ftb_ff.lib``      ``make views``         timing model at FF 0.77 V 0 C
+``corydalis_ftb.v``           ``make views``         final netlist without the physical-only cells
+                                                     (taps and fill), as used for timing
+``corydalis_ftb_physical.v``  ``make views``         final netlist with every cell, taps and fill
+                                                     included, and ``VDD`` and ``VSS`` connected
+``corydalis_ftb_ss.spef``,    ``make views``         extracted parasitics of the final layout, one
+``corydalis_ftb_tt.spef``,                           file for each corner
+``corydalis_ftb_ff.spef``
+``corydalis_ftb_func.sdc``,   ``make views``         constraints of the modes ``func`` and
+``corydalis_ftb_shift.sdc``                          ``shift`` in the form for integration
+============================  =====================  ==============================================
+
+The final database has no decap cells, so the physical netlist differs from
+the other by 5,462 taps and 482,773 fill cells. The fakeram Liberty views have
+no supply pins, so a timer that links the physical netlist warns about the
+``VDD`` and ``VSS`` connections of the ten SRAM instances.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in an OpenROAD session of its own, because
+with several corners loaded the fast model takes the slow clock-to-output
+delays. The sign-off uses SS for setup, FF for hold and TT for power and
+clock slew.
+
+======  ==============  ==========================================  ===========
+Corner  Model           Cell libraries                              Use
+======  ==============  ==========================================  ===========
+SS      ``_ss.lib``     ``SLOW_LIBS``, LVT and SLVT at SS           setup
+TT      ``_tt.lib``     ``TYPICAL_LIBS``, LVT and SLVT at TT        power,
+                                                                    clock slew
+FF      ``_ff.lib``     ``FAST_LIBS``, LVT and SLVT at FF           hold
+======  ==============  ==========================================  ===========
+
+Each list also holds the fakeram views, which are the same file at every
+corner.
+
+The models describe the ``func`` mode. They hold setup and hold checks at the
+inputs, clock-to-output tables at the outputs over loads of 1.44 to 92.16 fF,
+the minimum and maximum clock tree path of each clock, the pin capacitances,
+``VDD`` and ``VSS`` as supply pins, and the outline's area. ``scan_en`` and
+``test_mode`` have no arcs, because the mode holds them at 0. The setup arc on
+``rst_n`` comes from its one-period bound and does not make it a synchronous
+input.
+
+The models are written from the constraints without their port driving cells
+and with ideal input edges, because the writer counts a port's driving cell
+into every arc from that port, the clock's included. The chip times its own
+drivers against the pin capacitance. The figures are nominal delays without
+the block's 5% derates, so the chip applies its own derates to the model as
+to any other cell. On the SS model the clock-to-output delay of
+``m_axis_tvalid`` at 1.44 fF is 515.7 ps, against 516.3 ps for the same path
+timed in the block without derates and 542.1 ps with them.
+
+Every port is registered, so no arc of the models passes through an SRAM.
+The SRAMs enter the block's own timing, power and drop, and the fakeram
+Liberty views hold one typical table (0.7 V, 25 C), used at every corner with
+a 10% derate. Every figure of these notes that includes an SRAM is therefore
+an estimate.
+
+Figures from the models of "leaves centred, ECO", in ps, counted from the
+clock pin of the block, at 1.44 fF on the outputs:
+
+=================================================  ===============  ===============  ===============
+Figure                                             SS               TT               FF
+=================================================  ===============  ===============  ===============
+``clk`` clock tree path, minimum to maximum        308 to 462       233 to 365       191 to 308
+``hclk`` clock tree path, minimum to maximum       144 to 214       108 to 162       87 to 133
+Stream outputs, clock to output                    446 to 574       331 to 436       264 to 355
+Stream inputs, worst setup and worst hold          17 and 283       4 and 207        4 and 166
+AHB outputs, clock to output                       268 to 302       195 to 217       153 to 170
+AHB inputs, worst setup and worst hold             619 and 112      458 and 84       374 and 73
+=================================================  ===============  ===============  ===============
+
+The hold requirements are large because the inputs reach their registers
+quickly while the clock reaches them through the tree. Each is below the
+minimum clock tree path of its clock at the same corner, so a chip clock that
+is balanced against the clock tree paths launches the input data late enough
+to meet them.
+
+Parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow extracts the final layout once, with the kit's only set of
+extraction rules (``rcx_patterns.rules``), and the sign-off reads that one
+extraction at every corner. The three SPEF files are therefore copies of the
+same extraction under each corner's name, and only the Liberty differs between
+the corners.
+
+The SDC views are written by OpenROAD after reading ``constraints/func.sdc``
+and ``constraints/shift.sdc`` on the final database with its parasitics and
+propagated clocks, and without the flow's own settings. They therefore hold
+the case analysis of each mode, half a period of delay on the test controls
+and the bound on ``rst_n``. Each port delay names, as its reference pin, the
+register clock pin nearest the mean clock arrival over the three corners, so
+the views need no helper procedures. They keep the driving cell and the 10 fF
+load of every port. They serve to time the block alone in its context, with
+the final netlist and the SPEF views. At the chip level the timing models take
+their place.
+
+Read on the final database with the three SPEF views, ``corydalis_ftb_func.sdc``
+gives a worst setup slack of +12.2 ps at SS and a worst hold slack of
+-6.6 ps at FF, the same as the recorded sign-off run.
+
 Figures
 -------
 
-The SRAM figures come from abstract models. Their Liberty views hold one
-typical table (0.7 V, 25 C), used at both the SS and the FF corner, so every
-area, timing and power figure that includes an SRAM is an estimate.
+The SRAM figures come from abstract models and are estimates.
 
 ===========================  ================================  ==========================
 Figure                       Value                             Basis
@@ -230,12 +430,41 @@ Figure                       Value                             Basis
 SRAM area                    14,348 um² (8 of 16.72 by 84 um,  abstract model, estimate
                              2 of 33.25 by 46.8 um)
 Standard-cell area           9,716 um² routed                  sign-off
-Placed cells                 74,597 routed, taps included      sign-off
-SRAM clock to output         218 ps                            abstract model, estimate
-SRAM input setup and hold    50 ps                             abstract model, estimate
-Clock insertion delay        366.6 ps at SS                    sign-off
-Setup and hold slack         to be measured
-Scan chain lengths           to be measured
-Sustained output             to be measured                    target 1,280 words per
-                                                               8,192 cycles
+Cells                        74,597 standard cells and 10      final netlist
+                             SRAMs, with 5,462 taps besides
+Setup slack at SS            +12.2 ps                          sign-off
+Hold slack at FF             -6.6 ps on 12 SRAM input pins     sign-off, open
+Scan chains                  7 of 1,163 or 1,164 registers,    final database
+                             1 of 566
+Sustained output             1,280 words per 8,192 cycles      sign-off bench,
+                                                               ``+test=workload``
 ===========================  ================================  ==========================
+
+Open items
+----------
+
+The last recorded sign-off run ended OPEN, with these items in the list of
+pending items:
+
+============================  ==============================================  =============================
+Item                          Figure                                          Effect on integration
+============================  ==============================================  =============================
+Hold at FF                    -6.6 ps on 12 address and write-data pins of    inside the block, against
+                              buffer banks 0 and 2, 22.9 ps in all            the abstract SRAM model
+Data slew                     over 320 ps on 3 pins at SS (worst 332.7 ps),   inside the block
+                              1 at TT and 17 at FF, on long nets after
+                              routing
+Clock slew at TT              116.6 ps against 60 ps on 6 of 8,710 register   inside the block
+                              clock pins
+Clock skew                    117.4 ps on ``clk`` and 46.2 ps on ``hclk`` at  widens the spread between
+                              SS, against 35 ps                               the minimum and maximum
+                                                                              clock tree paths
+Register match against RTL    64 of 9,404 registers' next states differ       none known, since the bench
+                                                                              passes on both netlists
+Sparse ready pattern          1,070 words per 8,192 cycles when ready is      the second stage must keep
+                              high one cycle in four                          to the tolerated pattern
+Register-file read ports      3 built against 4 named                         none
+============================  ==============================================  =============================
+
+A new routed database changes every figure of the views, so the views and
+these figures are to be taken again from it.

@@ -22,6 +22,7 @@ cell_libs = $(foreach vt,$(VT_TAGS), \
 export MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 export SLOW_LIBS  = $(call cell_libs,SS) $(MACRO_LIBS)
 export FAST_LIBS  = $(call cell_libs,FF) $(MACRO_LIBS)
+export TYPICAL_LIBS = $(call cell_libs,TT) $(MACRO_LIBS)
 export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS  = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
