@@ -1645,7 +1645,8 @@ Make target         Script                        Result in ``build/flow/results
                     ``flow/eco.tcl``              swaps on the worst setup paths
 ``final``           ``flow/final.tcl``            ``6_final.odb``, DEF, netlist
 ``gds``             KLayout ``def2stream.py``     ``6_final.gds``
-``views``           ``flow/views.tcl``            Liberty for each corner and an abstract LEF
+``views``           ``flow/views.tcl``            ``build/views/``: GDS, abstract LEF, Liberty
+                                                  at SS, TT and FF, netlists, SPEF, SDC
 ==================  ============================  ===========================================
 
 Each stage writes its database and a DEF, and the next stage starts from that

@@ -18,7 +18,7 @@ cell_libs = $(foreach vt,$(VT_TAGS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 
-# the fakeram views are typical only, so both corners read the same file
+# the fakeram views are typical only, so every corner reads the same file
 export MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 export SLOW_LIBS  = $(call cell_libs,SS) $(MACRO_LIBS)
 export FAST_LIBS  = $(call cell_libs,FF) $(MACRO_LIBS)
