@@ -40,6 +40,12 @@ leaves centred, tree       4_1_cts      +21.1     0         +7.2       not run  
 leaves centred, global     5_1_grt      -45.0     -0.205    -5.2       0         n/a     9,875            second-signoff.rst
 leaves centred, routed     6_final      -39.0     -0.200    -6.6       0         0       9,716            second-signoff.rst
 leaves centred, ECO        6_final      +12.2     0         -6.6       0         0       9,716            second-signoff.rst
+closure, tree              4_1_cts      +21.7     0         +10.0      not run   n/a     9,190            closure.rst
+clock from M5, global      5_1_grt      n/a       n/a       n/a        199       n/a     stopped          closure.rst
+feeds padded, global       5_1_grt      +20.6     0         -14.9      0         n/a     stopped          closure.rst
+re-balanced, global        5_1_grt      +19.5     0         +10.0      0         n/a     9,685            closure.rst
+re-balanced, routed        6_final      -33.5     -0.152    +2.5       0         0       9,685            closure.rst
+re-balanced, ECO           6_final      +6.1      0         +2.5       0         0       9,685            closure.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from

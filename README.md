@@ -5,63 +5,77 @@ channels. It forms four coherent beams and an incoherent sum from 32 stations,
 detects their power, and dedisperses each of the five power streams over 32
 trials with a tree. It is one flat ASAP7 hard macro, `corydalis_ftb`, with ten
 SRAM macros, a 32-bit AXI4-Stream input, a 64-bit AXI4-Stream output and an
-AHB-Lite slave, closed at 1.06 GHz.
+AHB-Lite slave, with a 1.06 GHz compute clock.
 
 ![Routed layout](runs/layout.png)
 
-*Routed layout of the run "leaves centred, ECO" in runs/index.rst, from its
-GDS, with layers M2 to M7 shown. Signals cross the macros on M5 to M7, and
-the dark areas are where only supply straps run. The picture is made by
-`make layout_picture`.*
+*Routed layout of the run "re-balanced, ECO" in runs/index.rst (flow and RTL
+at commit 8348b4c), from its GDS, with layers M2 to M7 shown. Signals cross
+the macros on M5 to M7, and the dark areas are where only supply straps
+run. The picture is made by `make layout_picture`.*
 
-**State.** The design is not signed off. The second whole sign-off run, on
-the routed block after a flavour ECO (runs/second-signoff.rst), passes setup
-and the static drop, which the first run missed. Still open are hold by
-6.6 ps on twelve SRAM address pins, the clock slew on six register clock
-pins, the data slew on a few long nets after routing, the register match of
-64 operand registers, and the clock skew. Every miss is
-listed with its figure in `signoff/pending`.
+**State.** The design is not signed off. The last whole sign-off run with
+`--record` is that of "leaves centred, ECO" (runs/second-signoff.rst,
+`runs/signoff.csv`). The routed block of "re-balanced, ECO"
+(runs/closure.rst), built at commit 8348b4c, was checked with the sign-off's
+timing, clock, electrical, register-match, equivalence and crossing checks
+and the project's own checks. There setup (+6.1 ps), hold (+2.5 ps), the
+register match and the data slew at TT and FF pass. Open are the clock skew
+of `clk` (100.5 ps against 35 ps), the clock slew on two pins (61.1 ps
+against 60 ps) and the data slew on one pin at SS (324.3 ps against
+320 ps). The RTL has since gained the spill queue, which meets the
+throughput with the reactive receiver in the bench, but no layout of it has
+been built yet. Every miss is listed with its figure in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL was frozen at commit b9c95ef. It changed once since, at commit
-27261e9, where the two equal alignment selects of the tree sequencer became
-one register, for the sign-off's register match (runs/first-signoff.rst). The outline was then fixed from the
-scan netlist's standard-cell area, 7,894.09 um2 (`CELL_AREA_UM2` in
-`flow/config.mk`), and the ten macros' 14,348 um2 at 53% starting
-utilization: a die of 253.53 by 169.02 um (42,851.6 um2) with a core of
-251.37 by 166.86 um. A later RTL change needs a reason from a report, a
-review or a failing test, and coverage stays in CI (`make function_check`).
+The RTL was frozen at commit b9c95ef. It has changed three times since, each
+for a report or a failing run:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 27261e9 | the even and odd alignment selects became one register | sign-off register match (runs/first-signoff.rst) |
+| 2cbb471 | the byte selects of the three operands became one register | sign-off register match (runs/closure.rst) |
+| e37a6ce | the spill queue: stage 5 results queued in free buffer words | 1,070 words per 8,192 cycles with the reactive receiver (runs/spill-queue.rst) |
+
+The outline was fixed from the scan netlist's standard-cell area at the
+freeze, 7,894.09 um2 (`CELL_AREA_UM2` in `flow/config.mk`), and the ten
+macros' 14,348 um2 at 53% starting utilization: a die of 253.53 by
+169.02 um (42,851.6 um2) with a core of 251.37 by 166.86 um. The spill
+queue adds 1,282 cells at synthesis (54,407 to 55,689), which no placement
+has yet checked against that outline.
 
 ## Targets and results
 
-The sign-off figures are from the recorded run of `signoff run` on the
-routed database of "leaves centred, ECO" (`runs/signoff.csv`).
+"Recorded" is the recorded sign-off run of "leaves centred, ECO" (flow at
+commit 8f0507e, RTL at 27261e9). "Closure" is "re-balanced, ECO" (commit
+8348b4c), with the sign-off's checks named in runs/closure.rst. "Spill"
+is the bench at commit 2012322, with the spill queue.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +12.2 ps | sign-off, routed |
-| Hold at FF | 8 ps uncertainty | WNS -6.6 ps on 12 endpoints (open) | sign-off, routed |
-| Clock slew at TT | 60 ps | 116.6 ps on 6 of 8,710 clock pins (open) | sign-off, routed |
-| Data slew | 320 ps | 332.7 ps at SS on 3 pins, also over at TT (1) and FF (17) (open) | sign-off, routed |
-| Clock skew, registers and SRAMs | 35 ps | 117.4 ps on `clk`, 46.2 ps on `hclk` (open) | `make clock_tree`, routed and extracted |
-| Static IR drop per rail | 3% | 1.42% on VDD, 1.08% on VSS | sign-off, routed |
-| Power on the workload | estimate | 87.1 mW, 62.2 mW of it in the SRAMs | sign-off, routed |
-| Output words per 8,192 cycles | at least 1,280 | 1,280 | sign-off bench, `+test=workload` |
-| Tree stalls from bank conflicts | 0 | 0 | sign-off bench, `+test=workload` |
-| Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
-| Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/cycle-model.rst |
-| Ready high one cycle in four | 1,280 words per 8,192 cycles | 1,070, every block overruns (open) | bench `+test=sparse_ready` |
-| Placed cells | about 51,000 | 74,597 with taps, tree and repair buffers (54,402 at synthesis) | sign-off, routed |
-| Utilization of the core | 53% at start | 57.75% routed | sign-off, routed |
-| SLVT share | at most 25% | 0.37% | `make count_slvt`, routed |
-| Line and branch coverage | 90% | 100% and 99.7% | sign-off coverage |
-| Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
-| Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read`, routed |
-| Scan chains | eight, none across a domain | 7 on `clk`, 1 on `hclk`, each flushed | `make scan_flush`, routed netlist |
-| Mutants caught | 90% | 90% of 30 and 90% of 20 in control logic | sign-off mutants |
-| DRC and LVS | no class beyond a stock block's | pass, 17 stock rules only; LVS pass | sign-off, routed |
-| Register match against the RTL | every register | 64 of 9,404 differ (open) | sign-off rtl |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +6.1 ps after 105 SLVT swaps (-33.5 ps before, +19.5 ps at global routing) | closure, sign-off slack |
+| Hold at FF | 8 ps uncertainty | WNS +2.5 ps | closure, sign-off slack |
+| Clock slew at TT | 60 ps | 61.1 ps on 2 of 8,710 clock pins (open) | closure, sign-off clocks |
+| Data slew | 320 ps | 324.3 ps at SS on 1 pin (open); TT and FF pass | closure, sign-off electrical |
+| Clock skew, registers and SRAMs | 35 ps | 100.5 ps on `clk` (61.2 ps over the registers alone), 21.3 ps on `hclk` (open) | closure, `make clock_tree`, extracted |
+| Register match against the RTL | every register | passes | closure, sign-off rtl |
+| Static IR drop per rail | 3% | 1.42% on VDD, 1.08% on VSS | recorded |
+| Power on the workload | estimate | 87.1 mW, 62.2 mW of it in the SRAMs | recorded |
+| DRC and LVS | no class beyond a stock block's | pass, 17 stock rules only; LVS pass | recorded |
+| Output words per 8,192 cycles | at least 1,280 | 1,280 | spill, bench `+test=workload` |
+| Tree stalls from bank conflicts | 0 | 0 | spill, bench `+test=workload` |
+| Reactive receiver, ready high one cycle in four | 1,280 words per 8,192 cycles | 1,280, no overrun | spill, bench `+test=sparse_ready` |
+| Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/spill-queue.rst |
+| Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | spill, `make fill_latency` |
+| Cells | 54,407 planned (synthesis at 12 entries) | 55,689 at synthesis with the spill queue; 74,597 placed in "leaves centred, ECO" | spill synthesis; recorded |
+| Utilization of the core | 53% at start | 56.92% routed | closure, `make check_floorplan` |
+| SLVT share | at most 25% | 0.35% | closure, `make count_slvt` |
+| Line and branch coverage | 90% | 100% and 99.8% | spill, sign-off coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 17 of 20 | spill, sign-off mutants |
+| Control outputs known after reset | no X | all known (Icarus, four-state) | spill, `make four_state` |
+| Register-file read | one cycle, no exception | every operand register single-cycle | recorded, `make regfile_read` |
+| Scan chains | eight, none across a domain | 7 on `clk`, 1 on `hclk`, each flushed | closure, `make scan_flush` |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
@@ -86,7 +100,7 @@ checks, and `signoff --early` on the placed database.
 | `make synth` | synthesised netlist, `build/flow/results/1_synth.v` |
 | `make place` | placed database, `build/flow/results/3_2_place.odb` |
 | `make cts`, `make global_route`, `make detail_route`, `make fill`, `make eco`, `make final` | later stages, one database each; `make eco` swaps cells on the worst setup paths to SLVT |
-| `make gds`, `make views` | GDS and the block's timing views |
+| `make gds`, `make views` | GDS; every hand-off view in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, SDC of `func` and `shift` |
 | `make signoff` | the block from a clean checkout to GDS, the whole `signoff` run, then `make final_checks` on the final database |
 | `make check_floorplan` | the placed design against the floorplan targets |
 | `make count_slvt` | share of SLVT cells |
