@@ -109,7 +109,7 @@ $(RESULTS_DIR)/3_2_place.odb: $(STAMPS_DIR)/place
 
 CTS_VARS = $(PLACE_VARS) CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_REPEATER_UM \
   CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP_PS CLOCK_SKEW_GOAL_PS \
-  CLOCK_BALANCE_PASSES MACRO_CLOCK_LEAD_PS CLOCK_SEAT_REACH_UM CLOCK_LEAF_REACH_UM SETUP_VT_CELLS SETUP_MARGIN_PS HOLD_MARGIN_PS
+  CLOCK_BALANCE_PASSES MACRO_CLOCK_LEAD_PS CLOCK_SEAT_REACH_UM CLOCK_LEAF_REACH_UM CLOCK_SINK_REACH_UM SETUP_VT_CELLS SETUP_MARGIN_PS HOLD_MARGIN_PS
 $(STAMPS_DIR)/cts: FORCE $(RESULTS_DIR)/3_2_place.odb
 	$(call stamp,$(call settings,$(CTS_VARS)),$(RESULTS_DIR)/3_2_place.odb flow/setup.tcl flow/cts.tcl flow/clock.tcl \
 	  flow/scan_domain.tcl flow/scan_order.tcl \
@@ -147,7 +147,7 @@ $(STAMPS_DIR)/extract: FORCE $(RESULTS_DIR)/5_3_fill.odb
 $(RESULTS_DIR)/5_3_fill.spef: $(STAMPS_DIR)/extract
 	$(call run,$(OPENROAD) flow/extract.tcl,5_3_extract)
 
-ECO_VARS = $(SETUP_VARS) ECO_SWAP_ROUNDS ECO_SETUP_MARGIN_PS ECO_HOLD_GUARD_PS
+ECO_VARS = $(SETUP_VARS) ECO_SWAP_ROUNDS ECO_SETUP_MARGIN_PS ECO_HOLD_GUARD_PS CLOCK_SLEW_LIMIT_PS ECO_SLEW_GUARD_PS TYPICAL_LIBS
 $(STAMPS_DIR)/eco: FORCE $(RESULTS_DIR)/5_3_fill.spef
 	$(call stamp,$(call settings,$(ECO_VARS)),$(RESULTS_DIR)/5_3_fill.odb $(RESULTS_DIR)/5_3_fill.spef flow/setup.tcl \
 	  flow/eco.tcl flow/report.tcl $(FUNC_SDC))
@@ -238,12 +238,13 @@ function_check:
 early_check: $(RESULTS_DIR)/3_2_place.odb
 	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --early $(RESULTS_DIR)/3_2_place.odb --out build/signoff/early
 
-# the hand-off from a clean checkout: layout to GDS and views, the whole sign-off run, then the
-# project's own checks on the final database; every check runs even when an earlier one fails
+# the hand-off from a clean checkout: layout to GDS and views, the whole sign-off run with its figures
+# recorded in runs/signoff.csv, then the project's own checks on the final database; every check runs
+# even when an earlier one fails
 FINAL_DB = $(RESULTS_DIR)/6_final.odb
 .PHONY: signoff final_checks
 signoff: gds views
-	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
+	signoff run signoff/corydalis_ftb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full; status=$$?; \
 	  $(MAKE) -k final_checks CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) REGFILE_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
 	    CLOCK_SPEF=$(RESULTS_DIR)/6_final.spef; checks=$$?; \
 	  exit $$(( status || checks ))

@@ -151,6 +151,73 @@ proc center_leaf_buffers {} {
   puts "clock: $moved leaf buffers moved to the middle of their registers"
 }
 
+# the tree builder clusters registers by load, so a leaf can reach registers 40 to 70 um away, whose
+# wire then breaks the clock slew limit and detours at global routing; such a register moves to the
+# leaf nearest to it below the same gate
+proc buffer_driven {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc gate_net {net} {
+  while {[buffer_driven $net]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc rehang_far_registers {} {
+  if {$::env(CLOCK_SINK_REACH_UM) <= 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set reach [expr {$::env(CLOCK_SINK_REACH_UM) * [$block getDbUnitsPerMicron]}]
+  set groups [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [buffer_driven $net]} {
+      dict lappend groups [gate_net $net] $net
+    }
+  }
+
+  set moved 0
+  dict for {gate leaves} $groups {
+    if {[llength $leaves] < 2} {
+      continue
+    }
+    set registers {}
+    foreach net $leaves {
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+          lappend registers $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        }
+      }
+    }
+    foreach {iterm distance} $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      foreach net $leaves {
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        set candidate [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$candidate < $distance} {
+          set nearest $net
+          set distance $candidate
+        }
+      }
+      if {$nearest ne ""} {
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved
+      }
+    }
+  }
+  puts "clock: $moved registers moved to a nearer leaf below the same gate"
+}
+
 proc legalize_around_clock {} {
   set cells [clock_drivers]
   set seated [seat_cells $cells]

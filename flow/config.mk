@@ -4,6 +4,8 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS      = 4
 # the detailed router alone runs wider; results repeat exactly only at the same counts
 export ROUTE_THREADS = 12
+# the whole sign-off run checks in parallel
+SIGNOFF_JOBS = 12
 
 # libraries
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -74,6 +76,7 @@ export CLOCK_BALANCE_PASSES = 3
 export MACRO_CLOCK_LEAD_PS  = 0
 export CLOCK_SEAT_REACH_UM  = 5
 export CLOCK_LEAF_REACH_UM  = 15
+export CLOCK_SINK_REACH_UM  = 20
 export SETUP_VT_CELLS   = *_ASAP7_75t_SL
 export SETUP_MARGIN_PS  = 20
 export HOLD_MARGIN_PS   = 10
@@ -98,6 +101,9 @@ export ROUTE_ITERATIONS        = 64
 export ECO_SWAP_ROUNDS     = 8
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_GUARD_PS   = 15
+# the sign-off's limit on register clock pins at typical; the final extraction repeats this one's
+export CLOCK_SLEW_LIMIT_PS = 60
+export ECO_SLEW_GUARD_PS   = 0.5
 
 # fill and hand-off
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

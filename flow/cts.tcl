@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 center_leaf_buffers
+rehang_far_registers
+center_leaf_buffers
 legalize_around_clock
 
 # scan chains leaf by leaf, before hold repair sees their shift paths

@@ -7,12 +7,25 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-define_corners slow fast
+# a stage that judges clock slew also loads the typical corner, where its limit applies
+if {![info exists ::typical_corner]} {
+  set ::typical_corner 0
+}
+if {$::typical_corner} {
+  define_corners slow fast typical
+} else {
+  define_corners slow fast
+}
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
 }
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
+}
+if {$::typical_corner} {
+  foreach lib $::env(TYPICAL_LIBS) {
+    read_liberty -corner typical $lib
+  }
 }
 
 # parasitics and constraints of a linked design
