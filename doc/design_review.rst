@@ -1,12 +1,13 @@
 Corydalis-FTB design review
 ===========================
 
-This table is the review of the plan, made before design work began, in which
-concrete cases were worked through the plan to break it. Cases 1 to 8 come
-from the first review and cases 9 to 13 from a second one. Cases 14 to 16 were
-found by recomputing the plan's power, counter and reset budgets. Cases 17 to
-27 come from the review of the spill queue, a later change to the
-architecture that closes case 9 (see the last section).
+The plan was reviewed before design work began by working concrete cases
+through it to break it. Cases 1 to 8 come from the first review and cases 9
+to 13 from a second one. Cases 14 to 16 were found by recomputing the plan's
+power, counter and reset budgets. Cases 17 to 27 come from the review of the
+spill queue, a later change to the architecture that closes case 9 (see the
+last section). Bench runs are named by their ``+test`` argument of
+``tb/ftb_tb.sv`` and runs of the flow by their name in the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +29,11 @@ architecture that closes case 9 (see the last section).
        that point, and the sticky overrun flag is set and the event counted, so
        no word is formed from overwritten samples. The ready pattern that the
        block tolerates is derived from the cycle model and stated in the
-       specification. A queue for one stream's output would take 32 more words
-       per bank, which the ten macros do not have beside the full history.
-     - ``+test=workload``, ``+test=overrun``, runs/cycle-model.rst
+       specification. The spill queue (case 9) later took the place of a
+       queue of one stream's output, which would have needed 32 more words
+       per bank.
+     - ``+test=workload``, ``+test=overrun``, ``+test=sparse_ready``,
+       runs/cycle-model.rst, runs/spill-queue.rst
    * - 2
      - The budget gave stage 5 1,280 cycles per block with ready high. Stage 5
        makes two words per cycle and the port takes one, so it needs 2,560.
@@ -101,8 +104,9 @@ architecture that closes case 9 (see the last section).
      - No macro is turned by 90 degrees. The weight banks stand in the
        south-west corner and face each other across a 14 um channel (R180 and
        MX), 80.5 by 46.8 um in all.
-     - macro orientation check of scripts/check_floorplan.py in CI, global
-       routing
+     - macro orientation check of ``make check_floorplan`` in CI, and the
+       global route of "re-balanced, global" with no overflow
+       (runs/closure.rst)
    * - 8
      - The register file under the two middle channels and the beam array
        spread over the west half were given overlapping regions.
@@ -110,7 +114,8 @@ architecture that closes case 9 (see the last section).
      - The beam array takes the western band between the weight banks and the
        buffer banks, the detector lies east of it, and the register file sits
        under the two middle channels.
-     - placement picture and unit bounding boxes under runs/
+     - ``make picture`` and runs/placement.png. No record of the unit
+       bounding boxes exists in runs/
    * - 9
      - ``m_axis_tready`` is high for one cycle after each word and low for the
        next three. That is low on 7,680 cycles of a 16,384-cycle block period
@@ -169,9 +174,12 @@ architecture that closes case 9 (see the last section).
        1% leaves its cells 3.5% low.
      - serious
      - The block's share is a target of 1.5% per rail, which leaves 1.5% for
-       the chip grid (integration notes, section Power). The locked limit
-       stays at 3%, so the sign-off figure is also compared with the share.
-     - static IR drop in ``make signoff``
+       the chip grid (integration notes, section Static IR drop). The locked
+       limit stays at 3%, so the sign-off figure is also compared with the
+       share.
+     - static IR drop of the recorded sign-off of "leaves centred, ECO",
+       1.42% and 1.08% (runs/second-signoff.rst), not yet run with the
+       spill queue
    * - 15
      - Counters saturate at 2^32 - 1. At 1,280 words per 8,192 cycles,
        ``WORDS`` saturates 26 s after a compute reset and ``SAMPLES`` after 17
@@ -215,6 +223,11 @@ word reuse checked on the address sets of blocks 0 to 9. Ring word reuse,
 output order with slots taken at the issue, the absence of tree stalls,
 compute and ``hclk`` resets, framing errors and input gaps held. The cases
 below did not, and each is fixed in the RTL and the specification.
+
+The unit comparison runs named below are those of runs/spill-queue.rst,
+which compared the back end with the cycle model cycle by cycle. They used a
+copy of ``tb/unit/back/ftb_back_tb.sv`` with added ready patterns and trace
+output that is not in the repository, so they cannot be repeated from it.
 
 .. list-table::
    :header-rows: 1

@@ -9,21 +9,23 @@ corner-turn on a 32-bit input stream, sends its trials to the second-stage
 dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
 slave of its own.
 
-The block is not signed off. The views described here come from the routed
-database of the run "leaves centred, ECO" in the table of runs, and the items
-that were still open on that database are listed at the end.
+The block is not signed off. The figures of the views below were taken from
+the routed database of the run "leaves centred, ECO" in the table of runs,
+which predates the spill queue and the last closure round. A new routed
+layout replaces that database, and every figure marked with that run must
+then be taken again from it.
 
 Placement of the instances
 --------------------------
 
 The outline is a 3:2 rectangle of 253.53 by 169.02 um (42,851.6 um²), fixed
-at RTL freeze from the area of the scan netlist at 53% starting utilization.
-The input budget assumes that the corner-turn's output registers are next to
-the west edge, and the output budget assumes a short path from the east edge
-to the second stage's input registers. The four instances are therefore
-placed as a column between the corner-turn on the west and the second stage
-on the east. The channel along the south edge of each instance carries its
-AHB, clock, reset and scan wiring, and the north edge has no pins.
+at RTL freeze. The input budget assumes that the corner-turn's output
+registers are next to the west edge, and the output budget assumes a short
+path from the east edge to the second stage's input registers. The four
+instances are therefore placed as a column between the corner-turn on the
+west and the second stage on the east. The channel along the south edge of
+each instance carries its AHB, clock, reset and scan wiring, and the north
+edge has no pins.
 
 The views describe the block in R0. An instance may also be placed in MX, MY
 or R180, which move the pin edges, the keep-out and the supply straps with
@@ -42,7 +44,9 @@ Pins
 ----
 
 Every signal pin is a 24 nm wide, 84 nm deep rectangle on the edge of the
-outline. The LEF view gives the exact position of each.
+outline. The LEF view gives the exact position of each. The spans below are
+those of "leaves centred, ECO", because the pins are placed again after the
+first global placement of every run.
 
 =========  ===========================================  =====  =====  ======================
 Edge       Ports                                        Count  Layer  Span
@@ -57,14 +61,19 @@ South      AHB-Lite slave, ``clk``, ``rst_n``,          108    M5     x = 84.6 t
 North      none
 =========  ===========================================  =====  =====  ======================
 
+In every run the flow keeps the west pins between y = 50.88 and 80.90 um,
+the east pins between y = 3 and 123.77 um, and the south pins between
+x = 84.58 and 250.53 um.
+
 The block routes its signals on M1 to M7 and carries its power mesh on M8 and
 M9. The LEF view obstructs M1 to M8 over the whole outline, except the
 keep-out corner on M1 to M4, so chip wiring must go around the instance or
 cross it on M9 between the supply straps, where the chip grid leaves room.
 
-Input pin capacitance at SS is at most 2.6 fF, except ``s_axis_tvalid``
-(24.0 fF), ``clk`` (15.8 fF) and ``hclk`` (4.7 fF). ``htrans[0]`` is not
-connected inside, because the slave serves SEQ and NONSEQ transfers alike.
+In the views of "leaves centred, ECO" the input pin capacitance at SS is at
+most 2.6 fF, except ``s_axis_tvalid`` (24.0 fF), ``clk`` (15.8 fF) and
+``hclk`` (4.7 fF). ``htrans[0]`` is not connected inside, because the slave
+serves SEQ and NONSEQ transfers alike.
 
 Process-monitor keep-out
 ------------------------
@@ -111,24 +120,24 @@ The static IR-drop limit of 3% per rail covers the path from the bumps to the
 cells, and the drops in the chip grid and in the block add. The block's share
 is a target of 1.5% per rail, from its M9 straps to any cell or macro pin,
 and the chip grid has the other 1.5%, from the bumps to the straps of each
-instance.
+instance. The sign-off holds the block to the locked 3%, so the share is
+checked by reading its figure.
 
-In the last recorded sign-off run (run record "Second whole sign-off run",
-section Clock slew), the block took 1.42% on ``VDD`` and 1.08% on ``VSS`` of
-the 3%, fed through the pads above. Both are within the 1.5% share. The
-analysis takes a fixed estimate of 3 mW or 4 mW for each SRAM, so the drop is
-an estimate as well.
+The analysis takes a fixed power of 3 mW for each 256x128 SRAM and 4 mW for
+each 64x256 SRAM, which are estimates, so every drop and power figure below
+is an estimate as well.
 
-=========================  ==========================  ==========================
-Item                       Figure                      Basis
-=========================  ==========================  ==========================
-Buffer SRAMs (256x128)     3 mW each, 8 per instance   estimate, used for the drop
-Weight SRAMs (64x256)      4 mW each, 2 per instance   estimate, used for the drop
-Power on the workload      87.1 mW per instance,       sign-off, activity of the
-                           62.2 mW of it in the SRAMs  sustained run, with the
-                                                       SRAM part an estimate
-Static IR drop, block      1.42% on VDD, 1.08% on VSS  sign-off, estimate
-=========================  ==========================  ==========================
+=========================  ==========================  ==================================
+Item                       Figure                      Run
+=========================  ==========================  ==================================
+Static IR drop, block      1.42% on VDD, 1.08% on VSS  recorded sign-off of "leaves
+                           (within the 1.5% share)     centred, ECO"
+Power on the workload      87.1 mW per instance,       recorded sign-off of "leaves
+                           62.2 mW of it in the SRAMs  centred, ECO", activity of the
+                                                       sustained bench run
+=========================  ==========================  ==================================
+
+No drop or power analysis has been run on a layout with the spill queue.
 
 Clocks
 ------
@@ -162,7 +171,7 @@ two-flop synchronizer on ``clk`` and holds the compute domain in reset while
 the synchronized ``rst_n`` is low and for 32 ``clk`` cycles after it rises. A
 pulse on ``rst_n`` must be at least one ``clk`` period wide to be caught, and
 the compute reset then lasts at least 33 cycles (31 ns). A shorter pulse may be
-missed. Every flop has a synchronous reset, so ``clk`` must run while
+missed. Every flop has a synchronous reset or none, so ``clk`` must run while
 ``rst_n`` is low. ``hclk`` must also run, from the assertion of ``rst_n`` until
 ``STATUS.CRESET`` reads 0, because the fabric side clears its ends of the
 handshakes on ``hclk`` edges. A compute reset with ``hclk`` stopped can leave a
@@ -173,33 +182,13 @@ compute period, so the chip needs no timing on it.
 ``hresetn`` follows the AHB convention and is active low. The block uses it as
 a synchronous reset with no synchronizer, so both of its edges must come from
 a flop on ``hclk`` within the AHB input budget of 1.8 ns, and it must be low
-across at least one rising edge of ``hclk``. The slave accepts a transfer in
-the first cycle after release.
+across at least one rising edge of ``hclk``. ``clk`` must run during an
+``hclk`` reset, because the compute side clears its ends of the handshakes on
+``clk`` edges. The slave accepts a transfer in the first cycle after release.
 
 Either reset may be asserted alone, and the two may be asserted and released
-in either order.
-
-=======================  ===================================  ====================
-Item                     Compute reset                        ``hclk`` reset alone
-=======================  ===================================  ====================
-Input stream             ``s_axis_tready`` is 0, and after    unaffected
-                         release words are discarded up to
-                         and including the next
-                         ``s_axis_tlast``
-Output stream            ``m_axis_tvalid`` is 0               unaffected
-Weight set and shifts    none active (``FLAGS.SET_VALID``     kept
-                         is 0)
-Sample history           reads as zero                        kept
-AHB-Lite slave           commit, swap and snapshot get an     in reset
-                         error response, staging and held
-                         status stay available
-Outstanding request      lost, ``STATUS.LOST`` is set         abandoned on the
-                                                              ``hclk`` side, see
-                                                              the interface
-                                                              (Requests and
-                                                              resets)
-Counters                 restart from 0                       kept
-=======================  ===================================  ====================
+in either order. What each reset does at the ports and registers is given in
+the interface (sections Resets and Requests and resets).
 
 Port timing
 -----------
@@ -213,7 +202,9 @@ Ports                                                        Clock  Input delay 
 ``m_axis_tready``                                            clk    425 ps
 AHB-Lite inputs and ``hresetn``                              hclk   1.8 ns
 AHB-Lite outputs                                             hclk                   2.0 ns
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``        both   50% of period   50% of period
+``scan_in[6:0]``, ``scan_out[6:0]``                          clk    50% of period   50% of period
+``scan_in[7]``, ``scan_out[7]``                              hclk   50% of period   50% of period
+``scan_en``, ``test_mode``                                   both   50% of period
 ``rst_n``                                                    none   asynchronous
 ===========================================================  =====  ==============  ==============
 
@@ -231,25 +222,16 @@ compute reset, and words offered then are lost. After every compute reset and
 every framing error the block discards words up to and including the next
 ``s_axis_tlast``, so the corner-turn needs no restart sequence.
 
-The output stream follows AXI4-Stream. The block emits 1,280 words per 8,192
-cycles on average, and the second stage must keep ``m_axis_tready`` within the
-pattern that the specification tolerates (section Tolerated output stalls).
-``m_axis_tready`` may be low on at most half of the cycles, in low stretches
-of at most 1,024 cycles. The engine's cycle budget assumes ready high on half
-of the cycles of its output stage, so a receiver that holds ready low mostly
-while words are offered can overrun the engine even when it is low on less
-than half of all cycles (design review, case 9).
-
-============================================  ====================================
-Ready pattern                                 Result
-============================================  ====================================
-low for ``L`` cycles, high for ``L`` cycles   every block finished for ``L`` up to
-                                              1,408, overrun at 1,536 (cycle model,
-                                              12 entries as built)
-high for one cycle after each word, low for   too slow: 1,070 words per 8,192
-three                                         cycles, every block overruns (bench
-                                              ``+test=sparse_ready``)
-============================================  ====================================
+The output stream follows AXI4-Stream. The block emits 2,560 words per block
+of 16,384 cycles, 1,280 words per 8,192 cycles on average. The second stage
+must keep ``m_axis_tready`` within the pattern that the interface allows
+(section Output stream), low on at most half of the cycles in stretches of at
+most 1,024 cycles, and every word of every block is then sent. While the port
+is held, the spill queue keeps stage 5 results in free buffer words and the
+next stream's work goes on. The specification derives the pattern and gives
+the longer stretches at which blocks are abandoned (section Tolerated output
+stalls), and the bench runs ``+test=workload`` and ``+test=sparse_ready``
+show it with the spill queue.
 
 When the engine overruns, the block drops the rest of the block in progress,
 sets ``FLAGS.OVERRUN`` and counts the event in ``OVERRUNS``. Words already in
@@ -261,12 +243,14 @@ Scan and test mode
 ------------------
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
-0 to 6 are on ``clk`` and hold 1,163 or 1,164 registers each, and chain 7 is on
-``hclk`` and holds 566, so no chain crosses a clock domain. Every stage of a
-chain inverts. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both
-clocks run at 100 MHz. ``test_mode`` holds every clock gate open, since the
-test enable of each gate is ``test_mode | scan_en``. In functional operation
-both must be 0.
+0 to 6 are on ``clk`` and chain 7 is on ``hclk``, so no chain crosses a clock
+domain. The chains are stitched after placement, so they exist only in the
+netlists of the views, where every stage of a chain inverts. In
+"leaves centred, ECO" chains 0 to 6 hold 1,163 or 1,164 registers each and
+chain 7 holds 566. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 100 MHz. ``test_mode`` holds every clock gate open, since
+the test enable of each gate is ``test_mode | scan_en``. In functional
+operation both must be 0.
 
 AHB programming sequence
 ------------------------
@@ -328,7 +312,7 @@ File                          Make target            Contents
 ============================  =====================  ==============================================
 
 The final database has no decap cells, so the physical netlist differs from
-the other by 5,462 taps and 482,773 fill cells. The fakeram Liberty views have
+the other by the taps and fill cells alone. The fakeram Liberty views have
 no supply pins, so a timer that links the physical netlist warns about the
 ``VDD`` and ``VSS`` connections of the ten SRAM instances.
 
@@ -349,8 +333,8 @@ TT      ``_tt.lib``     ``TYPICAL_LIBS``, LVT and SLVT at TT        power,
 FF      ``_ff.lib``     ``FAST_LIBS``, LVT and SLVT at FF           hold
 ======  ==============  ==========================================  ===========
 
-Each list also holds the fakeram views, which are the same file at every
-corner.
+Each list also holds the fakeram views, which are the same typical-only file
+(0.7 V, 25 C) at every corner, used with a 10% derate.
 
 The models describe the ``func`` mode. They hold setup and hold checks at the
 inputs, clock-to-output tables at the outputs over loads of 1.44 to 92.16 fF,
@@ -365,15 +349,13 @@ and with ideal input edges, because the writer counts a port's driving cell
 into every arc from that port, the clock's included. The chip times its own
 drivers against the pin capacitance. The figures are nominal delays without
 the block's 5% derates, so the chip applies its own derates to the model as
-to any other cell. On the SS model the clock-to-output delay of
-``m_axis_tvalid`` at 1.44 fF is 515.7 ps, against 516.3 ps for the same path
-timed in the block without derates and 542.1 ps with them.
+to any other cell.
 
-Every port is registered, so no arc of the models passes through an SRAM.
-The SRAMs enter the block's own timing, power and drop, and the fakeram
-Liberty views hold one typical table (0.7 V, 25 C), used at every corner with
-a 10% derate. Every figure of these notes that includes an SRAM is therefore
-an estimate.
+Every port is registered, so no data arc of the models passes through an
+SRAM. The ``clk`` tree also feeds the ten SRAM clock pins, so its minimum and
+maximum clock tree paths can end at an SRAM and rest on the typical-only
+fakeram views. Those two figures are therefore estimates at every corner, as
+is every other figure of these notes that includes an SRAM.
 
 Figures from the models of "leaves centred, ECO", in ps, counted from the
 clock pin of the block, at 1.44 fF on the outputs:
@@ -382,12 +364,17 @@ clock pin of the block, at 1.44 fF on the outputs:
 Figure                                             SS               TT               FF
 =================================================  ===============  ===============  ===============
 ``clk`` clock tree path, minimum to maximum        308 to 462       233 to 365       191 to 308
+(estimate)
 ``hclk`` clock tree path, minimum to maximum       144 to 214       108 to 162       87 to 133
 Stream outputs, clock to output                    446 to 574       331 to 436       264 to 355
 Stream inputs, worst setup and worst hold          17 and 283       4 and 207        4 and 166
 AHB outputs, clock to output                       268 to 302       195 to 217       153 to 170
 AHB inputs, worst setup and worst hold             619 and 112      458 and 84       374 and 73
 =================================================  ===============  ===============  ===============
+
+On the SS model of the same run the clock-to-output delay of
+``m_axis_tvalid`` at 1.44 fF is 515.7 ps, against 516.3 ps for the same path
+timed in the block without derates and 542.1 ps with them.
 
 The hold requirements are large because the inputs reach their registers
 quickly while the clock reaches them through the tree. Each is below the
@@ -410,61 +397,63 @@ propagated clocks, and without the flow's own settings. They therefore hold
 the case analysis of each mode, half a period of delay on the test controls
 and the bound on ``rst_n``. Each port delay names, as its reference pin, the
 register clock pin nearest the mean clock arrival over the three corners, so
-the views need no helper procedures. They keep the driving cell and the 10 fF
+the views need no extra Tcl procedures. They keep the driving cell and the 10 fF
 load of every port. They serve to time the block alone in its context, with
 the final netlist and the SPEF views. At the chip level the timing models take
 their place.
 
-Read on the final database with the three SPEF views, ``corydalis_ftb_func.sdc``
-gives a worst setup slack of +12.2 ps at SS and a worst hold slack of
--6.6 ps at FF, the same as the recorded sign-off run.
+Read on the final database of "leaves centred, ECO" with its three SPEF
+views, ``corydalis_ftb_func.sdc`` gave a worst setup slack of +12.2 ps at SS
+and a worst hold slack of -6.6 ps at FF, the same as the recorded sign-off of
+that run.
 
 Figures
 -------
 
 The SRAM figures come from abstract models and are estimates.
 
-===========================  ================================  ==========================
-Figure                       Value                             Basis
-===========================  ================================  ==========================
+===========================  ================================  ======================================
+Figure                       Value                             Run
+===========================  ================================  ======================================
 SRAM area                    14,348 um² (8 of 16.72 by 84 um,  abstract model, estimate
                              2 of 33.25 by 46.8 um)
-Standard-cell area           9,716 um² routed                  sign-off
-Cells                        74,597 standard cells and 10      final netlist
+Standard-cell area           9,716 um² routed                  recorded sign-off of "leaves
+                                                               centred, ECO"
+Cells                        74,597 standard cells and 10      final netlist of "leaves centred, ECO"
                              SRAMs, with 5,462 taps besides
-Setup slack at SS            +12.2 ps                          sign-off
-Hold slack at FF             -6.6 ps on 12 SRAM input pins     sign-off, open
-Scan chains                  7 of 1,163 or 1,164 registers,    final database
-                             1 of 566
-Sustained output             1,280 words per 8,192 cycles      sign-off bench,
-                                                               ``+test=workload``
-===========================  ================================  ==========================
+Setup slack at SS            +6.1 ps                           sign-off slack check on
+                                                               "re-balanced, ECO" (runs/closure.rst)
+Hold slack at FF             +2.5 ps                           sign-off slack check on
+                                                               "re-balanced, ECO" (runs/closure.rst)
+Sustained output             1,280 words per 8,192 cycles      bench ``+test=workload`` with the
+                                                               spill queue
+===========================  ================================  ======================================
 
 Open items
 ----------
 
-The last recorded sign-off run ended OPEN, with these items in the list of
-pending items:
+The items below stand in ``signoff/pending``, with the figures of the last
+routed layout, "re-balanced, ECO". That layout was built without the spill
+queue, without the register moves of the clock tree stage and without the
+slew repair of the ECO stage. The last whole sign-off run with ``--record``
+is that of "leaves centred, ECO".
 
 ============================  ==============================================  =============================
 Item                          Figure                                          Effect on integration
 ============================  ==============================================  =============================
-Hold at FF                    -6.6 ps on 12 address and write-data pins of    inside the block, against
-                              buffer banks 0 and 2, 22.9 ps in all            the abstract SRAM model
-Data slew                     over 320 ps on 3 pins at SS (worst 332.7 ps),   inside the block
-                              1 at TT and 17 at FF, on long nets after
-                              routing
-Clock slew at TT              116.6 ps against 60 ps on 6 of 8,710 register   inside the block
+Data slew at SS               324.3 ps against 320 ps on 1 pin of the         inside the block
+                              buffer, TT and FF within the limit
+Clock slew at TT              61.1 ps against 60 ps on 2 of 8,710 register    inside the block
                               clock pins
-Clock skew                    117.4 ps on ``clk`` and 46.2 ps on ``hclk`` at  widens the spread between
-                              SS, against 35 ps                               the minimum and maximum
-                                                                              clock tree paths
-Register match against RTL    64 of 9,404 registers' next states differ       none known, since the bench
-                                                                              passes on both netlists
-Sparse ready pattern          1,070 words per 8,192 cycles when ready is      the second stage must keep
-                              high one cycle in four                          to the tolerated pattern
-Register-file read ports      3 built against 4 named                         none
+Clock skew                    100.5 ps on ``clk`` over registers and SRAMs    widens the spread between
+                              (61.2 ps over registers alone) and 21.3 ps on   the minimum and maximum
+                              ``hclk`` at SS, against 35 ps                   clock tree paths
+Register-file read ports      3 built against the 4 that the requirements     none
+                              name
 ============================  ==============================================  =============================
 
-A new routed database changes every figure of the views, so the views and
-these figures are to be taken again from it.
+Besides these, the following were not run on any layout with the spill queue:
+placement, routing, timing, DRC and LVS, the drop and power analysis, the
+bench on netlists and the views. The views and every figure of these notes
+that names "leaves centred, ECO" are to be taken again from the new routed
+database.

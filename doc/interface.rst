@@ -1,9 +1,10 @@
 Corydalis-FTB interface
 =======================
 
-This document gives what is seen at the ports and registers of
-``corydalis_ftb``. Formats and the dedispersion itself are in the
-specification.
+``corydalis_ftb`` takes one 32-bit input word per compute cycle, sends
+1,280 output words per 8,192 cycles on average, and is programmed over an
+AHB-Lite slave. This document gives what is seen at its ports and registers.
+The word formats and the dedispersion itself are in the specification.
 
 Ports
 -----
@@ -33,28 +34,33 @@ Port                   Dir  Width  Clock   Function
 ``hrdata``             out  32     hclk    read data
 ``hreadyout``          out  1      hclk    slave ready
 ``hresp``              out  1      hclk    error response
-``scan_en``            in   1      both    scan shift enable
-``test_mode``          in   1      both    test mode, forces clock gates open
+``scan_en``            in   1      both    scan shift enable, 0 in functional operation
+``test_mode``          in   1      both    test mode, forces clock gates open, 0 in
+                                           functional operation
 ``scan_in``            in   8      both    chain inputs, chains 0 to 6 on clk, 7 on hclk
 ``scan_out``           out  8      both    chain outputs
 =====================  ===  =====  ======  ============================================
 
 Every input goes straight to a flop and every output comes straight from a
-flop.
+flop. The scan chains are stitched after placement. In the RTL ``scan_in``
+is not read and ``scan_out`` is 0, so the chains can be checked only on a
+netlist of the layout.
 
 Input stream
 ------------
 
 The input has no backpressure. ``s_axis_tready`` is 1 whenever the compute
 domain is out of reset, and a word is taken on every cycle in which
-``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+``s_axis_tvalid`` and ``s_axis_tready`` are both 1. Word order, framing by
+``s_axis_tlast`` and the discard after a framing error are given in the
+specification (sections Input format and Time and validity).
 
 Output stream
 -------------
 
-The output follows AXI4-Stream: a word moves when ``m_axis_tvalid`` and
+The output follows AXI4-Stream. A word moves when ``m_axis_tvalid`` and
 ``m_axis_tready`` are both 1, and a word once offered stays unchanged until it
-moves.
+moves. ``m_axis_tdata`` has no meaning while ``m_axis_tvalid`` is 0.
 
 Blocks come out in order, the five streams of a block in order, and the 512
 words of a stream in the order of the specification section "Output order".
@@ -109,6 +115,7 @@ write to a read-only register                           OKAY, ignored
 any other word transfer                                 OKAY
 ======================================================  =====================================
 
+``hrdata`` changes only at the end of the address phase of an accepted read.
 The slave serves transfers from the first cycle after ``hresetn`` rises.
 Staging registers and snapshot registers can be read and the staging
 registers written while the compute domain is in reset.
@@ -186,7 +193,11 @@ Commands
 
 ``COMMAND`` bits act as follows. COMMIT writes the staged word to the shadow
 bank at ``WADDR``. SWAP takes the staged shifts and makes the shadow set
-active at a sample boundary. SNAPSHOT copies the compute-side counters and
+active at a sample boundary, which is the first word of a sample, or the
+``s_axis_tlast`` that ends a discard. A swap whose ``COMMAND`` write ends at
+least 64 ``clk`` cycles before the first word of a sample is accepted takes
+effect at that sample. With less time it takes effect there or at the next
+sample, and every word of one sample uses one set. SNAPSHOT copies the compute-side counters and
 flags into the snapshot registers. CLEAR clears ``STATUS.LOST``. Several bits
 may be set in one write. SNAPSHOT and CLEAR then act independently of the
 others. When COMMIT and SWAP are set together, the swap request is sent only
@@ -206,6 +217,43 @@ The snapshot registers keep the previous snapshot while ``SNAP_BUSY`` is 1 and
 take the new one in the cycle in which ``SNAP_BUSY`` falls and ``SNAP_VALID``
 rises. A read that follows a read of ``STATUS`` showing ``SNAP_BUSY`` = 0
 therefore returns the new snapshot.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``hresetn`` the ``hclk`` domain.
+Either may be asserted alone, and the two may be asserted and released in
+either order. The compute domain is held in reset while the synchronized
+``rst_n`` is low and for 32 ``clk`` cycles after it rises.
+
+=======================  ==========================================  =====================================
+Item                     Compute reset                               ``hclk`` reset
+=======================  ==========================================  =====================================
+Input stream             ``s_axis_tready`` is 0 from at most four    unaffected
+                         ``clk`` edges after ``rst_n`` falls until
+                         the compute reset ends. A word accepted at
+                         the first edge of the reset is dropped.
+                         After release, words are discarded up to
+                         and including the next ``s_axis_tlast``,
+                         which ends sample 0
+Output stream            ``m_axis_tvalid`` and ``m_axis_tlast`` are  unaffected
+                         0 from the first edge of the reset until a
+                         word is offered after it
+Weight set and shifts    none active (``FLAGS.SET_VALID`` 0) until   kept
+                         the first swap, which makes bank 0 active
+Sample history           samples before the reset read as zero       kept
+Counters and ``FLAGS``   cleared in the compute domain, and seen     kept, but the snapshot registers
+                         at the next snapshot                        read 0 and ``SNAP_VALID`` is 0 until
+                                                                     the next snapshot
+AHB-Lite slave           ``STATUS.CRESET`` is 1, ``COMMAND`` writes  ``hreadyout`` 1, ``hresp`` 0 and
+                         are refused, staging and snapshot           ``hrdata`` 0 from the first ``hclk``
+                         registers stay readable and unchanged       edge with ``hresetn`` low, and a
+                                                                     transfer whose address phase ends
+                                                                     then has no effect
+Staging registers        kept                                        kept
+Outstanding requests     lost, ``STATUS.LOST`` set (below)           abandoned on the ``hclk`` side
+                                                                     (below)
+=======================  ==========================================  =====================================
 
 Requests and resets
 -------------------

@@ -27,8 +27,10 @@ Weight banks                Active and shadow weight sets in two 64 x 256 SRAMs
 Beam array                  Four lanes of four complex multiply-accumulates,
                             incoherent sum of station powers
 Detector                    Requantization, power and scaling of the five streams
-Time-frequency buffer       Eight 256 x 128 SRAMs: input ring and tree workspace
-Tree engine                 Register file, two butterfly units, sequencer
+Time-frequency buffer       Eight 256 x 128 SRAMs: input ring, tree workspace and
+                            spill slots
+Tree engine                 Register file, two butterfly units, sequencer with
+                            the spill queue
 Output stage                16-word FIFO and skid register to the 64-bit stream
 Fabric interface            AHB-Lite slave, staging, status, clock-domain
                             crossings
@@ -840,10 +842,11 @@ readable in the cycle after its write.
 
 Busy cycles are from the cycle model with ``m_axis_tready`` always 1. Other
 values of ``RF_ENTRIES`` are rejected at elaboration. The block is built with
-12 entries, and the figures below are for 12. Its synthesized netlist at 12
-entries, 54,407 cells, is the planned size of the block. The placed and
-routed block has more cells, because taps, ties, the clock tree, hold
-buffers and repair buffers are added to it.
+12 entries, and the figures below are for 12. The planned size of the block
+is its synthesized netlist at 12 entries before the spill queue, 54,407
+cells. With the spill queue synthesis gives 55,689 (runs/spill-queue.rst).
+The placed and routed block has more cells, because taps, ties, the clock
+tree, hold buffers and repair buffers are added to it.
 
 There are three read ports: the A entry, the upper B entry and the lower B
 entry. Each is selected by a one-hot register written in the cycle before,
@@ -1522,6 +1525,19 @@ written under ``build/flow/``.
 Floorplan
 ~~~~~~~~~
 
+The floorplan follows the data flow from west to east. Input words enter on
+the west edge, between the weight banks in the south-west corner and the
+buffer banks along the north edge. The 256-bit weight bus rises from the
+weight banks through their channel into the beam array, which takes the
+western band between the two macro groups. The detector lies east of the
+beam array, below the western bank channels, and writes its powers north
+into the buffer banks. The tree engine sits directly south of the buffer
+banks, with the register file under the two middle bank channels and the
+butterflies beside it, because every tree cycle reads and writes the banks.
+The output stage takes the east strip below the keep-out, next to the output
+pins on the east edge. The AHB slave, the crossings and the clock, reset and
+scan pins are on the south edge east of the weight banks.
+
 Outline
 ^^^^^^^
 
@@ -1536,7 +1552,8 @@ The floorplan script solves this for ``h``, rounds it to whole row pairs
 (0.54 um) and puts the width on the site grid (0.054 um). The cell area was
 measured on the netlist after the scan flops are swapped in, and is fixed in
 ``CELL_AREA_UM2`` from RTL freeze on, so the outline no longer follows the
-netlist.
+netlist. With ``a`` = 1.5 and ``m`` = 1.08 um the solution is
+``h`` = 169.07 um, which rounds to 313 row pairs (169.02 um).
 
 =============================  ===================  ==================================
 Quantity                       Value                Source
@@ -1548,9 +1565,11 @@ Die                            253.53 x 169.02 um
 Starting utilization           53.03%
 =============================  ===================  ==================================
 
-The macro area alone is 34% of the core, so the standard cells see about
-a third of the remaining area and the placer spreads them at a target
-density of 0.60.
+The macro area alone is 34% of the core, so the frozen standard-cell area
+fills about 29% of the rest, and the placer spreads the cells at a target
+density of 0.60. The spill queue came after the freeze and adds cells inside
+the same outline. Its starting utilization has not yet been measured on a
+placed layout.
 
 Process monitor keep-out
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1582,18 +1601,22 @@ fakeram7_64x256    2      south-west corner, flush with   R180 (west) and MX (ea
 =================  =====  ==============================  ===========================
 
 Banks 0 and 1, 2 and 3, 4 and 5, and 6 and 7 form the pairs. Each pair faces
-across a channel of 14 um, and the backs of neighbouring pairs abut. The row
-is 8 x 16.72 + 4 x 14 = 189.76 um long and ends 21.1 um west of the
-keep-out, which leaves a passage from the output stage to the eastern
-channel. A channel carries the 534 pins of its two banks, the pin flops and
-the merge logic. Its 14 um hold 291 M5 and 218 M7 tracks, against the 256
-read data bits that leave it southward toward the tree engine. The weight
-banks span 2 x 33.25 + 14 = 80.5 um and stand 46.8 um tall, so the western
-band between them and the buffer banks is 36.6 um high.
+across a channel of 14 um (``BANK_CHANNEL``), and the backs of neighbouring
+pairs abut. The row is 8 x 16.72 + 4 x 14 = 189.76 um long. It runs from
+x = 1.08 to 190.84 um and ends 20.4 um west of the keep-out at 211.248 um,
+which leaves a passage from the output stage to the eastern channel. A
+channel carries the 534 pins of its two banks, the pin flops and the merge
+logic. Its 14 um hold 291 M5 and 218 M7 tracks, against the 256 read data
+bits that leave it southward toward the tree engine. The weight channel has
+the same width for the same reason, since the 256-bit weight bus leaves it
+northward. The weight banks span 2 x 33.25 + 14 = 80.5 um
+(``WEIGHT_CHANNEL`` between them) and stand 46.8 um tall, from y = 1.08 to
+47.88 um. The buffer row starts at y = 83.904 um, so the western band
+between the two is 36.0 um high.
 
-``place_macro`` puts each macro on the M4 tracks of its pins. The buffer
-row therefore starts one M4 track below the core top, and the weight banks,
-whose flipped pins fall half a track off, sit where the command moves them.
+``place_macro`` puts each macro on the M4 tracks of its pins, so the buffer
+row is placed on the highest M4 track that keeps it inside the core. Its top
+is at 167.904 um against a core top of 167.94 um.
 
 Pins
 ^^^^
@@ -1640,8 +1663,13 @@ M8     horizontal   1.6 um     10.8 um   mesh
 M9     vertical     1.6 um     10.8 um   mesh and supply pins
 =====  ===========  =========  ========  ===================================
 
-Each pitch holds one strap of each net. M5 straps cross every macro, where a
-macro grid joins them to the macro's M4 supply stripes. Cuts between M6 and
+Each pitch holds one strap of each net. The pitches are whole multiples of
+the 0.54 um row pair and of the 0.054 um site, since 5.4 um is 10 row pairs
+and 100 sites and 10.8 um is twice that. On M9 the first ``VSS`` strap is
+centred 5.4 um from the core edge (x = 6.48 um) and each ``VDD`` strap
+3.2 um east of its ``VSS`` strap, which gives 23 straps of each net across
+the die. M5 straps cross every macro, where a macro grid joins them to the
+macro's M4 supply stripes. Cuts between M6 and
 M7 use a pitch of 0.078 um and cuts between M8 and M9 a pitch of 0.114 um,
 because the generator's default via arrays break the kit's spacing rules
 there. M8 and M9 have no resistance in the platform's tables, so the flow
@@ -1649,22 +1677,17 @@ sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules to allow
 drop analysis.
 
 The sign-off feeds each rail where the parent's grid lands on the M9 straps,
-through 16 um pads on an array of 21.6 by 42.3 um. The rails alternate along
-each row and from row to row, which gives 24 pads a rail, and each pad feeds
-its strap at four points 4 um apart.
+through the pad array that the integration notes give (section Supply pins
+and straps).
 
-Static drop is limited to 3% of the supply. The estimate below uses the
-placed design, an input activity of 0.2, the fakeram views' own power and
-sources on the M9 straps. It is an estimate, because the fakeram power comes
-from an abstract model and the activity is not the workload's.
-
-=====================  ==================
-Quantity               Value
-=====================  ==================
-Power, SS corner       82 mW (30 mW in macros)
-Worst drop on VDD      11.8 mV, 1.88%
-Average drop on VDD    3.3 mV
-=====================  ==================
+Static drop is limited to 3% of the supply from the bumps to the cells. The
+chip grid and the block grid are in series, so their drops add, and the
+block's share of the 3% is given in the integration notes (section Static
+IR drop). The locked limit of the sign-off stays at 3%, so the sign-off
+figure is also compared with the share by hand. The analysis takes an
+estimated fixed power for each SRAM, so every drop figure is an estimate
+too. The integration notes give those powers and the figures of the last
+analysis.
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1752,25 +1775,35 @@ from west to east, and chain 7 takes the ``hclk`` flops. Each chain runs up
 and down its strip in 10 um bands. After the clock tree, each chain keeps
 its registers and ends but takes them leaf by leaf, in the order in which
 its leaves first appear along the chain, so that neighbours share a clock
-leaf. A chain never ends on the first stage of a synchronizer. The scan output buffers that synthesis left behind the constant
-``scan_out`` now repeat the last flop of each chain.
+leaf. A chain never ends on the first stage of a synchronizer. The scan
+output buffers that synthesis left behind the constant ``scan_out`` repeat
+the last flop of each chain.
 
 Clock tree
 ^^^^^^^^^^
 
-The tree is to be built with a wire model on M5, since the platform's default
-overstates clock wire resistance. The SRAM clock pins are taken off the
+The tree is built with a wire model on M5, since the platform's default
+models clock wires at about 51 ohm/um, the value of M4, where the trunks run
+on M5 at about 19 ohm/um. The SRAM clock pins are taken off the
 clock net before the tree is built and hung on the register tree afterwards,
 because the tree builder would otherwise give them a tree of their own with
 a different insertion delay.
 
-The skew target is 35 ps, about 4% of the 943 ps period. It is set by what
-the shortest register-to-register paths can absorb at FF without hold
-buffers: a clock-to-QN of about 29 ps and one gate of about 10 ps, less the
-5% early derate, against a hold time of about -3 ps and the 8 ps hold
-uncertainty. A scan shift path has no gate and absorbs about 25 ps, so each
-chain is taken leaf by leaf after the tree, and most shift paths then join
-registers of one leaf. After the tree the
+The skew target is 35 ps, about 4% of the 943 ps period. It follows from
+what the shortest register-to-register paths absorb at FF without hold
+buffers. Such a path has a clock-to-QN of about 29 ps and one gate of about
+10 ps, 37 ps after the 5% early derate. Against a hold time of about -3 ps
+and the 8 ps hold uncertainty that leaves about 32 ps of skew, so the few
+shortest paths between the two ends of a 35 ps tree take hold buffers. A
+scan shift path has no gate and absorbs about 25 ps, so each chain is taken
+leaf by leaf after the tree, and most shift paths then join registers of one
+leaf.
+
+Hold is repaired to a margin of 10 ps at FF (``HOLD_MARGIN_PS``) and setup
+to 20 ps at SS (``SETUP_MARGIN_PS``), which the routed parasitics then use
+up. SRAM inputs are repaired to 30 ps (``MACRO_HOLD_MARGIN_PS``), because on
+the run "leaves centred, routed" their hold fell by 16 ps between global and
+detailed routing, and the macro's own hold time is about 50 ps. After the tree the
 constraints are read again with ``clock_tree_built`` set, so that port delays
 follow the built tree before timing repair.
 
@@ -1795,7 +1828,8 @@ Make target         Script                        Result in ``build/flow/results
 ``detail_route``    ``flow/detail_route.tcl``     ``5_2_route.odb``
 ``fill``            ``flow/fill.tcl``             ``5_3_fill.odb``
 ``eco``             ``flow/extract.tcl``,         ``5_3_fill.spef``, then ``5_4_eco.odb``: SLVT
-                    ``flow/eco.tcl``              swaps on the worst setup paths
+                    ``flow/eco.tcl``              swaps on the worst setup paths and on the
+                                                  drivers of slew and load misses
 ``final``           ``flow/final.tcl``            ``6_final.odb``, DEF, netlist
 ``gds``             KLayout ``def2stream.py``     ``6_final.gds``
 ``views``           ``flow/views.tcl``            ``build/views/``: GDS, abstract LEF, Liberty
@@ -1828,9 +1862,10 @@ Corners and flavours
 Every OpenROAD session reads two corners: ``slow`` with the SS Liberty and
 ``fast`` with the FF Liberty, each with the LVT and SLVT cells and the
 fakeram views. Repair therefore acts on setup at SS and hold at FF together.
-LVT is the base flavour. SLVT is barred through placement and will be
-allowed for timing repair after the clock tree. At most 25% of the cells may
-be SLVT.
+The ECO stage also reads ``typical`` with the TT Liberty, because the clock
+slew limit of 60 ps applies at TT. LVT is the base flavour. SLVT is barred
+through placement, allowed for setup repair from the clock tree on, and
+barred again for hold repair. At most 25% of the cells may be SLVT.
 
 Checks
 ^^^^^^
@@ -1853,21 +1888,28 @@ A DEF carries no record of the floorplan's cell area, so its starting
 utilization is judged on the cells it holds, which is right only for the
 floorplan's own DEF.
 
-Clock tree
-^^^^^^^^^^
+Clock tree stage
+^^^^^^^^^^^^^^^^
 
 Both trees use a wire model on M5 and BUFx4 to BUFx12 buffers. The ten
 macro clock pins are taken off the tree before it is built. Each pin lies at
-the far end of its macro's pin edge, so it is fed by a chain of BUFx4 that
-starts beside the driver of a tree net and has a repeater every 60 um, which
-keeps the long wire off the trunk.
+the far end of its macro's pin edge, so it is fed by a chain of BUFx8 that
+starts beside the driver of a tree net and has a repeater every 50 um
+(``MACRO_CLOCK_BUFFER``, ``MACRO_CLOCK_REPEATER_UM``), which keeps the long
+wire off the trunk.
 
 The tree builder moves leaf buffers off the macros, in places up to 70 um
 from their registers and into another bank channel. Each leaf buffer more
-than 15 um from the median of its registers is therefore moved back there
-with its dummy loads, and before every legalization of the tree stage the
-clock cells are seated on the nearest free sites within 5 um and locked, so
-that the other cells make room around them.
+than 15 um from the median of its registers (``CLOCK_LEAF_REACH_UM``) is
+therefore moved back there with its dummy loads. The builder also clusters
+registers by load, so a leaf can reach registers 40 to 70 um from its
+driver, whose wire breaks the clock slew limit. A register more than 20 um
+from the driver of its leaf (``CLOCK_SINK_REACH_UM``) is therefore moved to
+the nearest leaf below the same clock gate, when one is nearer, and the leaf
+buffers are centred once more. Distances are Manhattan, between cell
+origins. Before every legalization of the tree stage the clock cells are
+seated on the nearest free sites within 5 um and locked, so that the other
+cells make room around them.
 
 The tree builder balances gated branches against free ones only coarsely,
 so the flow balances the tree afterwards. The target of each clock is its
@@ -1884,21 +1926,45 @@ gates by up to 17 um.
 
 After the tree the SDC is read again, so the port budgets count from the
 built tree, and setup at SS and hold at FF are repaired with SLVT allowed
-for setup only. Hold repair at global routing is capped at 1,000
-iterations, because it can keep adding buffers without closing a few scan
-inputs between gated clocks. Each pin still short of the hold margin then
-gets a chain of BUFx2 of its own, one for every 10 ps, where its setup
-slack allows.
+for setup only. At global routing the tree is balanced again in two rounds
+on the routed parasitics, with an incremental route after each, because the
+routes of the gated fill-bank branches came out longer than the wire model.
+The SRAM feeds are not padded in that pass. Hold repair at global routing is
+capped at 1,000 iterations, because it can keep adding buffers without
+closing a few scan inputs between gated clocks. Each pin still short of the
+hold margin then gets a chain of BUFx2 of its own, one for every 10 ps,
+where its setup slack allows. Clock nets are routed on M4 to M7 and signal
+nets on M2 to M7.
+
+Flavour ECO
+^^^^^^^^^^^
+
+The ECO stage works on the extracted, filled block and changes flavours
+only, so no pin or wire moves and no new route is needed. It reads the SS,
+FF and TT corners.
+
+1. In up to eight rounds, every LVT cell on a path within 5 ps of a setup
+   miss at SS takes the SLVT cell of the same footprint, unless its pin has
+   less than 15 ps of hold slack.
+2. In up to three rounds, the driver of every pin over its slew or
+   capacitance limit takes its SLVT flavour. Register clock pins are judged
+   at TT against 60 ps (``CLOCK_SLEW_LIMIT_PS``) less a guard of 0.5 ps,
+   because the sign-off applies that limit at TT. SRAM clock pins are left
+   out.
+
+The stage prints each pin still over its limit. The final stage extracts
+the block again with the same rules.
 
 Status
 ^^^^^^
 
-The second whole sign-off run, on the routed block after the flavour ECO,
-passes setup at SS (+12.2 ps) and the static drop (1.42% on VDD, 1.08% on
-VSS). It is open on hold at FF (-6.6 ps on twelve SRAM address pins), on the
-clock slew at TT (116.6 ps on six register clock pins), on the data slew
-after routing (3 pins at SS, 1 at TT and 17 at FF), and on the register
-match of 64 operand registers. The skew between registers and SRAMs is
-117.4 ps on ``clk`` at SS on the extracted layout, against 35 ps. The ECO
-swaps flavours only, since an ECO that adds cells needs a new route, which
-took as long as the first.
+The block is not signed off. The routed block of the run "re-balanced, ECO"
+(flow and RTL before the spill queue) passes setup at SS (+6.1 ps), hold at
+FF (+2.5 ps) and the register match. It misses the clock slew at TT
+(61.1 ps on 2 register clock pins), the data slew at SS (324.3 ps on 1 pin)
+and the clock skew (100.5 ps on ``clk`` over registers and SRAMs, 61.2 ps
+over the registers alone). The last recorded whole sign-off run is that of
+"leaves centred, ECO". The RTL with the spill queue and the flow with the
+register moves and the slew ECO have not yet been taken to a routed layout,
+so none of these figures describes them. Each open item stands with its
+figure in ``signoff/pending``.

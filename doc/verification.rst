@@ -13,10 +13,10 @@ its stream and on no other word. In runs that abandon blocks, each block must
 come out as a prefix of its own order with no ``m_axis_tlast`` on the stream
 cut short, the next block must begin at its first word, and ``OVERRUNS`` must
 equal the number of blocks that came out incomplete. AXI4-Stream stability is
-checked in every cycle. In every run with a compute reset, ``s_axis_tready``
-must fall at most four ``clk`` edges after ``rst_n`` falls (two synchronizer
-stages, ``compute_reset`` and the port flop), ``m_axis_tvalid`` must be 0 from
-that cycle on, and both stay 0 until 32 cycles after ``rst_n`` rises. The
+checked in every cycle. In every run with a compute reset,
+``s_axis_tready`` and ``m_axis_tvalid`` are checked against the timing that
+the interface gives in its section Resets, where the four edges are two
+synchronizer stages, ``compute_reset`` and the port flop. The
 golden run ties the bench's model to the bit-exact reference model in
 ``model/``. The installed ``signoff`` command runs the bench with Verilator,
 and CI runs it with coverage and mutants on every landing
@@ -75,17 +75,27 @@ Run                        What it shows
                            counter 0
 =========================  =====================================================================
 
-The twelve runs take 24 s of processor time together under the sign-off's
-Verilator build, of which the overrun run takes 7 s. The sign-off allows
-twelve runs, so the spill queue cases are checks within existing runs rather
-than runs of their own. Each unit also has a bench of its own under
-``tb/unit/``, run by hand during design and not in CI.
+The runs are listed in ``design.json``, which the sign-off configuration
+names. The sign-off allows twelve runs, so the spill queue cases are checks
+within existing runs rather than runs of their own. Each unit also has a
+bench of its own under ``tb/unit/``, run by hand during design and not in
+CI.
+
+The figures of this document that name no other run come from one run of
+the sign-off's design, bench, coverage and mutant checks on the present RTL
+and bench (``signoff run signoff/corydalis_ftb.toml --only
+design,bench,coverage,mutants``), in which all twelve runs passed. That run
+has no record in runs/. runs/spill-queue.rst records the bench run before
+it, in which ``+test=sparse_ready`` failed because it still expected an
+overrun. The twelve runs took 24 s of processor time together under the
+sign-off's Verilator build.
 
 Spill queue results
 -------------------
 
 The runs that exercise the spill queue gave the following at ``RF_ENTRIES`` =
-12. ``BUSY`` was read by a snapshot after each block named.
+12. ``BUSY`` was read by a snapshot after each block named. ``+test=workload``
+gave 1,280 words per 8,192 cycles, no tree stall and a ``BUSY`` of 12,718.
 
 =========================  ==================================================================
 Run                        Result
@@ -104,7 +114,7 @@ Run                        Result
 
 Each check that the spill queue brought into the bench was seen to fail once
 on a perturbed copy of the bench or of its stimulus, which was then
-restored.
+restored. These perturbed runs have no record in runs/.
 
 ==============================  ===========================================  ==========================================
 Check                           Perturbation                                 Failure
@@ -138,9 +148,10 @@ missed branch is the saturation of the overrun counter in
 ``ftb_tree_sequencer``, which needs 2^32 - 1 dropped blocks.
 
 The mutant check catches 28 of 30 mutants over all modules and 17 of 20 in
-control logic on the default draw, and 30 of 30 and 17 of 20 with ``--seed 2``. The
-survivors below were studied and no port-level test was found for them. Each
-is listed by module and signal, with the reason.
+control logic on the default draw. A draw with ``--seed 2``, which has no
+record in runs/, caught 30 of 30 and 17 of 20. The survivors below were
+studied and no port-level test was found for them. Each is listed by module
+and signal, with the reason.
 
 ==================================================  ==================================================
 Survivor                                            Reason no test shows it
@@ -174,11 +185,13 @@ in ``tree_enable`` (seed 2)
 Not covered
 -----------
 
-The bench does not run on the synthesised or routed netlist yet. Only
-``RF_ENTRIES`` = 12, the built size, runs in the top-level bench. The unit
-bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or ``SAMPLES`` at
-2^32 is out of reach of a short run. The AHB outputs while ``hresetn`` is low
-are not checked, because the interface gives no values for them. A word that
+The bench ran on the synthesized and final netlists in the recorded
+sign-off of "leaves centred, ECO" (runs/second-signoff.rst), before the
+spill queue, and passed. It has not run on a netlist with the spill queue.
+Only ``RF_ENTRIES`` = 12, the built size, runs in the top-level bench. The
+unit bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or
+``SAMPLES`` at 2^32 is out of reach of a short run. The interface gives the
+AHB outputs while ``hresetn`` is low, but no run checks them. A word that
 meets the first edge of a compute reset is dropped, but the reset clears every
 count that could show it, so no run can see it at the ports.
 
@@ -214,56 +227,59 @@ because a tool, database or report is missing or a simulation stops early,
 fails. Outputs and logs are written under ``build/checks/``. Each was seen to
 fail once on a bad input (runs/own-checks.rst).
 
-================  ==================================================  ========================================
+================  ==================================================  ============================================
 Target            What it holds                                       Latest result
-================  ==================================================  ========================================
-``four_state``    RTL under Icarus with four-state values and no      PASS, once ``m_axis_tlast`` was given a
-                  initial values. Both resets are applied from        reset. Before that it was unknown from
-                  power-up with both clocks running. The control      the first cycle after reset until the
-                  outputs ``s_axis_tready``, ``m_axis_tvalid``,       first word was offered.
+================  ==================================================  ============================================
+``four_state``    RTL under Icarus with four-state values and no      PASS on the RTL with the spill queue
+                  initial values. Both resets are applied from        (runs/spill-queue.rst). It first failed
+                  power-up with both clocks running. The control      until ``m_axis_tlast`` was given a reset
+                  outputs ``s_axis_tready``, ``m_axis_tvalid``,       (runs/own-checks.rst).
                   ``m_axis_tlast``, ``hreadyout`` and ``hresp`` are
                   0 or 1 in every cycle from the release on, for
                   400 ``clk`` cycles with idle inputs and then
                   through four AHB reads, and ``hrdata`` is known
                   after each read.
-``fill_latency``  Every channel of six samples at one word per        PASS: 960 power bytes of 192 channels,
-                  cycle. The edge at which a buffer macro takes       10 to 11 cycles.
-                  the write that carries a channel's power byte is
-                  at most 11 cycles after the edge that accepted
+``fill_latency``  Every channel of six samples at one word per        PASS, 960 power bytes of 192 channels in
+                  cycle. The edge at which a buffer macro takes       10 to 11 cycles (runs/own-checks.rst),
+                  the write that carries a channel's power byte is    and PASS again on the RTL with the spill
+                  at most 11 cycles after the edge that accepted      queue (runs/spill-queue.rst).
                   the channel's quad 7 at ``s_axis``. Each of the
                   five bytes is written once, in its ring word and
                   byte lane, with the value of the front's power
                   word.
-``regfile_read``  A unit bench of ``ftb_regfile`` at 12 entries       PASS: 400 words. 144 operand registers,
-                  writes 400 random words, and each is read through   29 select registers, 872 entry and carry
-                  selects presented in the cycle after its entry      registers. Worst setup slack 314.8 ps
-                  write. OpenSTA then reads the placed database       from the selects and 542.4 ps from the
-                  with ``constraints/func.sdc`` at the slow corner.   entries (placed, ideal clocks).
-                  Every operand register has a setup and a hold
-                  check from the sequencer's select registers and
+``regfile_read``  A unit bench of ``ftb_regfile`` at 12 entries       PASS on a placed database before the spill
+                  writes 400 random words, and each is read through   queue (runs/own-checks.rst) with 400 words,
+                  selects presented in the cycle after its entry      144 operand registers, worst setup slack
+                  write. OpenSTA then reads a database with           314.8 ps from the selects and 542.4 ps
+                  ``constraints/func.sdc`` at the slow corner.        from the entries with ideal clocks. With
+                  Every operand register has a setup and a hold       the spill queue only the simulation half
+                  check from the sequencer's select registers and     has run, and passed (runs/spill-queue.rst).
                   from the entry and carry registers against the
                   next ``clk`` edge, with no path delay, multicycle
                   or false path.
-``scan_flush``    A netlist is written from the placed database,      PASS: chains 0 to 6 of 1,163 or 1,164
-                  and each chain is traced from ``scan_in`` to        registers, chain 7 of 566, all 8,710
-                  ``scan_out`` through buffers and inverters. Every   scan flops on a chain.
-                  scan flop must lie on a chain. With ``scan_en``
-                  and ``test_mode`` at 1 and both clocks at 10 ns,
-                  the pattern 0110 with a run of five ones as a
-                  marker must leave each ``scan_out`` after exactly
-                  the traced length, inverted when the count of
-                  flops and inverters on the chain is odd.
-``clock_tree``    OpenSTA reads a database after the clock tree       FAIL on the flow's tree: 98.8 ps on
-                  (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   ``clk`` over registers and SRAMs,
-                  names one and placement parasitics otherwise, at    32.1 ps on ``hclk``. Insertion delay
-                  the slow corner. For each clock it gives the        is reported, since no limit is set.
-                  minimum, mean and maximum late arrival at the
-                  register clock pins, and at the SRAM clock pins
-                  for ``clk``. The spread over both must be at most
+``scan_flush``    A netlist is written from a database, and each      PASS on the final database of
+                  chain is traced from ``scan_in`` to ``scan_out``    "re-balanced, ECO" (runs/closure.rst), all
+                  through buffers and inverters. Every scan flop      8,710 scan flops on the eight chains.
+                  must lie on a chain. With ``scan_en`` and
+                  ``test_mode`` at 1 and both clocks at 10 ns, the
+                  pattern 0110 with a run of five ones as a marker
+                  must leave each ``scan_out`` after exactly the
+                  traced length, inverted when the count of flops
+                  and inverters on the chain is odd.
+``clock_tree``    OpenSTA reads a database after the clock tree       FAIL on the final database of
+                  (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   "re-balanced, ECO" with its SPEF
+                  names one and placement parasitics otherwise, at    (runs/closure.rst), 100.5 ps on ``clk``
+                  the slow corner. For each clock it gives the        over registers and SRAMs, 61.2 ps over
+                  minimum, mean and maximum late arrival at the       the registers alone. PASS on ``hclk``,
+                  register clock pins, and at the SRAM clock pins     21.3 ps. Insertion delay is reported,
+                  for ``clk``. The spread over both must be at most   since no limit is set.
                   35 ps. The worst launch-to-capture skew of real
                   setup and hold paths is reported too.
-================  ==================================================  ========================================
+================  ==================================================  ============================================
 
-The checks read the placed database until a routed one exists, so their
-slacks are placement estimates with ideal clocks at the slow corner. Scan
-capture is not simulated, and ``four_state`` applies both resets together.
+The own checks are not part of CI. Run alone, ``regfile_read`` and
+``scan_flush`` read the placed database and ``clock_tree`` the clock tree
+stage's database (``REGFILE_DB``, ``SCAN_DB``, ``CLOCK_DB``). ``make
+signoff`` runs all five on the final database and its SPEF. Scan capture is not simulated, and
+``four_state`` applies both resets together. None of the layout checks has
+run on a layout with the spill queue.
