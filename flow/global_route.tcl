@@ -64,13 +64,15 @@ proc pad_hold {} {
 }
 set pad_index 0
 
-# first route, with its overflow map
+# first route, with its overflow map; every route here assigns layers by resistance, because without
+# it the long clock trunks and macro feeds took high-resistance layers, their wire delay rose 3 to 7
+# times over the tree's wire model, and the registers of clk spread over 108 ps in place of 38
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -resistance_aware -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
-# the routes of the gated fill and compute branches came out longer than the tree's wire model,
-# up to 80 ps later at slow, so the tree is balanced again on routed parasitics
+# the routes of some branches still come out longer than the tree's wire model, so the tree is
+# balanced again on routed parasitics
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,7 +82,7 @@ set delay_index 900000
 detailed_placement
 for {set round 0} {$round < 2} {incr round} {
   report_clock_spread "route: round $round"
-  global_route -start_incremental
+  global_route -resistance_aware -start_incremental
   rebalance_on_routes 0
   foreach inst $clock_cells {
     $inst setPlacementStatus PLACED
@@ -90,7 +92,7 @@ for {set round 0} {$round < 2} {incr round} {
   foreach inst $clock_cells {
     $inst setPlacementStatus LOCKED
   }
-  global_route -end_incremental
+  global_route -resistance_aware -end_incremental
   estimate_parasitics -global_routing
 }
 report_clock_spread "route: balanced"
@@ -104,10 +106,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_iterations $::env(H
 pad_hold
 
 # the moved and new cells get their routes again
-global_route -start_incremental
+global_route -resistance_aware -start_incremental
 set_placement_padding -global -left $::env(DETAIL_PAD_SITES) -right $::env(DETAIL_PAD_SITES)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
+global_route -resistance_aware -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 
 # the incremental route moves some long nets onto thin layers, so slew and hold are repaired
 # once more on the final routes
@@ -115,9 +117,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -verbose
 pad_hold
-global_route -start_incremental
+global_route -resistance_aware -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
+global_route -resistance_aware -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
