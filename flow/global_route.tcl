@@ -65,7 +65,7 @@ proc pad_hold {} {
 set pad_index 0
 
 # first route, with its overflow map; every route here assigns layers by resistance, because without
-# it the long clock trunks and macro feeds took high-resistance layers, their wire delay rose 3 to 7
+# it some long clock trunks and macro feeds took high-resistance layers, their wire delay rose 3 to 7
 # times over the tree's wire model, and the registers of clk spread over 108 ps in place of 38
 pin_access
 global_route -resistance_aware -congestion_iterations 50 -verbose \
