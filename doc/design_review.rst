@@ -177,9 +177,8 @@ last section). Bench runs are named by their ``+test`` argument of
        the chip grid (integration notes, section Static IR drop). The locked
        limit stays at 3%, so the sign-off figure is also compared with the
        share.
-     - static IR drop of the recorded sign-off of "leaves centred, ECO",
-       1.42% and 1.08% (runs/second-signoff.rst), not yet run with the
-       spill queue
+     - static IR drop of release 1.0, 1.69% on VDD and 0.96% on VSS
+       (runs/release-1.0.rst); VDD is over the 1.5% share, which is open
    * - 15
      - Counters saturate at 2^32 - 1. At 1,280 words per 8,192 cycles,
        ``WORDS`` saturates 26 s after a compute reset and ``SAMPLES`` after 17
@@ -361,5 +360,7 @@ output that is not in the repository, so they cannot be repeated from it.
        their carry chains. Synthesis gives 55,689 cells against 54,407
        before.
      - ``make synth``; an estimate of the synthesized netlist sized by
-       OpenROAD without placement (runs/spill-queue.rst); placed timing and
-       power activity not yet run
+       OpenROAD without placement (runs/spill-queue.rst); release 1.0, where
+       this path was the worst at placement (-65.6 ps with ideal clocks) and
+       setup is +8.2 ps after routing (runs/spill-layout.rst,
+       runs/release-1.0.rst)

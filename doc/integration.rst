@@ -9,11 +9,12 @@ corner-turn on a 32-bit input stream, sends its trials to the second-stage
 dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
 slave of its own.
 
-The block is not signed off. The figures of the views below were taken from
-the routed database of the run "leaves centred, ECO" in the table of runs,
-which predates the spill queue and the last closure round. A new routed
-layout replaces that database, and every figure marked with that run must
-then be taken again from it.
+The block is not signed off. Release 1.0 is the build of the table of runs
+named "release 1.0", and the figures under Figures and Open items are its
+own. The figures of the views, the pins and the timing models were taken
+from the earlier routed database of "leaves centred, ECO", which predates
+the spill queue, and each names that run. They are to be taken again from
+the release's views.
 
 Placement of the instances
 --------------------------
@@ -130,14 +131,16 @@ is an estimate as well.
 =========================  ==========================  ==================================
 Item                       Figure                      Run
 =========================  ==========================  ==================================
-Static IR drop, block      1.42% on VDD, 1.08% on VSS  recorded sign-off of "leaves
-                           (within the 1.5% share)     centred, ECO"
-Power on the workload      87.1 mW per instance,       recorded sign-off of "leaves
-                           62.2 mW of it in the SRAMs  centred, ECO", activity of the
-                                                       sustained bench run
+Static IR drop, block      1.69% on VDD (11.8 mV),     release 1.0, sign-off ir
+                           0.96% on VSS; VDD is over
+                           the 1.5% share
+Power on the workload      89.3 mW per instance,       release 1.0, sign-off power,
+                           62.3 mW of it in the SRAMs  activity of the sustained bench
+                                                       run
 =========================  ==========================  ==================================
 
-No drop or power analysis has been run on a layout with the spill queue.
+The worst VDD drop lies at a clock buffer of an SRAM feed in the buffer-bank
+row (``clkbuf_macro_3_2``).
 
 Clocks
 ------
@@ -412,48 +415,46 @@ Figures
 
 The SRAM figures come from abstract models and are estimates.
 
-===========================  ================================  ======================================
+===========================  ================================  ==================================
 Figure                       Value                             Run
-===========================  ================================  ======================================
+===========================  ================================  ==================================
 SRAM area                    14,348 um² (8 of 16.72 by 84 um,  abstract model, estimate
                              2 of 33.25 by 46.8 um)
-Standard-cell area           9,716 um² routed                  recorded sign-off of "leaves
-                                                               centred, ECO"
-Cells                        74,597 standard cells and 10      final netlist of "leaves centred, ECO"
-                             SRAMs, with 5,462 taps besides
-Setup slack at SS            +6.1 ps                           sign-off slack check on
-                                                               "re-balanced, ECO" (runs/closure.rst)
-Hold slack at FF             +2.5 ps                           sign-off slack check on
-                                                               "re-balanced, ECO" (runs/closure.rst)
-Sustained output             1,280 words per 8,192 cycles      bench ``+test=workload`` with the
-                                                               spill queue
-===========================  ================================  ======================================
+Standard-cell area           9,786 um² routed                  release 1.0, sign-off placement
+Cells                        72,972 placed, with the 10 SRAMs  release 1.0, sign-off placement
+                             besides
+Setup slack at SS            +8.2 ps                           release 1.0, sign-off slack
+Hold slack at FF             -2.0 ps on 6 scan-path endpoints  release 1.0, sign-off slack
+Static IR drop               1.69% on VDD, 0.96% on VSS        release 1.0, sign-off ir
+Power on the workload        89.3 mW, 62.3 mW in the SRAMs     release 1.0, sign-off power
+Sustained output             1,280 words per 8,192 cycles      release 1.0, bench ``+test=workload``
+===========================  ================================  ==================================
 
 Open items
 ----------
 
-The items below stand in ``signoff/pending``, with the figures of the last
-routed layout, "re-balanced, ECO". That layout was built without the spill
-queue, without the register moves of the clock tree stage and without the
-slew repair of the ECO stage. The last whole sign-off run with ``--record``
-is that of "leaves centred, ECO".
+The items below stand in ``signoff/pending`` with the figures of release
+1.0 (runs/release-1.0.rst).
 
 ============================  ==============================================  =============================
 Item                          Figure                                          Effect on integration
 ============================  ==============================================  =============================
-Data slew at SS               324.3 ps against 320 ps on 1 pin of the         inside the block
-                              buffer, TT and FF within the limit
-Clock slew at TT              61.1 ps against 60 ps on 2 of 8,710 register    inside the block
-                              clock pins
-Clock skew                    100.5 ps on ``clk`` over registers and SRAMs    widens the spread between
-                              (61.2 ps over registers alone) and 21.3 ps on   the minimum and maximum
+Hold at FF and TT             -2.0 ps at FF on 6 scan-path endpoints, 5 of    scan shift; the functional
+                              them from the ``scan_in`` ports, and -0.7 ps    paths meet hold
+                              at TT on 1
+Scan flush                    chain 2 shifts one cycle short, the other       chain 2 cannot be relied on
+                              seven pass                                      in scan test until fixed
+Static IR drop share          1.69% on VDD against the block's 1.5% share     leaves 1.31% on VDD for the
+                              (0.96% on VSS), within the locked 3%            chip grid until fixed
+Clock slew at TT              68.3 ps against 60 ps on 4 of 9,018 register    inside the block
+                              clock pins of the detector
+Clock skew                    135.4 ps on ``clk`` over registers and SRAMs    widens the spread between
+                              (61.2 ps over registers alone) and 24.2 ps on   the minimum and maximum
                               ``hclk`` at SS, against 35 ps                   clock tree paths
 Register-file read ports      3 built against the 4 that the requirements     none
                               name
 ============================  ==============================================  =============================
 
-Besides these, the following were not run on any layout with the spill queue:
-placement, routing, timing, DRC and LVS, the drop and power analysis, the
-bench on netlists and the views. The views and every figure of these notes
-that names "leaves centred, ECO" are to be taken again from the new routed
-database.
+The views of release 1.0 were built by ``make views`` but were not read back
+into a parent, and the figures of these notes that name "leaves centred,
+ECO" were not taken again from them.

@@ -1934,7 +1934,10 @@ capped at 1,000 iterations, because it can keep adding buffers without
 closing a few scan inputs between gated clocks. Each pin still short of the
 hold margin then gets a chain of BUFx2 of its own, one for every 10 ps,
 where its setup slack allows. Clock nets are routed on M4 to M7 and signal
-nets on M2 to M7.
+nets on M2 to M7. Every global route assigns layers by resistance, because
+without it some long clock trunks and macro feeds were put on
+high-resistance layers, where their wire delay was 3 to 7 times that of the
+tree's wire model.
 
 Flavour ECO
 ^^^^^^^^^^^
@@ -1958,13 +1961,13 @@ the block again with the same rules.
 Status
 ^^^^^^
 
-The block is not signed off. The routed block of the run "re-balanced, ECO"
-(flow and RTL before the spill queue) passes setup at SS (+6.1 ps), hold at
-FF (+2.5 ps) and the register match. It misses the clock slew at TT
-(61.1 ps on 2 register clock pins), the data slew at SS (324.3 ps on 1 pin)
-and the clock skew (100.5 ps on ``clk`` over registers and SRAMs, 61.2 ps
-over the registers alone). The last recorded whole sign-off run is that of
-"leaves centred, ECO". The RTL with the spill queue and the flow with the
-register moves and the slew ECO have not yet been taken to a routed layout,
-so none of these figures describes them. Each open item stands with its
-figure in ``signoff/pending``.
+The block is not signed off. Release 1.0, built from a clean clone with the
+spill queue, the register moves and the slew ECO, passes setup at SS
+(+8.2 ps), the data slew and load limits, DRC, LVS, IR drop, the register
+match and the bench on the RTL and both netlists. It misses hold on scan
+paths (-2.0 ps at FF on 6 endpoints, -0.7 ps at TT on 1), the clock slew at
+TT (68.3 ps on 4 register clock pins of the detector), the scan flush of
+chain 2 and the clock skew (135.4 ps on ``clk`` over registers and SRAMs,
+61.2 ps over the registers alone). Global routing has since been changed to
+assign layers by resistance, which has not yet been taken to a routed
+layout. Each open item stands with its figure in ``signoff/pending``.

@@ -185,10 +185,9 @@ in ``tree_enable`` (seed 2)
 Not covered
 -----------
 
-The bench ran on the synthesized and final netlists in the recorded
-sign-off of "leaves centred, ECO" (runs/second-signoff.rst), before the
-spill queue, and passed. It has not run on a netlist with the spill queue.
-Only ``RF_ENTRIES`` = 12, the built size, runs in the top-level bench. The
+The bench ran on the synthesized and final netlists of release 1.0 in its
+sign-off run, from three random starts and from all ones, and passed 24 of
+24 runs (runs/release-1.0.rst). Only ``RF_ENTRIES`` = 12, the built size, runs in the top-level bench. The
 unit bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or
 ``SAMPLES`` at 2^32 is out of reach of a short run. The interface gives the
 AHB outputs while ``hresetn`` is low, but no run checks them. A word that
@@ -247,32 +246,32 @@ Target            What it holds                                       Latest res
                   five bytes is written once, in its ring word and
                   byte lane, with the value of the front's power
                   word.
-``regfile_read``  A unit bench of ``ftb_regfile`` at 12 entries       PASS on a placed database before the spill
-                  writes 400 random words, and each is read through   queue (runs/own-checks.rst) with 400 words,
-                  selects presented in the cycle after its entry      144 operand registers, worst setup slack
-                  write. OpenSTA then reads a database with           314.8 ps from the selects and 542.4 ps
-                  ``constraints/func.sdc`` at the slow corner.        from the entries with ideal clocks. With
-                  Every operand register has a setup and a hold       the spill queue only the simulation half
-                  check from the sequencer's select registers and     has run, and passed (runs/spill-queue.rst).
+``regfile_read``  A unit bench of ``ftb_regfile`` at 12 entries       PASS on the final database of release 1.0
+                  writes 400 random words, and each is read through   (runs/release-1.0.rst): 400 words, 144
+                  selects presented in the cycle after its entry      operand registers, worst setup slack
+                  write. OpenSTA then reads a database with           346.6 ps from the selects and 532.9 ps
+                  ``constraints/func.sdc`` at the slow corner.        from the entries.
+                  Every operand register has a setup and a hold
+                  check from the sequencer's select registers and
                   from the entry and carry registers against the
                   next ``clk`` edge, with no path delay, multicycle
                   or false path.
-``scan_flush``    A netlist is written from a database, and each      PASS on the final database of
-                  chain is traced from ``scan_in`` to ``scan_out``    "re-balanced, ECO" (runs/closure.rst), all
-                  through buffers and inverters. Every scan flop      8,710 scan flops on the eight chains.
-                  must lie on a chain. With ``scan_en`` and
-                  ``test_mode`` at 1 and both clocks at 10 ns, the
-                  pattern 0110 with a run of five ones as a marker
+``scan_flush``    A netlist is written from a database, and each      FAIL on the final database of release 1.0
+                  chain is traced from ``scan_in`` to ``scan_out``    (runs/release-1.0.rst): all 9,018 scan
+                  through buffers and inverters. Every scan flop      flops on the eight chains, and seven
+                  must lie on a chain. With ``scan_en`` and           chains pass; chain 2 delivers its pattern
+                  ``test_mode`` at 1 and both clocks at 10 ns, the    after 1,207 cycles where 1,208 registers
+                  pattern 0110 with a run of five ones as a marker    are counted.
                   must leave each ``scan_out`` after exactly the
                   traced length, inverted when the count of flops
                   and inverters on the chain is odd.
-``clock_tree``    OpenSTA reads a database after the clock tree       FAIL on the final database of
-                  (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   "re-balanced, ECO" with its SPEF
-                  names one and placement parasitics otherwise, at    (runs/closure.rst), 100.5 ps on ``clk``
-                  the slow corner. For each clock it gives the        over registers and SRAMs, 61.2 ps over
-                  minimum, mean and maximum late arrival at the       the registers alone. PASS on ``hclk``,
-                  register clock pins, and at the SRAM clock pins     21.3 ps. Insertion delay is reported,
-                  for ``clk``. The spread over both must be at most   since no limit is set.
+``clock_tree``    OpenSTA reads a database after the clock tree       FAIL on the final database of release 1.0
+                  (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   with its SPEF (runs/release-1.0.rst),
+                  names one and placement parasitics otherwise, at    135.4 ps on ``clk`` over registers and
+                  the slow corner. For each clock it gives the        SRAMs, 61.2 ps over the registers alone.
+                  minimum, mean and maximum late arrival at the       PASS on ``hclk``, 24.2 ps. Insertion
+                  register clock pins, and at the SRAM clock pins     delay is reported, since no limit is set.
+                  for ``clk``. The spread over both must be at most
                   35 ps. The worst launch-to-capture skew of real
                   setup and hold paths is reported too.
 ================  ==================================================  ============================================
@@ -281,5 +280,4 @@ The own checks are not part of CI. Run alone, ``regfile_read`` and
 ``scan_flush`` read the placed database and ``clock_tree`` the clock tree
 stage's database (``REGFILE_DB``, ``SCAN_DB``, ``CLOCK_DB``). ``make
 signoff`` runs all five on the final database and its SPEF. Scan capture is not simulated, and
-``four_state`` applies both resets together. None of the layout checks has
-run on a layout with the spill queue.
+``four_state`` applies both resets together.

@@ -46,6 +46,14 @@ feeds padded, global       5_1_grt      +20.6     0         -14.9      0        
 re-balanced, global        5_1_grt      +19.5     0         +10.0      0         n/a     9,685            closure.rst
 re-balanced, routed        6_final      -33.5     -0.152    +2.5       0         0       9,685            closure.rst
 re-balanced, ECO           6_final      +6.1      0         +2.5       0         0       9,685            closure.rst
+spill queue, placed        3_2_place    -65.6     -0.856    -14.2      not run   n/a     8,607            spill-layout.rst
+no register moves, tree    4_1_cts      +21.6     0         +5.0       not run   n/a     9,570            spill-layout.rst
+no register moves, global  5_1_grt      n/a       n/a       n/a        GRT-0116  n/a     stopped          spill-layout.rst
+release 1.0, tree          4_1_cts      +20.0     0         +0.1       not run   n/a     9,566            release-1.0.rst
+release 1.0, global        5_1_grt      -3.8      -0.004    +9.6       0         n/a     9,945            release-1.0.rst
+release 1.0, routed        5_3_fill     +4.1      0         n/a        0         0       9,786            release-1.0.rst
+release 1.0, ECO           6_final      +8.2      0         -2.0       0         0       9,786            release-1.0.rst
+resistance-aware, global   5_1_grt      +20.4     0         +10.0      0         n/a     9,773            spill-layout.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from
@@ -54,4 +62,7 @@ the detailed router's count. The sign-off trial on an
 unrouted layout is in layout-trial.rst. The cycle model of the tree engine has
 its own record, cycle-model.rst, and
 the floorplan check run on a bad input has floorplan-check.rst, and the
-project's own checks on good and bad inputs have own-checks.rst.
+project's own checks on good and bad inputs have own-checks.rst. The hold of
+"release 1.0, ECO" is the sign-off's, and its routed row gives no hold,
+because the flow's figure there was read with references from an unloaded
+tree (release-1.0.rst).

@@ -9,23 +9,38 @@ AHB-Lite slave, with a 1.06 GHz compute clock.
 
 ![Routed layout](runs/layout.png)
 
-*Routed layout of the run "re-balanced, ECO" in runs/index.rst (flow and RTL
-at commit 8348b4c), from its GDS, with layers M2 to M7 shown. Signals cross
-the macros on M5 to M7, and the dark areas are where only supply straps
-run. The picture is made by `make layout_picture`.*
+*Routed layout of release 1.0 (run "release 1.0, ECO" in runs/index.rst),
+from its GDS, with layers M2 to M7 shown. Signals cross the macros on M5 to
+M7, and the dark areas are where only supply straps run. The picture is
+made by `make layout_picture`.*
 
-**State.** The design is not signed off. The last whole sign-off run with
-`--record` is that of "leaves centred, ECO" (runs/second-signoff.rst,
-`runs/signoff.csv`). The routed block of "re-balanced, ECO"
-(runs/closure.rst), built at commit 8348b4c, was checked with the sign-off's
-timing, clock, electrical, register-match, equivalence and crossing checks
-and the project's own checks. There setup (+6.1 ps), hold (+2.5 ps), the
-register match and the data slew at TT and FF pass. Open are the clock skew
-of `clk` (100.5 ps against 35 ps), the clock slew on two pins (61.1 ps
-against 60 ps) and the data slew on one pin at SS (324.3 ps against
-320 ps). The RTL has since gained the spill queue, which meets the
-throughput with the reactive receiver in the bench, but no layout of it has
-been built yet. Every miss is listed with its figure in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 was built by `make signoff` from a clean clone of commit
+4b57d3e with an empty build folder (runs/release-1.0.rst). **It is not
+signed off.** Its sign-off run ended with
+
+    SIGNOFF FAIL corydalis_ftb (not signed off): 26 passed; failed: slack; open: clocks
+
+Setup, DRC, LVS, IR drop, power, the bench on the RTL and both netlists,
+coverage, mutants, register match and equivalence pass. Open are:
+
+| Item | Figure |
+|---|---|
+| Hold at FF | -2.0 ps on 6 scan-path endpoints, 5 of them from the `scan_in` ports |
+| Hold at TT | -0.7 ps on 1 scan-path endpoint |
+| Clock slew at TT | 68.3 ps against 60 ps on 4 of 9,018 register clock pins, all in the detector |
+| Scan flush | chain 2 shifts one cycle short; the other seven pass |
+| Clock skew of `clk` | 135.4 ps against 35 ps over registers and SRAMs (`hclk` 24.2 ps passes) |
+| IR drop share | 1.69% on VDD against the block's 1.5% share of the 3% limit (the locked 3% passes) |
+| Register-file read ports | 3 built against 4 named; the fourth has no operand to read |
+
+Each stands in `signoff/pending` with its figure. After the release, global
+routing was changed to assign layers by resistance (commit d062657,
+runs/spill-layout.rst). On the release's tree it cut the spread of `clk`'s
+registers at global routing from 69.5 ps to 23.8 ps and raised setup there
+from -3.8 ps to +20.4 ps. That layout was still being routed when this
+README was written, so no figure below comes from it.
 
 ## RTL freeze
 
@@ -41,41 +56,39 @@ for a report or a failing run:
 The outline was fixed from the scan netlist's standard-cell area at the
 freeze, 7,894.09 um2 (`CELL_AREA_UM2` in `flow/config.mk`), and the ten
 macros' 14,348 um2 at 53% starting utilization: a die of 253.53 by
-169.02 um (42,851.6 um2) with a core of 251.37 by 166.86 um. The spill
-queue adds 1,282 cells at synthesis (54,407 to 55,689), which no placement
-has yet checked against that outline.
+169.02 um (42,851.6 um2) with a core of 251.37 by 166.86 um. With the spill
+queue the release fills 57.9% of the core when routed.
 
 ## Targets and results
 
-"Recorded" is the recorded sign-off run of "leaves centred, ECO" (flow at
-commit 8f0507e, RTL at 27261e9). "Closure" is "re-balanced, ECO" (commit
-8348b4c), with the sign-off's checks named in runs/closure.rst. "Spill"
-is the bench at commit 2012322, with the spill queue.
+Every figure is from release 1.0 (commit 4b57d3e): its sign-off run, its
+`make final_checks`, or its flow logs.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +6.1 ps after 105 SLVT swaps (-33.5 ps before, +19.5 ps at global routing) | closure, sign-off slack |
-| Hold at FF | 8 ps uncertainty | WNS +2.5 ps | closure, sign-off slack |
-| Clock slew at TT | 60 ps | 61.1 ps on 2 of 8,710 clock pins (open) | closure, sign-off clocks |
-| Data slew | 320 ps | 324.3 ps at SS on 1 pin (open); TT and FF pass | closure, sign-off electrical |
-| Clock skew, registers and SRAMs | 35 ps | 100.5 ps on `clk` (61.2 ps over the registers alone), 21.3 ps on `hclk` (open) | closure, `make clock_tree`, extracted |
-| Register match against the RTL | every register | passes | closure, sign-off rtl |
-| Static IR drop per rail | 3% | 1.42% on VDD, 1.08% on VSS | recorded |
-| Power on the workload | estimate | 87.1 mW, 62.2 mW of it in the SRAMs | recorded |
-| DRC and LVS | no class beyond a stock block's | pass, 17 stock rules only; LVS pass | recorded |
-| Output words per 8,192 cycles | at least 1,280 | 1,280 | spill, bench `+test=workload` |
-| Tree stalls from bank conflicts | 0 | 0 | spill, bench `+test=workload` |
-| Reactive receiver, ready high one cycle in four | 1,280 words per 8,192 cycles | 1,280, no overrun | spill, bench `+test=sparse_ready` |
-| Longest `m_axis_tready` low stretch at half duty | 1,024 stated | 1,408 sustained | runs/spill-queue.rst |
-| Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | spill, `make fill_latency` |
-| Cells | 54,407 planned (synthesis at 12 entries) | 55,689 at synthesis with the spill queue; 74,597 placed in "leaves centred, ECO" | spill synthesis; recorded |
-| Utilization of the core | 53% at start | 56.92% routed | closure, `make check_floorplan` |
-| SLVT share | at most 25% | 0.35% | closure, `make count_slvt` |
-| Line and branch coverage | 90% | 100% and 99.8% | spill, sign-off coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 17 of 20 | spill, sign-off mutants |
-| Control outputs known after reset | no X | all known (Icarus, four-state) | spill, `make four_state` |
-| Register-file read | one cycle, no exception | every operand register single-cycle | recorded, `make regfile_read` |
-| Scan chains | eight, none across a domain | 7 on `clk`, 1 on `hclk`, each flushed | closure, `make scan_flush` |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +8.2 ps after 13 SLVT swaps (+4.1 ps before) | sign-off slack |
+| Hold at FF and TT | 8 ps uncertainty | -2.0 ps at FF on 6 endpoints, -0.7 ps at TT on 1 (open) | sign-off slack |
+| Clock slew at TT | 60 ps | 68.3 ps on 4 of 9,018 register clock pins (open) | sign-off clocks |
+| Data slew and load | Liberty limits | pass at SS, TT and FF | sign-off electrical |
+| Port skew | 5% or 30 ps | 24.9 ps | sign-off clocks |
+| Clock skew, registers and SRAMs | 35 ps | 135.4 ps on `clk` (61.2 ps over the registers alone), 24.2 ps on `hclk` (open) | `make clock_tree`, extracted |
+| Register match against the RTL | every register | passes | sign-off rtl |
+| Static IR drop per rail | 3%, of which 1.5% is the block's share | 1.69% on VDD (over the share, open), 0.96% on VSS | sign-off ir |
+| Power on the workload | estimate | 89.3 mW, 62.3 mW of it in the SRAMs | sign-off power |
+| DRC and LVS | no class beyond a stock block's | 0 violations, 18 stock rules only; LVS pass | sign-off drc, lvs |
+| Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
+| Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
+| Reactive receiver, ready high one cycle in four | 1,280 words per 8,192 cycles | 1,280, no overrun | bench `+test=sparse_ready` |
+| Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
+| Cells | 54,407 planned (synthesis at 12 entries, before the spill queue) | 55,679 at synthesis, 72,972 placed | sign-off size and placement |
+| Utilization of the core | 53% at start | 57.9% routed | sign-off placement |
+| SLVT share | at most 25% | 0.52% | `make count_slvt` |
+| Line and branch coverage | 90% | 100% and 99.8% | sign-off coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 17 of 20 | sign-off mutants |
+| Bench on the netlists | every run | 24 of 24 | sign-off gatesim |
+| Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
+| Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read` |
+| Scan chains | eight, each shifting its length | 7 of 8 pass; chain 2 one cycle short (open) | `make scan_flush` |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
