@@ -73,11 +73,15 @@ Output words per 8,192        1,280, no tree conflict stall
 ============================  ==========================================================
 
 The six hold misses at FF are scan paths, and five of them start at the
-``scan_in`` ports. A port's budget counts from a register clocked at the
-mean arrival. The flow picks that register when it reads its constraints,
-which every stage does before any parasitics are loaded, so its hold repair
-at the ports may count from a register that is no longer at the mean of the
-routed tree. This is the likely cause, and it was not measured.
+``scan_in`` ports. The flow's own timing disagrees with the sign-off on
+them. Read in a session of the flow's setup with the final database, its
+SPEF and the flow's constraints, hold at FF is +2.5 ps, and the worst hold
+path from ``scan_in[2]`` ends at ``u_back/u_sequencer/_5429_/SI`` with
++19.3 ps, although the database connects ``scan_in[2]`` through five
+buffers to ``u_fabric/u_compute/_1459_/SI``, the endpoint of the sign-off's
+-2.0 ps. The registers that the two take as the port reference are 0.2 ps
+apart, so the reference does not explain it. The cause is not yet traced,
+and until it is, the flow's hold repair cannot be trusted on these ports.
 
 Own checks
 ----------
