@@ -54,6 +54,8 @@ release 1.0, global        5_1_grt      -3.8      -0.004    +9.6       0        
 release 1.0, routed        5_3_fill     +4.1      0         n/a        0         0       9,786            release-1.0.rst
 release 1.0, ECO           6_final      +8.2      0         -2.0       0         0       9,786            release-1.0.rst
 resistance-aware, global   5_1_grt      +20.4     0         +10.0      0         n/a     9,773            spill-layout.rst
+resistance-aware, routed   5_3_fill     +19.8     0         n/a        0         0       9,773            spill-layout.rst
+resistance-aware, ECO      6_final      +19.8     0         +1.3       0         0       9,773            spill-layout.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from
@@ -63,6 +65,6 @@ unrouted layout is in layout-trial.rst. The cycle model of the tree engine has
 its own record, cycle-model.rst, and
 the floorplan check run on a bad input has floorplan-check.rst, and the
 project's own checks on good and bad inputs have own-checks.rst. The hold of
-"release 1.0, ECO" is the sign-off's, and its routed row gives no hold,
-because the flow's figure there was read with references from an unloaded
-tree (release-1.0.rst).
+"release 1.0, ECO" and "resistance-aware, ECO" is the sign-off's, and their
+routed rows give none, because the flow's own hold figure after routing
+disagrees with the sign-off's (release-1.0.rst).

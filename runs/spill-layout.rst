@@ -138,7 +138,49 @@ The registers of ``clk`` now spread over 23.8 ps at global routing, and the
 tree no longer grows by 100 ps between the tree stage and global routing.
 The SRAMs are the early end, by up to 20 ps, because their feeds are aimed
 at the registers' low at the tree stage and are not padded afterwards.
-This run went on to detailed routing, which had 23,860 violations after its
-first iteration and 3,811 after its second (27,454 and 5,185 in the release
-build). It was not finished when this record was written, and no sign-off
-has been run on it.
+This run went on through detailed routing, fill, extraction, the ECO and the
+final stage (runs "resistance-aware, routed" and "resistance-aware, ECO").
+Detailed routing ended with no violation after six iterations (23,860,
+3,811, 2,806, 128, 6 and 0). Extracted, setup was +19.8 ps at SS, so the ECO
+swapped no cell, and no pin was over its slew or load limit::
+
+    timing: 5_3_fill_extracted slow setup wns 19.8 tns 0.0, hold wns 14.6 ps
+    eco: 0 cells swapped to SLVT
+    eco: slew round 0, 0 pins over their limit, 0 drivers to SLVT
+
+The sign-off's timing, clock and electrical checks (``--only
+corners,parasitics,slack,clocks,electrical``) passed on its final database
+with setup +19.8 ps and hold +1.3 ps. They failed only on the pending rows
+of release 1.0, under which nothing failed any more::
+
+    figures: period_ns=0.9434 setup_slack_ns=0.019803 hold_slack_ns=0.001314
+    fail pending/hold/*/FF: nothing fails under the pending row corydalis_ftb:slack:hold/*/FF: remove the row
+    fail pending/slew/*/TT: nothing fails under the pending row corydalis_ftb:clocks:slew/*/TT: remove the row
+
+The project's own checks on it::
+
+    NOTE clock_tree clk insertion delay at SS over 8452 registers: min 388.9 ps, mean 408.3 ps, max 429.7 ps, spread 40.8 ps
+    NOTE clock_tree clk insertion delay at SS over 10 SRAMs: min 378.3 ps, mean 388.4 ps, max 407.5 ps, spread 29.3 ps
+    FAIL clock_tree clk skew 51.4 ps over 8462 registers and SRAMs at SS, limit 35.0 ps
+    PASS clock_tree hclk skew 24.3 ps over 566 registers at SS, limit 35.0 ps
+    PASS scan_flush chain 2: pattern out after 1208 cycles, not inverted, as counted
+
+All eight chains shift their counted length, so the chain 2 miss of the
+release is gone with its hold miss.
+
+======================================  ==================  ==================
+Routed block                            Release 1.0         Resistance-aware
+======================================  ==================  ==================
+Setup at SS before the ECO              +4.1 ps             +19.8 ps
+Setup at SS, sign-off                   +8.2 ps             +19.8 ps
+Hold, sign-off                          -2.0 ps, 6 at FF    +1.3 ps
+Clock slew at TT                        68.3 ps, 4 pins     within 60 ps
+Skew, clk registers and SRAMs           135.4 ps            51.4 ps
+Skew, clk registers alone               61.2 ps             40.8 ps
+Skew, hclk                              24.2 ps             24.3 ps
+Scan flush                              chain 2 short       8 of 8
+Detailed-route iterations               8                   6
+======================================  ==================  ==================
+
+The skew of ``clk`` is still over the 35 ps target. The SRAMs are its early
+end by up to 10 ps, and the registers spread over 40.8 ps.
