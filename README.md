@@ -35,12 +35,15 @@ coverage, mutants, register match and equivalence pass. Open are:
 | IR drop share | 1.69% on VDD against the block's 1.5% share of the 3% limit (the locked 3% passes) |
 | Register-file read ports | 3 built against 4 named; the fourth has no operand to read |
 
-Each stands in `signoff/pending` with its figure. After the release, global
-routing was changed to assign layers by resistance (commit d062657,
-runs/spill-layout.rst). On the release's tree it cut the spread of `clk`'s
-registers at global routing from 69.5 ps to 23.8 ps and raised setup there
-from -3.8 ps to +20.4 ps. That layout was still being routed when this
-README was written, so no figure below comes from it.
+After the release, global routing was changed to assign layers by
+resistance (commit d062657, runs/spill-layout.rst). The same tree then
+routed to the run "resistance-aware, ECO", on which the sign-off's timing,
+clock and electrical checks pass (setup +19.8 ps, hold +1.3 ps, no slew
+miss), all eight scan chains flush, and the skew of `clk` falls to 51.4 ps.
+That run was built in a build folder of this checkout from the committed
+flow, not from a clean clone, and is not the release. The table below gives
+the release's figures, and `signoff/pending` lists what is open on the later
+layout.
 
 ## RTL freeze
 
