@@ -9,7 +9,9 @@ corner-turn on a 32-bit input stream, sends its trials to the second-stage
 dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
 slave of its own.
 
-The block is not signed off. Release 1.0 is the build of the table of runs
+The layout of the run "resistance-aware, ECO" is signed off (SIGNOFF PASS),
+but its views were not built, and release 1.0 is not signed off. Release 1.0
+is the build of the table of runs
 named "release 1.0", and the figures under Figures and Open items are its
 own. The figures of the views, the pins and the timing models were taken
 from the earlier routed database of "leaves centred, ECO", which predates

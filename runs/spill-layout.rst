@@ -184,3 +184,32 @@ Detailed-route iterations               8                   6
 
 The skew of ``clk`` is still over the 35 ps target. The SRAMs are its early
 end by up to 10 ps, and the registers spread over 40.8 ps.
+
+Sign-off of the resistance-aware layout
+---------------------------------------
+
+The whole sign-off run was then made on the final database of
+"resistance-aware, ECO" (``signoff run ... -D flow=FOLDER -j 12 --record``,
+with the pending rows of the release removed, since nothing failed under
+them any more). It wrote ``runs/signoff.csv`` and ended::
+
+    SIGNOFF PASS corydalis_ftb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +19.8 ps at SS, hold +1.3 ps at FF, a worst register clock slew
+of 32.7 ps at TT, port skew 16.1 ps, static drop 1.70% on VDD and 0.98% on
+VSS, 88.0 mW on the workload, 70,921 placed cells at 57.5% of the core, no
+DRC violation beyond the 18 stock rules, LVS clean, 24 of 24 bench runs on
+the netlists and 28 of 30 and 17 of 20 mutants caught. The drop on VDD is
+over the block's 1.5% share, which the sign-off does not judge, and the
+skew of ``clk`` is over its 35 ps target. Both stay open in
+``signoff/pending``.
+
+This layout was built in a build folder of the working checkout, from
+stages whose inputs are the committed files of commit 8dd5c01, and not from
+a clean clone, so it is not a release.
+
+The project's own checks on the same database: ``four_state``,
+``fill_latency``, ``regfile_read`` (worst setup slack 346.3 ps from the
+selects), ``scan_flush`` (8 of 8 chains), ``check_floorplan`` (37 of 37)
+and ``count_slvt`` (0.29%) pass, and ``clock_tree`` fails on ``clk`` at
+51.4 ps as above.
