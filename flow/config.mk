@@ -105,6 +105,13 @@ export ECO_HOLD_GUARD_PS   = 15
 export CLOCK_SLEW_LIMIT_PS = 60
 export ECO_SLEW_GUARD_PS   = 0.5
 
+# clock skew trim after routing: the own check's limit, a guard below it, and no trim of a cell within
+# the floor of the clock's earliest sink, since one swap takes up to about 5 ps off every sink below it
+export CLOCK_SKEW_LIMIT_PS = 35
+export ECO_SKEW_ROUNDS     = 8
+export ECO_SKEW_GUARD_PS   = 1.5
+export ECO_SKEW_FLOOR_PS   = 10
+
 # fill and hand-off
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export CELL_GDS   = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -11,8 +11,6 @@ foreach corner {slow fast typical} {
 }
 report_stage 5_3_fill_extracted
 
-# cells on the worst setup paths take the SLVT flavour of the same footprint, which leaves every pin
-# and wire where it was; a cell on a path with little hold slack keeps its flavour
 proc faster_master {master} {
   if {![string match *_ASAP7_75t_L $master]} {
     return ""
@@ -23,6 +21,108 @@ proc faster_master {master} {
   }
   return $faster
 }
+
+# clock skew trim
+# routed clock branches still spread wider than the skew budget, so the cells above the latest sinks
+# take the SLVT flavour, which needs no new wiring; a cell is left alone when a sink below it is near
+# the clock's earliest arrival, and a round that costs hold is undone
+proc clock_path {pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {[$iterm getNet] ne "NULL"} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend cells $driver
+    set iterm ""
+    foreach candidate [$driver getITerms] {
+      if {[[$candidate getMTerm] getName] in {A CLK}} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq ""} {
+      break
+    }
+  }
+  return $cells
+}
+
+set trimmed 0
+foreach clock {clk hclk} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    lappend sinks $pin [clock_path $pin]
+  }
+  for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
+    set arrivals [dict create]
+    set earliest_below [dict create]
+    foreach {pin cells} $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      dict set arrivals $pin $arrival
+      foreach inst $cells {
+        if {![dict exists $earliest_below $inst] || $arrival < [dict get $earliest_below $inst]} {
+          dict set earliest_below $inst $arrival
+        }
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set high [expr {$earliest + $::env(CLOCK_SKEW_LIMIT_PS) - $::env(ECO_SKEW_GUARD_PS)}]
+    puts [format "eco: %s round %d, sinks %.1f to %.1f ps at slow" $clock $round $earliest $latest]
+
+    # the deepest cell that may still be made faster above each late sink
+    set cells {}
+    foreach {pin path} $sinks {
+      if {[dict get $arrivals $pin] <= $high} {
+        continue
+      }
+      foreach inst $path {
+        if {[faster_master [[$inst getMaster] getName]] eq ""
+            || [dict get $earliest_below $inst] < $earliest + $::env(ECO_SKEW_FLOOR_PS)} {
+          continue
+        }
+        if {[lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+        break
+      }
+    }
+    if {[llength $cells] == 0} {
+      break
+    }
+
+    set hold_before [worst_slack -min -corner fast]
+    foreach inst $cells {
+      $inst swapMaster [faster_master [[$inst getMaster] getName]]
+    }
+    set hold_after [worst_slack -min -corner fast]
+    if {$hold_after < min($hold_before, $::env(HOLD_MARGIN_PS))} {
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-2]L]
+      }
+      puts [format "eco: %s round %d undone, hold %.1f ps at fast against %.1f" $clock $round $hold_after $hold_before]
+      break
+    }
+    incr trimmed [llength $cells]
+  }
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+puts [format "eco: %d clock cells to SLVT, clk sinks %.1f to %.1f ps at slow, setup %.1f ps, hold %.1f ps" $trimmed \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [worst_slack -max -corner slow] \
+  [worst_slack -min -corner fast]]
+
+# cells on the worst setup paths take the SLVT flavour of the same footprint, which leaves every pin
+# and wire where it was; a cell on a path with little hold slack keeps its flavour
 
 set swapped 0
 for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
