@@ -12,7 +12,7 @@ CLOCK_SPEF    ?=
 four_state:
 	@scripts/icarus_bench.sh four_state four_state_tb $(CHECK_RTL) $(BENCH_MODELS) tests/four_state_tb.sv
 
-# FILL_LIMIT below the specification's 11 cycles is only for showing the check fail
+# FILL_LIMIT below 11 cycles only shows the check failing
 fill_latency:
 	@BENCH_ARGS="$(if $(FILL_LIMIT),+limit=$(FILL_LIMIT))" \
 	  scripts/icarus_bench.sh fill_latency fill_latency_tb $(CHECK_RTL) $(BENCH_MODELS) tests/fill_latency_tb.sv
@@ -27,7 +27,7 @@ regfile_read:
 scan_flush:
 	@scripts/scan_flush.sh $(SCAN_DB)
 
-# CLOCK_SKEW_LIMIT_PS below the plan's 35 ps is only for showing the check fail
+# CLOCK_SKEW_LIMIT_PS below 35 ps only shows the check failing
 clock_tree:
 	@mkdir -p build/checks/clock_tree
 	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(if $(CLOCK_SKEW_LIMIT_PS),CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)) \

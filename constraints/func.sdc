@@ -15,8 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# functional mode holds scan shift and the clock gate bypass off, but the flow leaves both
-# ports free so that its hold repair also covers the scan paths
+# test ports held at 0, except in the flow, whose hold repair must also cover the scan paths
 if {![info exists ::env(FLOW_RUN)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -77,8 +76,8 @@ set test_controls [get_ports {scan_en test_mode}]
 set test_clk_delay [expr {0.5 * $clk_period}]
 set test_hclk_delay [expr {0.5 * $hclk_period}]
 
-# the flow times the test controls as arriving with the clock edge, because functional mode holds
-# them by case analysis and scan shift gives them half of a 10 ns period
+# zero delay on the test controls in the flow, because functional mode holds them by case analysis
+# and scan shift gives them half of a 10 ns period
 if {[info exists ::env(FLOW_RUN)]} {
   set test_clk_delay 0.0
   set test_hclk_delay 0.0
@@ -88,32 +87,30 @@ set_input_delay {*}$clk_reference -min 0.0 $test_controls
 set_input_delay {*}$hclk_reference -max $test_hclk_delay -add_delay $test_controls
 set_input_delay {*}$hclk_reference -min 0.0 -add_delay $test_controls
 
-# with the test ports left free in the flow, each delay is timed only into the domain it belongs to,
-# since the crossing bounds below would otherwise apply to the other one
+# in the flow each test control delay is timed only into its own domain, because the crossing bounds
+# below would otherwise apply to the other one
 if {[info exists ::env(FLOW_RUN)]} {
   set_false_path -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]
 }
 
-# rst_n is asynchronous and only reaches the first stage of its synchronizer, so it is bounded
-# to one compute period instead of timed against a clock
+# rst_n is asynchronous and feeds only its synchronizer's first stage, so it is bounded to one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# the synchronizer resolves the arrival, so a hold check on rst_n has no meaning
+# no hold check, because the synchronizer resolves the arrival
 set_false_path -hold -from [get_ports rst_n]
 
-# the flow's own check counts an endpoint as constrained only behind a clocked start, so the flow
-# gives rst_n a zero delay on clk, and the bound above still decides its timing
+# zero delay on clk in the flow only, whose check calls an endpoint behind an unclocked port
+# unconstrained. The bound above still decides the timing
 if {[info exists ::env(FLOW_RUN)]} {
   set_input_delay -clock clk 0.0 [get_ports rst_n]
 }
 
-# every clk to hclk crossing is a toggle handshake with held data, so its paths are bounded to one
-# compute period, which the two-flop synchronizer always exceeds before the data is used
+# crossings are toggle handshakes with held data, so their paths are bounded to one clk period, which
+# the two-flop synchronizer always outlasts before the data is used
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# the two clocks are asynchronous, so hold between them is not a real check
+# asynchronous clocks, so no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# the same bound holds for the hclk to clk crossings
+# hclk to clk alike
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# no hold relation exists in this direction either
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

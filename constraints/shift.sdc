@@ -55,19 +55,17 @@ set_input_delay {*}$clk_reference -min 0.0 $test_controls
 set_input_delay {*}$hclk_reference -max $half_period -add_delay $test_controls
 set_input_delay {*}$hclk_reference -min 0.0 -add_delay $test_controls
 
-# rst_n is asynchronous and only reaches the first stage of its synchronizer, so it is bounded
-# to one shift period instead of timed against a clock
+# rst_n is asynchronous and feeds only its synchronizer's first stage, so it is bounded to one period
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
-# the synchronizer resolves the arrival, so a hold check on rst_n has no meaning
+# no hold check, because the synchronizer resolves the arrival
 set_false_path -hold -from [get_ports rst_n]
 
-# the tester drives both clock ports from separate sources, so the crossings stay asynchronous
-# and are bounded to one shift period as in functional mode
+# the tester drives the two clocks from separate sources, so the crossings stay asynchronous and are
+# bounded to one period as in functional mode
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# no hold relation exists between the two clocks
+# asynchronous clocks, so no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# the same bound holds from hclk to clk
+# hclk to clk alike
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# no hold relation exists in this direction either
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

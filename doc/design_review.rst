@@ -5,8 +5,8 @@ The plan was reviewed before design work began by working concrete cases
 through it to break it. Cases 1 to 8 come from the first review and cases 9
 to 13 from a second one. Cases 14 to 16 were found by recomputing the plan's
 power, counter and reset budgets. Cases 17 to 27 come from the review of the
-spill queue, a later change to the architecture that closes case 9 (see the
-last section). Bench runs are named by their ``+test`` argument of
+spill queue, a later change to the architecture that closes case 9 (section
+Spill queue review). Bench runs are named by their ``+test`` argument of
 ``tb/ftb_tb.sv`` and runs of the flow by their name in the table of runs.
 
 .. list-table::
@@ -125,12 +125,13 @@ last section). Bench runs are named by their ``+test`` argument of
      - serious
      - Left open at first, since a queue that absorbs the worst pattern needs
        about 297 more 64-bit words, or 19 more words per bank against the 8
-       spare (see below), and a second workspace needs 48 per bank. Closed by
-       the spill queue (cases 17 to 27), which holds 384 words in the 8 spare
-       words and 16 ring words of each bank that no read needs while a block
-       is in stage 5. This receiver is now within the tolerated pattern.
-     - runs/spill-queue.rst; ``+test=sparse_ready`` (1,280 words per 8,192
-       cycles, no overrun)
+       spare (section Queue size for case 9), and a second workspace needs 48
+       per bank. Closed by the spill queue (cases 17 to 27), which holds 384
+       words in the 8 spare words and 16 ring words of each bank that no read
+       needs while a block is in stage 5. With it this receiver is within the
+       tolerated pattern.
+     - runs/spill-queue.rst, and ``+test=sparse_ready`` (1,280 words per
+       8,192 cycles, no overrun)
    * - 10
      - A 2 ns pulse on ``rst_n`` clears the compute side's last-seen swap
        toggle, but the ``hclk`` domain never sees the reset and keeps its
@@ -178,7 +179,7 @@ last section). Bench runs are named by their ``+test`` argument of
        limit stays at 3%, so the sign-off figure is also compared with the
        share.
      - static IR drop of release 1.0, 1.69% on VDD and 0.96% on VSS
-       (runs/release-1.0.rst); VDD is over the 1.5% share, which is open
+       (runs/release-1.0.rst). VDD is over the 1.5% share, which is open.
    * - 15
      - Counters saturate at 2^32 - 1. At 1,280 words per 8,192 cycles,
        ``WORDS`` saturates 26 s after a compute reset and ``SAMPLES`` after 17
@@ -262,15 +263,15 @@ output that is not in the repository, so they cannot be repeated from it.
        sent, or a spilled word is written into a ring word that the fill is
        about to use.
      - serious
-     - One cut edge for every route: words that enter the FIFO at the edge
-       that starts cycle ``E`` are sent, and later ones are dropped with the
+     - One cut edge applies to every route. Words that enter the FIFO at the
+       edge that starts cycle ``E`` are sent, and later ones are dropped with the
        operations in the add stages. The queue and the spilled write buffer
        words are cleared, and no write is granted in cycle ``E``. A block
        whose last word is still on its way at ``E`` is abandoned.
      - unit comparison runs that abandon blocks, each checked as a prefix
        with the overrun count, and ``+test=overrun`` with ten blocks abandoned
-       while words are queued; a bench run with the last word entering at
-       ``E - 1``, ``E`` and ``E + 1`` is not written
+       while words are queued. A bench run with the last word entering at
+       ``E - 1``, ``E`` and ``E + 1`` is not written.
    * - 20
      - The FIFO room reserved for a drain in flight is not given back when
        the drain is dropped at an abandonment. After about eight such
@@ -281,8 +282,8 @@ output that is not in the repository, so they cannot be repeated from it.
        bits of the results and drains in flight, which the abandonment
        clears, so nothing is carried from one block to the next.
      - three abandonments in a row followed by a whole block in the unit
-       comparison runs, and ``+test=overrun``: ten abandonments in a row with
-       the queue in use, then a whole block with the first block's busy
+       comparison runs, and ``+test=overrun`` with ten abandonments in a row
+       and the queue in use, then a whole block with the first block's busy
        cycles
    * - 21
      - The ring base of the slots kept by its own count of samples drifts
@@ -293,7 +294,7 @@ output that is not in the repository, so they cannot be repeated from it.
      - The base is the register that the stage 1 address generator uses, the
        ring word of sample ``64k - 32``, loaded when the block becomes ready.
      - unit comparison runs over four blocks (bases 8, 2, 6 and 0) with every
-       word checked; the cycle model's check of spilled ring words against
+       word checked, and the cycle model's check of spilled ring words against
        the fill and the next block
    * - 22
      - The figures of the change came from a model apart from the one that
@@ -330,12 +331,12 @@ output that is not in the repository, so they cannot be repeated from it.
        a direct pair can reach the FIFO at one edge.
      - minor
      - The specification gives the order of the bank schedule and a table of
-       the requests that meet on a bank: the fill wins, a write waits at most
+       the requests that meet on a bank. The fill wins, a write waits at most
        one cycle for it, a write wins over a fetch or a drain, and a fetch
        wins over a drain. A drained and a direct pair cannot meet, because
        the direct route needs no drain in flight.
-     - bank conflicts 0 in every cycle model run; ``no_shared_bank`` and
-       ``one_push`` assertions in every unit comparison run
+     - bank conflicts 0 in every cycle model run, and the ``no_shared_bank``
+       and ``one_push`` assertions in every unit comparison run
    * - 26
      - The change states that no spilled write reaches the banks after the
        abandonment edge, but a waiting word granted in cycle ``E`` reaches
@@ -359,8 +360,8 @@ output that is not in the repository, so they cannot be repeated from it.
        are taken a cycle late, which keeps the end-of-block test out of
        their carry chains. Synthesis gives 55,689 cells against 54,407
        before.
-     - ``make synth``; an estimate of the synthesized netlist sized by
-       OpenROAD without placement (runs/spill-queue.rst); release 1.0, where
-       this path was the worst at placement (-65.6 ps with ideal clocks) and
+     - ``make synth``, and an estimate of the synthesized netlist sized by
+       OpenROAD without placement (runs/spill-queue.rst). In release 1.0 this
+       path was the worst at placement (-65.6 ps with ideal clocks), and
        setup is +8.2 ps after routing (runs/spill-layout.rst,
-       runs/release-1.0.rst)
+       runs/release-1.0.rst).

@@ -3,8 +3,8 @@ Corydalis-FTB interface
 
 ``corydalis_ftb`` takes one 32-bit input word per compute cycle, sends
 1,280 output words per 8,192 cycles on average, and is programmed over an
-AHB-Lite slave. This document gives what is seen at its ports and registers.
-The word formats and the dedispersion itself are in the specification.
+AHB-Lite slave. The word formats and the dedispersion are defined in the
+Corydalis-FTB specification.
 
 Ports
 -----
@@ -63,7 +63,8 @@ The output follows AXI4-Stream. A word moves when ``m_axis_tvalid`` and
 moves. ``m_axis_tdata`` has no meaning while ``m_axis_tvalid`` is 0.
 
 Blocks come out in order, the five streams of a block in order, and the 512
-words of a stream in the order of the specification section "Output order".
+words of a stream in the order given in the specification, section Output
+order.
 ``m_axis_tlast`` is 1 on word 511 of each stream (trial 31, word 15) and on
 no other word.
 
@@ -71,11 +72,11 @@ The receiver may hold ``m_axis_tready`` low on up to half of the cycles, in
 low stretches of up to 1,024 cycles. This includes a receiver that takes one
 word, then holds ``m_axis_tready`` low for three cycles, and is ready whenever
 no word is offered. Under that rule every word of every block is sent, 1,280
-words per 8,192 cycles, and ``OVERRUNS`` stays 0. The specification derives
-the rule in section "Tolerated output stalls".
+words per 8,192 cycles, and ``OVERRUNS`` stays 0. The rule is derived in the
+specification, section Tolerated output stalls.
 
-A receiver that holds ``m_axis_tready`` low for longer can make the block
-abandon a block. The words sent from an abandoned block are then a prefix of
+If the receiver holds ``m_axis_tready`` low for longer, a block can be
+abandoned. The words sent from an abandoned block are then a prefix of
 its order, possibly empty, and the stream cut short ends without
 ``m_axis_tlast``. ``OVERRUNS`` goes up by one, ``FLAGS.OVERRUN`` is set, and
 the next block is sent from its first word.
@@ -129,32 +130,33 @@ Offset   Name           Type  Reset     Contents
 0x000    ``ID``         RO              0x4654_4231
 0x004    ``STATUS``     RO    below     live status, below
 0x008    ``COMMAND``    WO              bit 0 COMMIT, bit 1 SWAP, bit 2 SNAPSHOT,
-                                        bit 3 CLEAR; reads 0
-0x00C    ``WADDR``      RW    kept      bits 5:0, weight address for the next commit
-0x010    ``SHIFT``      RW    kept      staged shifts: bits 4b+3:4b ``shift_b``,
-                                        bits 16+4b+3:16+4b ``pshift_b``, b = 0 to 3
-0x014    ``ISHIFT``     RW    kept      bits 3:0, staged ``ishift``
+                                        bit 3 CLEAR, reads 0
+0x00C    ``WADDR``      RW    kept      weight address for the next commit, bits 5:0
+0x010    ``SHIFT``      RW    kept      staged ``shift_b`` in bits 4b+3:4b and
+                                        ``pshift_b`` in bits 16+4b+3:16+4b, b = 0 to 3
+0x014    ``ISHIFT``     RW    kept      staged ``ishift``, bits 3:0
 0x020    ``WDATA0``     RW    kept      staged weight word bits 31:0
 ...      ...            RW    kept      ...
 0x03C    ``WDATA7``     RW    kept      staged weight word bits 255:224
-0x040    ``STALLS``     RO    0         snapshot: tree stall cycles from bank conflicts
-0x044    ``OVERRUNS``   RO    0         snapshot: blocks dropped by overrun
-0x048    ``WORDS``      RO    0         snapshot: output words sent
-0x04C    ``FRAMING``    RO    0         snapshot: framing errors
-0x050    ``BUSY``       RO    0         snapshot: cycles of the last finished
-                                        block, from its start until its last word
-                                        was in the output FIFO
-0x054    ``SAMPLES``    RO    0         snapshot: time samples counted
-0x058    ``FLAGS``      RO    0         snapshot: compute-side flags, below
+0x040    ``STALLS``     RO    0         tree stall cycles from bank conflicts
+0x044    ``OVERRUNS``   RO    0         blocks dropped by overrun
+0x048    ``WORDS``      RO    0         output words sent
+0x04C    ``FRAMING``    RO    0         framing errors
+0x050    ``BUSY``       RO    0         cycles of the last finished block, from
+                                        its start until its last word was in the
+                                        output FIFO
+0x054    ``SAMPLES``    RO    0         time samples counted
+0x058    ``FLAGS``      RO    0         compute-side flags, below
 =======  =============  ====  ========  ==============================================
 
-Unused bits read 0. "Reset" is the value after an ``hclk`` reset. The staging
-registers (``WADDR``, ``SHIFT``, ``ISHIFT``, ``WDATA0`` to ``WDATA7``) are not
-reset by either reset and keep their values. After power-up they are undefined
-until written. Counters count from the end of a compute reset and are not
-cleared by a snapshot. ``WORDS`` and ``SAMPLES`` wrap at 2^32, so that
-software reads rates as differences between snapshots. ``STALLS``,
-``OVERRUNS``, ``FRAMING`` and ``BUSY`` saturate at 2^32 - 1.
+The registers from 0x040 to 0x058 are snapshot registers. Unused bits read 0.
+"Reset" is the value after an ``hclk`` reset. The staging registers
+(``WADDR``, ``SHIFT``, ``ISHIFT``, ``WDATA0`` to ``WDATA7``) are not reset by
+either reset and keep their values. After power-up they are undefined until
+written. Counters count from the end of a compute reset and are not cleared by
+a snapshot. ``WORDS`` and ``SAMPLES`` wrap at 2^32, so that software reads
+rates as differences between snapshots. ``STALLS``, ``OVERRUNS``, ``FRAMING``
+and ``BUSY`` saturate at 2^32 - 1.
 
 ``STATUS`` bits:
 
@@ -167,7 +169,7 @@ Bit   Name              Meaning
 3     ``SNAP_BUSY``     a snapshot is outstanding
 4     ``SNAP_VALID``    the snapshot registers hold a completed snapshot
 5     ``CRESET``        the compute domain is in reset
-6     ``LOST``          a request was lost to a compute reset; cleared by CLEAR
+6     ``LOST``          a request was lost to a compute reset, cleared by CLEAR
 ====  ================  ===========================================================
 
 After an ``hclk`` reset every bit is 0 except ``CRESET``, which follows the
@@ -183,8 +185,8 @@ Bit   Name              Meaning
 ====  ================  ==========================================================
 0     ``ACTIVE_SET``    the active bank
 1     ``SET_VALID``     a set has been made active since the compute reset
-2     ``OVERRUN``       sticky: a block was dropped
-3     ``HLOST``         sticky: a swap was dropped because of an ``hclk`` reset;
+2     ``OVERRUN``       sticky, a block was dropped
+3     ``HLOST``         sticky, a swap was dropped because of an ``hclk`` reset,
                         cleared only by a compute reset
 ====  ================  ==========================================================
 
@@ -197,15 +199,15 @@ active at a sample boundary, which is the first word of a sample, or the
 ``s_axis_tlast`` that ends a discard. A swap whose ``COMMAND`` write ends at
 least 64 ``clk`` cycles before the first word of a sample is accepted takes
 effect at that sample. With less time it takes effect there or at the next
-sample, and every word of one sample uses one set. SNAPSHOT copies the compute-side counters and
-flags into the snapshot registers. CLEAR clears ``STATUS.LOST``. Several bits
-may be set in one write. SNAPSHOT and CLEAR then act independently of the
-others. When COMMIT and SWAP are set together, the swap request is sent only
-after the commit has completed, so the committed word belongs to the set that
-becomes active. Such a swap takes effect at the first sample that starts at
-least 128 ``clk`` cycles after the write. A write to ``COMMAND`` is refused as
-a whole while ``BUSY`` or ``CRESET`` is 1, including a write that only sets
-CLEAR.
+sample, and every word of one sample uses one set. SNAPSHOT copies the
+compute-side counters and flags into the snapshot registers. CLEAR clears
+``STATUS.LOST``. Several bits may be set in one write. SNAPSHOT and CLEAR then
+act independently of the others. When COMMIT and SWAP are set together, the
+swap request is sent only after the commit has completed, so the committed
+word belongs to the set that becomes active. Such a swap takes effect at the
+first sample that starts at least 128 ``clk`` cycles after the write. A write
+to ``COMMAND`` is refused as a whole while ``BUSY`` or ``CRESET`` is 1,
+including a write that only sets CLEAR.
 
 With both domains out of reset, a commit or a snapshot completes, and its busy
 bit falls, within 12 ``hclk`` cycles of the write. A swap completes within
@@ -260,11 +262,11 @@ Requests and resets
 
 A compute reset abandons every outstanding request. ``STATUS.LOST`` is set
 when ``CRESET`` rises while a commit, swap or snapshot is outstanding,
-including one whose ``COMMAND`` write ends in the same cycle. ``LOST`` can also be set for a
-commit or swap that the compute domain completed just before the reset, when
-its acknowledge had not yet reached the ``hclk`` domain. The busy bits are 0
-once ``CRESET`` has risen. ``LOST`` is cleared by CLEAR and by an ``hclk``
-reset.
+including one whose ``COMMAND`` write ends in the same cycle. ``LOST`` can
+also be set for a commit or swap that the compute domain completed just before
+the reset, when its acknowledge had not yet reached the ``hclk`` domain. The
+busy bits are 0 once ``CRESET`` has risen. ``LOST`` is cleared by CLEAR and by
+an ``hclk`` reset.
 
 An ``hclk`` reset abandons every outstanding request on the ``hclk`` side and
 leaves the compute domain running. In the compute domain its effect depends on

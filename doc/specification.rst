@@ -27,8 +27,8 @@ Weight banks                Active and shadow weight sets in two 64 x 256 SRAMs
 Beam array                  Four lanes of four complex multiply-accumulates,
                             incoherent sum of station powers
 Detector                    Requantization, power and scaling of the five streams
-Time-frequency buffer       Eight 256 x 128 SRAMs: input ring, tree workspace and
-                            spill slots
+Time-frequency buffer       Eight 256 x 128 SRAMs holding the input ring, tree
+                            workspace and spill slots
 Tree engine                 Register file, two butterfly units, sequencer with
                             the spill queue
 Output stage                16-word FIFO and skid register to the 64-bit stream
@@ -120,7 +120,7 @@ therefore can never wait for the same boundary.
 
 After a compute reset no set is active (``STATUS.SET_VALID`` is 0), bank 1 is
 taken as the active bank and bank 0 as the shadow. Samples received without an
-active set are treated as invalid samples (see below). The first swap after the
+active set are invalid (section Time and validity). The first swap after the
 reset makes bank 0 active. Software must load and swap a set after each compute
 reset before data is meaningful. The SRAM contents survive a reset but are not
 relied on.
@@ -163,7 +163,7 @@ The engine works on blocks of 64 samples. Block ``k`` holds samples ``64k`` to
 zero for invalid and negative ``t``.
 
 The tree has five stages. Stage 0 is the input, ``R_0[c][0][t] = x_c[t]``.
-Stage ``s`` from 1 to 5 joins groups of ``2^(s-1)`` channels in pairs: group
+Stage ``s`` from 1 to 5 joins groups of ``2^(s-1)`` channels in pairs. Group
 ``g`` of stage ``s`` is made from group ``2g`` (the lower channels, A) and
 group ``2g+1`` (the upper channels, B) of stage ``s-1``. For each trial ``k``
 from 0 to ``2^s - 1`` with ``n = floor(k/2)``::
@@ -251,9 +251,9 @@ no asynchronous reset.
 Crossings
 ---------
 
-Every crossing is a handshake: a request toggle through a two-flop
-synchronizer, with its data held in registers of the sending domain until the
-acknowledge toggle returns.
+Every crossing is a handshake. A request toggle passes through a two-flop
+synchronizer, and its data are held in registers of the sending domain until
+the acknowledge toggle returns.
 
 =================  =============  ==================================================
 Crossing           Direction      Data
@@ -290,13 +290,14 @@ Signal                     From       Meaning
 =========================  =========  =================================================================
 ``compute_reset``          fabric     synchronous reset of the compute domain, active high
 ``hreset_in_clk``          fabric     ``hclk`` domain in reset, synchronized to ``clk``
-``commit_valid``           fabric     one-cycle request: write ``commit_data`` at ``commit_address``
-                                      of the shadow bank; data and address held while it is 1
-``commit_done``            front      one-cycle: the commit has been written
+``commit_valid``           fabric     one-cycle request to write ``commit_data`` at ``commit_address``
+                                      of the shadow bank, with data and address held while it is 1
+``commit_done``            front      one-cycle pulse when the commit has been written
 ``swap_valid``             fabric     one-cycle request with ``swap_shifts`` (``shift_b`` in bits 4b+3:4b,
                                       ``pshift_b`` in 16+4b+3:16+4b, ``ishift`` in 35:32)
-``swap_done``              front      one-cycle: the swap took effect at a sample boundary
-``request_lost``           front      one-cycle: a pending swap was dropped because ``hreset_in_clk`` rose
+``swap_done``              front      one-cycle pulse when the swap takes effect at a sample boundary
+``request_lost``           front      one-cycle pulse when a pending swap is dropped because
+                                      ``hreset_in_clk`` rose
 ``fill_notice``            front      cycle 0 of a channel's quad 0, with its channel and ring position.
                                       The next notice is at least 8 cycles later if the channel has
                                       powers, and at least 2 cycles later if it has none
@@ -304,10 +305,11 @@ Signal                     From       Meaning
                                       of that power word
 ``power_valid``            front      the five powers of one channel, stream ``s`` in bits 8s+7:8s,
                                       with channel and ring position, in cycle P after edge 0 of
-                                      that channel's quad 7; P is constant and at most 8
-``sample_end``             front      time advances; ``sample_end_valid`` says whether the sample
-                                      that ended was valid, ``sample_end_ring`` is its ring position;
-                                      every ``power_valid`` of that sample is at most 12 cycles later
+                                      that channel's quad 7. P is constant and at most 8
+``sample_end``             front      time advances. ``sample_end_valid`` says whether the sample
+                                      that ended was valid and ``sample_end_ring`` gives its ring
+                                      position. Every ``power_valid`` of that sample is at most 12
+                                      cycles later
 ``active_set``             front      the active bank
 ``set_valid``              front      a set has been made active since the compute reset
 ``overrun_flag``           back       sticky overrun
@@ -365,7 +367,7 @@ Cycle  Stage              Contents
 1      delay              second weight stage, a copy of the sample, word
                           context (first and last quad, channel, ring, set)
 2      product            ``wr*xr``, ``wi*xi``, ``wr*xi``, ``wi*xr`` of every
-                          beam and station, 12 bits each; station powers
+                          beam and station, 12 bits each, and station powers
 3      accumulate         carry-save sums, 18 bits for I and Q of each beam,
                           13 bits for the incoherent sum
 4      carry-propagate    ``I_b``, ``Q_b``, ``P_inc`` and the shifts of the
@@ -385,8 +387,9 @@ Input stage
 
 Each stream input goes to its port register without logic. ``s_axis_tvalid``
 also reaches the ``fill_notice`` flop through one gate, because that notice
-must be valid in cycle 0. ``s_axis_tready`` comes from a flop. It is 0 in every cycle
-that follows an edge at which ``compute_reset`` is 1, and 1 otherwise. A word
+must be valid in cycle 0. ``s_axis_tready`` comes from a flop. It is 0 in
+every cycle that follows an edge at which ``compute_reset`` is 1, and 1
+otherwise. A word
 is accepted at an edge when ``s_axis_tvalid`` and ``s_axis_tready`` were both 1
 in the cycle before it. A word that meets the first edge of a compute reset is
 dropped, although ``s_axis_tready`` was still 1.
@@ -443,11 +446,10 @@ fields are not reset and have meaning only while ``power_early`` is 1.
 Note that a channel cut short by a framing error has a fill notice and no
 powers, and that a complete channel of an invalid sample still has powers. The
 last ``power_valid`` of a sample comes at most 7 cycles after its
-``sample_end``. The
-notice of a channel that has powers is at least 8 cycles before the next
-notice. After a channel cut short by a framing error the next notice can come
-2 cycles later, when an ``s_axis_tlast`` on its quad 0 is followed at once by
-the ``s_axis_tlast`` that ends the discard.
+``sample_end``. The notice of a channel that has powers is at least 8 cycles
+before the next notice. After a channel cut short by a framing error the next
+notice can come 2 cycles later, when an ``s_axis_tlast`` on its quad 0 is
+followed at once by the ``s_axis_tlast`` that ends the discard.
 
 Weight banks
 ~~~~~~~~~~~~
@@ -480,7 +482,7 @@ Weight sets and swaps
 
 ``swap_valid`` in cycle ``n`` stores ``swap_shifts`` as the shifts of the
 shadow set at edge ``n+1``. The swap takes effect at the first kept sample
-whose first word is accepted at edge ``n+2`` or later: that word and every
+whose first word is accepted at edge ``n+2`` or later. That word and every
 later word use the new set. A sample whose first word comes earlier still uses
 the old set, and every word of a sample uses one set. A channel is detected
 with the shifts of the set whose weights formed it.
@@ -524,8 +526,8 @@ of a channel, so the four units of a lane see the four stations of one quad in
 each cycle.
 
 Each lane keeps I and Q in carry-save form, as a sum row and a carry row of 18
-bits. In each quad, ten rows are reduced to two by five levels of 3:2
-compressors: the two rows of the sum and the eight product terms. I takes
+bits. In each quad the two rows of the sum and the eight product terms, ten
+rows in all, are reduced to two by five levels of 3:2 compressors. I takes
 ``wr*xr`` and the bitwise inverse of ``wi*xi``. The inverse falls short of the
 negation by 1 for each of the 32 stations, so the carry row is loaded with 32
 instead of 0 at quad 0. The rows wrap modulo 2^18, which is exact because
@@ -592,8 +594,9 @@ cell::
 output in every cycle with a cycle model of the rules above. It computes each
 power from the formulas of the detector section with integer arithmetic. The
 runs cover swaps at every distance from the end of a sample, swaps in pauses
-between samples of 0 to 4 and 400 cycles, gaps and pauses of up to 400 cycles, early, missing and late ``s_axis_tlast``, commits with a
-swap in the same cycle, ``hreset_in_clk`` before, during and after the arming
+between samples of 0 to 4 and 400 cycles, gaps and pauses of up to 400
+cycles, early, missing and late ``s_axis_tlast``, commits with a swap in the
+same cycle, ``hreset_in_clk`` before, during and after the arming
 of a swap, and compute resets in mid-traffic. It reports ties and
 saturations, and fails unless it has checked more than 1,000 powers and seen
 a dropped swap, a swap taken between samples and one deferred by a word 0.
@@ -671,8 +674,8 @@ Spill        248-255    ``248 + n / 8``                        spill slot ``n`` 
 The ring holds the last 160 samples of every row, which is enough for block
 ``k`` to be read while samples ``64k + 64`` to ``64k + 127`` are written.
 While block ``k`` is in stage 5, spill slots 64 to 191 also take the ring
-words of stream 0 that hold samples ``64k - 32`` to ``64k + 31`` (see Spill
-queue).
+words of stream 0 that hold samples ``64k - 32`` to ``64k + 31`` (section
+Spill queue).
 
 Valid bits
 ~~~~~~~~~~
@@ -719,13 +722,17 @@ are those of the held words. Otherwise it is dropped, and its bank cycles are
 left to the tree.
 
 The fill needs the following from the front, which its timing guarantees:
-``P`` is constant and lies within 6 to 8, so that the old words are held
-before the merge, ``power_early`` comes in cycle ``P - 1`` with the channel
-and ring position of the power word that follows, and the notice of a channel
-that has powers is at least 8 cycles before the next notice, so that the
-reads of the next channel come after the writes of this one. Two notice
-records are kept, because the next notice can arrive before the reads of the
-last one.
+
+* ``P`` is constant and lies within 6 to 8, so that the old words are held
+  before the merge.
+* ``power_early`` comes in cycle ``P - 1`` with the channel and ring position
+  of the power word that follows.
+* The notice of a channel that has powers is at least 8 cycles before the
+  next notice, so that the reads of the next channel come after the writes of
+  this one.
+
+Two notice records are kept, because the next notice can arrive before the
+reads of the last one.
 
 A channel cut short by a framing error has a notice and no powers, and the
 next notice can follow it by 2 cycles. The read cycles of the two notices
@@ -751,11 +758,10 @@ Tree engine
 -----------
 
 The engine runs the five streams of a block one after another, and for each
-stream the five stages of the recursion in the specification section
-"Dedispersion". Stage 1 reads 8-bit samples from the ring and writes 16-bit
-samples to the workspace, stages 2 to 4 work in place in the workspace, and
-stage 5 sends its sums to the output queue, either straight into the output
-FIFO or through the spill queue.
+stream the five stages of the recursion in section Dedispersion. Stage 1 reads
+8-bit samples from the ring and writes 16-bit samples to the workspace, stages
+2 to 4 work in place in the workspace, and stage 5 sends its sums to the
+output queue, either straight into the output FIFO or through the spill queue.
 
 Stages
 ~~~~~~
@@ -890,13 +896,13 @@ bank as follows.
 ==================================  ==========================================
 Requests for one bank in one cycle  Outcome
 ==================================  ==========================================
-fill and any tree access            the fill; the tree chooses after seeing the
+fill and any tree access            the fill. The tree chooses after seeing the
                                     fill's request, and a waiting word waits
                                     at most one cycle for the fill
-write and fetch                     the write; the fetch takes another bank or
+write and fetch                     the write. The fetch takes another bank or
                                     waits
-write and drain                     the write; the drain waits
-fetch and drain                     the fetch; a drain takes place only in a
+write and drain                     the write. The drain waits
+fetch and drain                     the fetch. A drain takes place only in a
                                     cycle without a fetch
 ==================================  ==========================================
 
@@ -979,7 +985,7 @@ Those ring words are free while block ``k`` is in stage 5:
 * The fill writes those words again only for sample ``64k + 128``, and its
   first access to them is at least 10 cycles after the ``sample_end`` that
   completes block ``k + 1``. By then block ``k`` has finished with an empty
-  queue or has been abandoned and its queue cleared (see Overrun).
+  queue or has been abandoned and its queue cleared (section Overrun).
 
 After a compute reset the ring words may hold old spilled words, which read
 as zero through the valid bits, and a spare word is always written before it
@@ -1018,7 +1024,7 @@ Tolerated output stalls
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine keeps up with every receiver that the interface document allows
-in its section "Output stream", so that all 2,560 words of every block are
+in its section Output stream, so that all 2,560 words of every block are
 sent and no block is abandoned. That includes the reactive receiver, which
 takes one word, holds ready low for three cycles and is ready whenever no word
 is offered. It holds ready low on 47% of the cycles in stretches of three.
@@ -1026,22 +1032,22 @@ The cycle model shows this at 12 entries, at both fill phases and at power
 latencies of 6 to 8, in 60 runs of three blocks. The figures below are for
 fill phase 0 and a power latency of 8 unless stated.
 
-====================================  ===============  ===============  ========
-``m_axis_tready``                     Busy per block   Words per 8,192  Overruns
-====================================  ===============  ===============  ========
-always high                           11,421           1,280            0
-random at half duty, four seeds       11,834 - 11,938  1,280            0
-reactive, one word then three low     13,085           1,280            0
-reactive, fill phase 1                13,179           1,280            0
-low 1,024 and high 1,024, phase 512   12,905           1,280            0
-longest of the 60 runs                14,038           1,280            0
-====================================  ===============  ===============  ========
+====================================  ================  ===============  ========
+``m_axis_tready``                     Busy per block    Words per 8,192  Overruns
+====================================  ================  ===============  ========
+always high                           11,421            1,280            0
+random at half duty, four seeds       11,834 to 11,938  1,280            0
+reactive, one word then three low     13,085            1,280            0
+reactive, fill phase 1                13,179            1,280            0
+low 1,024 and high 1,024, phase 512   12,905            1,280            0
+longest of the 60 runs                14,038            1,280            0
+====================================  ================  ===============  ========
 
 With ready low for ``L`` cycles and high for ``L`` cycles at eight phases, the
 engine finishes every block for ``L`` up to 1,408 and overruns at 1,536 (with
 16 and 20 entries, up to 1,536 and overruns at 1,664). The reactive receiver
-costs more at larger sizes, because drains take only cycles without a fetch:
-a block takes 14,898 cycles at 16 entries and 15,352 at 20. A receiver that
+costs more at larger sizes, because drains take only cycles without a fetch.
+A block takes 14,898 cycles at 16 entries and 15,352 at 20. A receiver that
 takes one word and then holds ready low for five cycles is beyond the
 tolerance, and its blocks are abandoned with 1,215 words per 8,192 cycles
 sent. At 12 entries stage 5 waits on a full queue for 108 cycles per block
@@ -1064,20 +1070,20 @@ Words of block ``k`` that entered the output FIFO at edge ``E`` or before are
 still sent, and no other word of block ``k`` is. At ``E`` the engine:
 
 * drops the results and drained words that would enter the FIFO at edge
-  ``E + 1`` or later, and every operation in the add stages,
+  ``E + 1`` or later, and every operation in the add stages.
 * clears the spill queue and the spilled words in the write buffer, and
-  grants no bank to a waiting word in cycle ``E``, so the last spilled word
-  to reach a bank is one granted in cycle ``E - 1``, which the bank takes at
-  edge ``E + 1``, while the fill's first access for sample ``64k + 128``
-  comes at least 10 cycles after ``E``,
+  grants no bank to a waiting word in cycle ``E``. The last spilled word to
+  reach a bank is then one granted in cycle ``E - 1``, which the bank takes
+  at edge ``E + 1``. The fill's first access for sample ``64k + 128`` comes
+  at least 10 cycles after ``E``.
 * releases the FIFO room counted for the dropped words, since the room is
   counted from the same valid bits that the abandonment clears.
 
 The words sent from an abandoned block are therefore a prefix of its order,
 possibly empty, and the stream cut short has no ``m_axis_tlast``. The overrun
-flag is set and stays set until compute reset, the overrun count goes up by
-one, both at the second edge after cycle ``E``, and block ``k + 1`` starts 16
-cycles after ``E`` as usual.
+flag is set, and stays set until compute reset, and the overrun count goes
+up by one, both at the second edge after cycle ``E``. Block ``k + 1`` starts
+16 cycles after ``E`` as usual.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -1089,8 +1095,8 @@ Counter                Counts
 ``count_overruns``     abandoned blocks
 ``count_busy``         cycles of the last finished block, from its start until its
                        last word entered the output FIFO, counting the first cycle in
-                       which that word is in the FIFO; taken at the second edge after
-                       that cycle
+                       which that word is in the FIFO. It is taken at the second edge
+                       after that cycle
 ``count_stalls``       tree accesses displaced by a fill access, which is 0 in every
                        condition
 =====================  =================================================================
@@ -1113,8 +1119,7 @@ The fabric interface, ``ftb_fabric``, joins the ``hclk`` domain of the AHB-Lite
 slave to the ``clk`` domain of the compute units. It generates the compute
 reset, holds the staged weight word and shifts, carries commits, swaps and
 snapshots across the two clocks, and keeps the snapshot registers. What
-software sees is specified in the interface document. This section gives the
-structure behind it.
+software sees is specified in the interface document.
 
 ===========================  ======  ==============================================
 Module                       Clock   Function
@@ -1250,14 +1255,14 @@ a transfer in the first cycle after it rises. The reset state sent to the
 compute side is ``hreset_extended``, which is 1 during ``hresetn`` and for 8
 ``hclk`` cycles after it. An ``hclk`` reset of one cycle must otherwise end
 before the compute side has cleared its acknowledges, and a stale acknowledge
-could then complete a new request. The extension covers ``u_hreset_sync``
-(3 ``clk`` edges), the clear of the acknowledges (1 ``clk`` cycle) and the
+could then complete a new request. The extension covers ``u_hreset_sync`` (3
+``clk`` edges), the clear of the acknowledges (1 ``clk`` cycle) and the
 synchronizers of the acknowledge receivers on ``hclk`` (3 edges), about 16 ns
 or four ``hclk`` cycles, with a margin of two. Only the synchronizer stages
-matter here, because the further stages are cleared with the receiver. During the extension the acknowledge receivers
-of the ``hclk`` side stay cleared, but the request toggles do not. A request
-written then is held by its toggle and taken once the ``clk`` receivers leave
-their clear.
+matter here, because the further stages are cleared with the receiver. During
+the extension the acknowledge receivers of the ``hclk`` side stay cleared, but
+the request toggles do not. A request written then is held by its toggle and
+taken once the ``clk`` receivers leave their clear.
 
 The clears of each side:
 
@@ -1549,10 +1554,10 @@ scan netlist and the ten macros fill 53% of it. With a die of ``a*h`` by
     (a*h - 2m) (h - 2m) = A,   A = (cell area + macro area) / 0.53
 
 The floorplan script solves this for ``h``, rounds it to whole row pairs
-(0.54 um) and puts the width on the site grid (0.054 um). The cell area was
-measured on the netlist after the scan flops are swapped in, and is fixed in
-``CELL_AREA_UM2`` from RTL freeze on, so the outline no longer follows the
-netlist. With ``a`` = 1.5 and ``m`` = 1.08 um the solution is
+(0.54 um) and puts the width on the site grid (0.054 um). The cell area is
+measured on the netlist after the scan flops are swapped in and is fixed in
+``CELL_AREA_UM2`` from RTL freeze on, so the outline does not follow later
+netlists. With ``a`` = 1.5 and ``m`` = 1.08 um the solution is
 ``h`` = 169.07 um, which rounds to 313 row pairs (169.02 um).
 
 =============================  ===================  ==================================
@@ -1663,18 +1668,17 @@ M8     horizontal   1.6 um     10.8 um   mesh
 M9     vertical     1.6 um     10.8 um   mesh and supply pins
 =====  ===========  =========  ========  ===================================
 
-Each pitch holds one strap of each net. The pitches are whole multiples of
-the 0.54 um row pair and of the 0.054 um site, since 5.4 um is 10 row pairs
-and 100 sites and 10.8 um is twice that. On M9 the first ``VSS`` strap is
-centred 5.4 um from the core edge (x = 6.48 um) and each ``VDD`` strap
-3.2 um east of its ``VSS`` strap, which gives 23 straps of each net across
-the die. M5 straps cross every macro, where a macro grid joins them to the
-macro's M4 supply stripes. Cuts between M6 and
-M7 use a pitch of 0.078 um and cuts between M8 and M9 a pitch of 0.114 um,
-because the generator's default via arrays break the kit's spacing rules
-there. M8 and M9 have no resistance in the platform's tables, so the flow
-sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules to allow
-drop analysis.
+Each pitch holds one strap of each net. The pitches are whole multiples of the
+0.54 um row pair and of the 0.054 um site, since 5.4 um is 10 row pairs and
+100 sites and 10.8 um is twice that. On M9 the first ``VSS`` strap is centred
+5.4 um from the core edge (x = 6.48 um) and each ``VDD`` strap 3.2 um east of
+its ``VSS`` strap, which gives 23 straps of each net across the die. M5 straps
+cross every macro, where a macro grid joins them to the macro's M4 supply
+stripes. Cuts between M6 and M7 use a pitch of 0.078 um and cuts between M8
+and M9 a pitch of 0.114 um, because the generator's default via arrays break
+the kit's spacing rules there. M8 and M9 have no resistance in the platform's
+tables, so the flow sets 8.4e-3 and 8.9e-3 ohm per square from the extraction
+rules to allow drop analysis.
 
 The sign-off feeds each rail where the parent's grid lands on the M9 straps,
 through the pad array that the integration notes give (section Supply pins
@@ -1748,15 +1752,16 @@ Exception                                   Scope                               
 
 In scan shift the same bounds are one 10 ns period.
 
-The flow reads ``func.sdc`` with ``FLOW_RUN`` set, which changes four
-things. The case analysis is left out, so that hold repair also covers the
-scan enable and the shift paths. The test controls then arrive with the clock
-edge, because they have no functional timing and half of a 10 ns period in
-scan shift. Each test port delay is timed only into its own domain, because
-the crossing bounds would otherwise apply to the other one. ``rst_n`` gets a zero delay on ``clk``, because the flow stops on
-an endpoint that ``check_setup`` calls unconstrained, and it counts an
-endpoint behind an unclocked port as such although the bound times it.
-Sign-off reads both files without that variable.
+The flow reads ``func.sdc`` with ``FLOW_RUN`` set, which changes four things.
+The case analysis is left out, so that hold repair also covers the scan enable
+and the shift paths. The test controls then arrive with the clock edge,
+because they have no functional timing and half of a 10 ns period in scan
+shift. Each test port delay is timed only into its own domain, because the
+crossing bounds would otherwise apply to the other one. ``rst_n`` gets a zero
+delay on ``clk``, because the flow stops on an endpoint that ``check_setup``
+calls unconstrained, and it counts an endpoint behind an unclocked port as
+such although the bound times it. Sign-off reads both files without that
+variable.
 
 Clock gates and scan
 ^^^^^^^^^^^^^^^^^^^^
@@ -1799,13 +1804,13 @@ scan shift path has no gate and absorbs about 25 ps, so each chain is taken
 leaf by leaf after the tree, and most shift paths then join registers of one
 leaf.
 
-Hold is repaired to a margin of 10 ps at FF (``HOLD_MARGIN_PS``) and setup
-to 20 ps at SS (``SETUP_MARGIN_PS``), which the routed parasitics then use
-up. SRAM inputs are repaired to 30 ps (``MACRO_HOLD_MARGIN_PS``), because on
-the run "leaves centred, routed" their hold fell by 16 ps between global and
-detailed routing, and the macro's own hold time is about 50 ps. After the tree the
-constraints are read again with ``clock_tree_built`` set, so that port delays
-follow the built tree before timing repair.
+Hold is repaired to a margin of 10 ps at FF (``HOLD_MARGIN_PS``) and setup to
+20 ps at SS (``SETUP_MARGIN_PS``), which the routed parasitics then use up.
+SRAM inputs are repaired to 30 ps (``MACRO_HOLD_MARGIN_PS``), because on the
+run "leaves centred, routed" their hold fell by 16 ps between global and
+detailed routing, and the macro's own hold time is about 50 ps. After the tree
+the constraints are read again with ``clock_tree_built`` set, so that port
+delays follow the built tree before timing repair.
 
 Flow
 ~~~~
@@ -1850,11 +1855,11 @@ Yosys reads the RTL with ``read_slang --keep-hierarchy`` and keeps every
 module, so each cell keeps its unit's name. Assertions are removed. Adders and
 multipliers are left to the generic mapping (Booth multipliers) and ABC, with
 no adder cell map, and ABC maps for delay against 943 ps. Only LVT cells are
-used, without the platform's *xp* and *x1p* cells.
-Every constant bit gets a tie cell of its own, so that a constant output of
-a module is driven by its tie and never by a buffer. Buffers are inserted
-only where one port passes another through. Placement then splits the ties
-so that each load has one beside it.
+used, without the platform's *xp* and *x1p* cells. Every constant bit gets a
+tie cell of its own, so that a constant output of a module is driven by its
+tie and never by a buffer. Buffers are inserted only where one port passes
+another through. Placement then splits the ties so that each load has one
+beside it.
 
 Corners and flavours
 ^^^^^^^^^^^^^^^^^^^^
@@ -1961,8 +1966,8 @@ the block again with the same rules.
 Status
 ^^^^^^
 
-Release 1.0, built from a clean clone with the
-spill queue, the register moves and the slew ECO, passes setup at SS
+Release 1.0, built from a clean clone with the spill queue, the register
+moves and the slew ECO, passes setup at SS
 (+8.2 ps), the data slew and load limits, DRC, LVS, IR drop, the register
 match and the bench on the RTL and both netlists. It misses hold on scan
 paths (-2.0 ps at FF on 6 endpoints, -0.7 ps at TT on 1), the clock slew at

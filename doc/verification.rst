@@ -3,24 +3,23 @@ Corydalis-FTB verification
 
 The block is verified by one self-checking testbench, ``tb/ftb_tb.sv``,
 written from the specification and the interface document. It keeps its own
-behavioural model of the block (beam sums, rounding and saturation, shifts
-per weight set, sample validity, the tree with its history and the output
-format) and checks every output word of every run as it moves. A word must
-carry the stream, trial and word index that the specification section
-"Output order" gives for its place, so a word out of order fails at once, its
-value must equal the model's, and ``m_axis_tlast`` must be 1 on word 511 of
-its stream and on no other word. In runs that abandon blocks, each block must
-come out as a prefix of its own order with no ``m_axis_tlast`` on the stream
-cut short, the next block must begin at its first word, and ``OVERRUNS`` must
-equal the number of blocks that came out incomplete. AXI4-Stream stability is
-checked in every cycle. In every run with a compute reset,
-``s_axis_tready`` and ``m_axis_tvalid`` are checked against the timing that
-the interface gives in its section Resets, where the four edges are two
-synchronizer stages, ``compute_reset`` and the port flop. The
-golden run ties the bench's model to the bit-exact reference model in
-``model/``. The installed ``signoff`` command runs the bench with Verilator,
-and CI runs it with coverage and mutants on every landing
-(``make function_check``).
+behavioural model of the block (beam sums, rounding and saturation, shifts per
+weight set, sample validity, the tree with its history and the output format)
+and checks every output word of every run as it moves. A word must carry the
+stream, trial and word index that the specification gives for its place in
+section Output order, so a word out of order fails at once. Its value must
+equal the model's, and ``m_axis_tlast`` must be 1 on word 511 of its stream
+and on no other word. In runs that abandon blocks, each block must come out as
+a prefix of its own order with no ``m_axis_tlast`` on the stream cut short,
+the next block must begin at its first word, and ``OVERRUNS`` must equal the
+number of blocks that came out incomplete. AXI4-Stream stability is checked in
+every cycle. In every run with a compute reset, ``s_axis_tready`` and
+``m_axis_tvalid`` are checked against the timing that the interface gives in
+its section Resets, where the four edges are two synchronizer stages,
+``compute_reset`` and the port flop. The golden run ties the bench's model to
+the bit-exact reference model in ``model/``. The installed ``signoff`` command
+runs the bench with Verilator, and CI runs it with coverage and mutants on
+every landing (``make function_check``).
 
 Runs
 ----
@@ -32,13 +31,13 @@ the next three cycles and is ready whenever no word is offered.
 Run                        What it shows
 =========================  =====================================================================
 ``+test=workload``         four blocks at one word per cycle, ready random at half duty in
-                           stretches up to 1,024; prints ``out_words_per_8192`` and
+                           stretches up to 1,024. It prints ``out_words_per_8192`` and
                            ``tree_conflict_stalls``, read over AHB
-``+test=gaps``             random input gaps and a swap in a pause, with the reactive receiver;
-                           every word correct, no overrun, stall counter 0
+``+test=gaps``             random input gaps and a swap in a pause, with the reactive receiver.
+                           Every word is correct, with no overrun and the stall counter at 0
 ``+test=framing``          early and missing ``s_axis_tlast`` with ready low and high in
-                           alternate stretches of 1,024 cycles; discard, time advance, invalid
-                           samples read as zero, counters exact, no overrun
+                           alternate stretches of 1,024 cycles. It checks the discard, the time
+                           advance, invalid samples read as zero, exact counters and no overrun
 ``+test=swap``             commands refused while a swap waits, COMMIT and SWAP in one write,
                            swaps at adjacent samples, shifts changed at a boundary
 ``+test=compute_reset``    compute reset while words move on both streams, status reads are in
@@ -66,10 +65,10 @@ Run                        What it shows
                            ``OVERRUNS`` reads 10, and block 11 comes out whole with the same
                            ``BUSY`` as block 0
 ``+test=saturate``         shifts 0 and 15, saturation at both ends
-``+test=short_reset``      a 2 ns ``rst_n`` pulse after a swap; no false swap or commit
+``+test=short_reset``      a 2 ns ``rst_n`` pulse after a swap, with no false swap or commit
 ``+test=ahb``              every register, error responses and their timing, unmapped addresses
 ``+test=golden``           the ``swap`` case of ``tests/cases``, 7,680 words against the model
-``+test=sparse_ready``     three blocks at one word per cycle with the reactive receiver; every
+``+test=sparse_ready``     three blocks at one word per cycle with the reactive receiver, every
                            word in order, at least 1,280 words per 8,192 cycles over the two
                            block periods from sample 64 to sample 192, no overrun, stall
                            counter 0
@@ -158,7 +157,7 @@ Survivor                                            Reason no test shows it
 ==================================================  ==================================================
 ``ftb_weight_banks``, enable of bank 0, its         adds reads of bank 0 whose data no register
 ``write`` term stuck at 1                           takes
-``ftb_fill``, ``owned[4]`` inverted                 moves bank 4 accesses by a cycle; the sequencer
+``ftb_fill``, ``owned[4]`` inverted                 moves bank 4 accesses by a cycle. The sequencer
                                                     steps around the fill, so only output timing
                                                     changes, which the specification leaves free
 ``ftb_input_stage``, saturation of                  needs 2^32 - 1 framing errors
@@ -187,8 +186,9 @@ Not covered
 
 The bench ran on the synthesized and final netlists of release 1.0 in its
 sign-off run, from three random starts and from all ones, and passed 24 of
-24 runs (runs/release-1.0.rst). Only ``RF_ENTRIES`` = 12, the built size, runs in the top-level bench. The
-unit bench of the back end also ran 16 and 20. A wrap of ``WORDS`` or
+24 runs (runs/release-1.0.rst). Only ``RF_ENTRIES`` = 12, the built size,
+runs in the top-level bench. The unit bench of the back end also ran 16 and
+20. A wrap of ``WORDS`` or
 ``SAMPLES`` at 2^32 is out of reach of a short run. The interface gives the
 AHB outputs while ``hresetn`` is low, but no run checks them. A word that
 meets the first edge of a compute reset is dropped, but the reset clears every
@@ -259,7 +259,7 @@ Target            What it holds                                       Latest res
 ``scan_flush``    A netlist is written from a database, and each      FAIL on the final database of release 1.0
                   chain is traced from ``scan_in`` to ``scan_out``    (runs/release-1.0.rst): all 9,018 scan
                   through buffers and inverters. Every scan flop      flops on the eight chains, and seven
-                  must lie on a chain. With ``scan_en`` and           chains pass; chain 2 delivers its pattern
+                  must lie on a chain. With ``scan_en`` and           chains pass. Chain 2 delivers its pattern
                   ``test_mode`` at 1 and both clocks at 10 ns, the    after 1,207 cycles where 1,208 registers
                   pattern 0110 with a run of five ones as a marker    are counted.
                   must leave each ``scan_out`` after exactly the
@@ -279,5 +279,5 @@ Target            What it holds                                       Latest res
 The own checks are not part of CI. Run alone, ``regfile_read`` and
 ``scan_flush`` read the placed database and ``clock_tree`` the clock tree
 stage's database (``REGFILE_DB``, ``SCAN_DB``, ``CLOCK_DB``). ``make
-signoff`` runs all five on the final database and its SPEF. Scan capture is not simulated, and
-``four_state`` applies both resets together.
+signoff`` runs all five on the final database and its SPEF. Scan capture is
+not simulated, and ``four_state`` applies both resets together.

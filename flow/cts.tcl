@@ -8,11 +8,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the platform models clock wires at 51 ohm/um, about M4, while the trunks run on M5 at 19
+# clock wire model on M5, where the trunks run at 19 ohm/um, because the platform's is about M4 at 51
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# the tree builder would give the macros a tree of their own with a shorter insertion delay,
-# so their clock pins are taken off the net here and hung on the register tree below
+# take the macro clock pins off the net, because the tree builder would give them a tree of their own
+# with a shorter insertion delay
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -30,7 +30,7 @@ rehang_far_registers
 center_leaf_buffers
 legalize_around_clock
 
-# scan chains leaf by leaf, before hold repair sees their shift paths
+# scan chains leaf by leaf, before hold repair
 source flow/scan_domain.tcl
 source flow/scan_order.tcl
 
@@ -45,8 +45,8 @@ set step $::env(CLOCK_DELAY_STEP_PS)
 set clock_target [dict create]
 set clock_low [dict create]
 
-# the target lies half a step above the latest register less the goal, so that rounding at the leaves
-# keeps every register within the goal
+# aim half a step above the latest register less the goal, so that rounding to whole steps keeps every
+# register within the goal
 foreach root {clk hclk} {
   set latest [dict create]
   set arrivals {}
@@ -54,10 +54,9 @@ foreach root {clk hclk} {
   dict set clock_low $root [balance $root [dict get $clock_target $root] 0 $::env(CLOCK_BALANCE_PASSES)]
 }
 
-# each macro is fed by a chain of buffers that starts beside the driver of a tree net and ends beside
-# its clock pin, so that the long wire to the pin never loads the register tree; the chain starts
-# on the net above the leaf nearest the pin and moves up the tree while the macro is later than the
-# target
+# feed each macro through a buffer chain from beside a tree driver, so that the long wire to its pin
+# never loads the register tree. The chain starts above the nearest leaf and moves up while the macro
+# is late
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set repeater_distance [expr {round($::env(MACRO_CLOCK_REPEATER_UM) * $dbu)}]
 
@@ -83,8 +82,8 @@ foreach {iterm root_name} $macro_clocks {
 }
 global_connect
 
-# the macros are aimed at the earliest registers, because each of their inputs needs about 50 ps of
-# hold and a later macro clock costs hold buffers on every one of them
+# aim the macros at the earliest registers, because their inputs need about 50 ps of hold and a later
+# macro clock costs hold buffers on every one of them
 set target [expr {[dict get $clock_low clk] - $::env(MACRO_CLOCK_LEAD_PS)}]
 for {set pass 0} {$pass < 10} {incr pass} {
   estimate_parasitics -placement
@@ -112,8 +111,8 @@ estimate_parasitics -placement
 
 tune_feeds $target
 
-# legalizing moves the stacked delay buffers and the feed stages, which shifted macros by up to 30 ps,
-# so the tree gets one more pass on legal positions
+# balance once more on legal positions, because legalizing the delay buffers and feed stages shifted
+# macro clocks by up to 30 ps
 legalize_around_clock
 estimate_parasitics -placement
 foreach root {clk hclk} {
@@ -130,8 +129,8 @@ foreach clock {clk hclk} {
     [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
 
-# the tree is locked through repair, because legalizing beside thousands of hold buffers moved clock
-# gates by up to 17 um and their registers by 15 to 24 ps
+# lock the tree through repair, because legalizing beside thousands of hold buffers moved clock gates
+# by up to 17 um and their registers by 15 to 24 ps
 set tree_cells {}
 foreach root {clk hclk} {
   set pending [list [$block findNet $root]]
@@ -150,7 +149,7 @@ foreach inst $tree_cells {
   $inst setPlacementStatus LOCKED
 }
 
-# slew and capacitance, then setup with SLVT allowed, then hold with it barred again
+# design and timing repair, SLVT for setup only
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 unset_dont_use $::env(SETUP_VT_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose

@@ -2,7 +2,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 5_3_fill
 
-# extraction drops the router's patches, so this session saves no database
+# no database is saved, because extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/5_3_fill.spef

@@ -4,17 +4,17 @@ set ::clock_tree_built 1
 load_stage 5_4_eco
 global_connect
 
-# database before extraction, which drops the router's patches
+# write the database before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $::env(RESULTS_DIR)/6_final.v
 
-# the keep-out obstructions stay in the database but would stream to no layer of the kit
+# keep-out obstructions out of the DEF, because they stream to no layer of the kit
 foreach obstruction [[ord::get_db_block] getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 write_def $::env(RESULTS_DIR)/6_final.def
 
-# extraction, read for each corner
+# extraction for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/6_final.spef

@@ -27,8 +27,7 @@ if {$::env(CELL_AREA_UM2) ne ""} {
 }
 odb::dbDoubleProperty_create $block floorplan_cell_area_um2 $cell_area
 
-# the core is the die less a margin on every side, so with a die of a*h by h
-# the core area is (a*h - 2m)(h - 2m), solved here for h
+# die height h from the core area (a*h - 2m)(h - 2m)
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 set aspect $::env(ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
@@ -59,7 +58,7 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.
   $width $height [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-# process monitor keep-out in the north-east corner, snapped out to the row and site grid
+# process monitor keep-out, snapped out to the grid
 set keepout_side [expr {$::env(KEEPOUT_FRACTION) * min($width, $height)}]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
@@ -72,8 +71,8 @@ foreach layer_name {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$keepout
 }
 
-# rows end at the keep-out, and so does the row below it, because that row's rail on the
-# keep-out edge would otherwise run inside the M1 and M2 blockage
+# cut the row below the keep-out too, because its rail on the keep-out edge would run inside the M1
+# and M2 blockage
 set row_margin [expr {round($row_height * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -109,12 +108,12 @@ proc master_size {master_name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# buffer banks along the north edge, pins of each pair facing across its channel
+# buffer banks along the north edge, in facing pairs
 set core_top [expr {[$core yMax] / double($dbu)}]
 lassign [master_size fakeram_256x128] bank_width bank_height
 set buffer_banks [macros_of fakeram_256x128]
 set pair_pitch [expr {2.0 * $bank_width + $::env(BANK_CHANNEL)}]
-# place_macro moves a macro onto the M4 tracks of its pins, so the row starts a track below the top
+# start the row a track below the core top, because place_macro snaps a macro to the M4 tracks of its pins
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set bank_y [expr {floor(($core_top - $bank_height) / $m4_pitch) * $m4_pitch}]
 set row_end [expr {$core_x + [llength $buffer_banks] / 2 * $pair_pitch - $::env(BANK_CHANNEL)}]
@@ -129,7 +128,7 @@ foreach {west east} $buffer_banks {
 }
 set core_x [expr {[$core xMin] / double($dbu)}]
 
-# weight banks in the south-west corner, facing across their channel with read data on top
+# weight banks in the south-west corner, read data on top
 lassign [master_size fakeram7_64x256] weight_width weight_height
 lassign [macros_of fakeram7_64x256] west east
 place_macro -macro_name $west -location [list $core_x $core_y] -orientation R180
@@ -145,14 +144,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# taps, with end caps on every row that a macro or the keep-out cuts
+# taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_ROW_HALO) \
   -halo_width_y $::env(MACRO_ROW_HALO)
 
-# pins by side, placed again once the cells are
+# pins by side, placed again after global placement
 source flow/pins.tcl
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
 

@@ -5,7 +5,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# cells first, with the pins where the floorplan left them
+# cells first, pins where the floorplan left them
 global_placement -skip_io -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD_SITES) -pad_right $::env(PLACE_PAD_SITES)
 
@@ -14,7 +14,7 @@ source flow/scan_stitch.tcl
 source flow/pins.tcl
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
 
-# port buffers, so that every switching port has a cell of known drive at its pin
+# port buffers
 buffer_ports
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \

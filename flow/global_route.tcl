@@ -9,17 +9,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 
-# clock cells stay where the tree put them
+# lock the clock cells
 set clock_cells [clock_drivers]
 foreach inst $clock_cells {
   $inst setPlacementStatus LOCKED
 }
 puts "route: [llength $clock_cells] clock cells locked"
 
-# hold repair leaves a few scan inputs between gated fill-bank clocks unrepaired while it keeps
-# adding buffers elsewhere, so its iterations are capped and each pin still short of the margin
-# gets a chain of delay buffers of its own, where setup allows; SRAM inputs are padded to a wider
-# margin, because their hold fell by 16 ps from here to the routed block
+# pad each pin still short of hold with delay buffers of its own, where setup allows, because hold
+# repair keeps adding buffers elsewhere without closing a few scan inputs between gated fill-bank
+# clocks. SRAM inputs get a wider margin, since their hold fell by 16 ps from here to the routed block
 proc pad_hold {} {
   global pad_index
   set step $::env(HOLD_PAD_STEP_PS)
@@ -64,21 +63,20 @@ proc pad_hold {} {
 }
 set pad_index 0
 
-# first route, with its overflow map; every route here assigns layers by resistance, because without
-# it some long clock trunks and macro feeds took high-resistance layers, their wire delay rose 3 to 7
-# times over the tree's wire model, and the registers of clk spread over 108 ps in place of 38
+# first route. Every route assigns layers by resistance, because without it long clock trunks and
+# macro feeds took high-resistance layers and the registers of clk spread over 108 ps in place of 38
 pin_access
 global_route -resistance_aware -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
-# the routes of some branches still come out longer than the tree's wire model, so the tree is
-# balanced again on routed parasitics
+# balance the tree again on routed parasitics, because some branches route longer than the wire model
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step $::env(CLOCK_DELAY_STEP_PS)
+# delay buffer names continue well above those of the tree stage
 set delay_index 900000
-# the legalizer is set up once, on the legal placement, before the first buffer goes in
+# set up the legalizer on the legal placement, before the first buffer goes in
 detailed_placement
 for {set round 0} {$round < 2} {incr round} {
   report_clock_spread "route: round $round"
@@ -97,7 +95,7 @@ for {set round 0} {$round < 2} {incr round} {
 }
 report_clock_spread "route: balanced"
 
-# repair on routed parasitics, setup with SLVT allowed and hold with it barred again
+# repair on routed parasitics, SLVT for setup only
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 unset_dont_use $::env(SETUP_VT_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
@@ -105,14 +103,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -verbose
 pad_hold
 
-# the moved and new cells get their routes again
+# route the moved and new cells
 global_route -resistance_aware -start_incremental
 set_placement_padding -global -left $::env(DETAIL_PAD_SITES) -right $::env(DETAIL_PAD_SITES)
 detailed_placement
 global_route -resistance_aware -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 
-# the incremental route moves some long nets onto thin layers, so slew and hold are repaired
-# once more on the final routes
+# repair slew and hold once more, because the incremental route moves some long nets onto thin layers
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_iterations $::env(HOLD_REPAIR_ITERATIONS) -verbose

@@ -19,7 +19,7 @@ def main():
     view.load_layout(gds, True)
     view.max_hier()
 
-    # hide what was not asked for
+    # requested layers only
     if shown is not None:
         for layer in view.each_layer():
             layer.visible = f"{layer.source_layer}/{layer.source_datatype}" in shown

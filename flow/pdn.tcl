@@ -7,7 +7,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# cell rails, M5 and M6 straps, M7 risers and the M8 and M9 mesh, whose M9 straps are the supply pins
+# rails, straps, risers and mesh
 define_pdn_grid -name core -voltage_domains Core -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,13 +20,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen packs V6 cuts closer than the deck allows, so their pitch is set
+# set the V6 cut pitch, because pdngen packs the cuts closer than the deck allows
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-# the default V8 array breaks the layout rules, so its pitch is set too
+# the default V8 array breaks the spacing rules too
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro pins are M4 stripes, reached from the M5 straps that cross them
+# macro supply stripes on M4, reached from the M5 straps
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_64x256} \
   -voltage_domains Core -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -20,7 +20,7 @@ proc report_stage {stage} {
   }
 }
 
-# worst setup path between each pair of units, with the count of endpoints within the margin
+# worst setup path per pair of units
 proc unit_of {pin} {
   set path [split [get_full_name $pin] /]
   if {[llength $path] == 1} {
@@ -52,7 +52,7 @@ proc report_unit_paths {stage} {
   close $file
 }
 
-# where each unit landed: cell count and the box around the middle 90% of its cells
+# unit boxes over the middle 90% of cells
 proc report_unit_boxes {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

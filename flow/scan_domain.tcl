@@ -29,7 +29,7 @@ proc clock_source {iterm} {
   return ""
 }
 
-# a register whose data comes straight from another domain or a port is a synchronizer's first stage
+# synchronizer first stage, with data straight from another domain or a port
 proc first_stage {inst domain} {
   set net [[$inst findITerm D] getNet]
   if {[llength [$net getBTerms]] > 0} {

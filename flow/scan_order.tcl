@@ -1,8 +1,4 @@
-# chains were stitched by location before the tree, so neighbours often hang on different leaves and
-# each such shift path needs hold buffers; here every chain keeps its registers but takes them leaf
-# by leaf, in the order in which its leaves first appear along the old chain
-
-# the register whose scan input a net reaches, through buffers that placement repair added
+# the register whose scan input a net reaches, through repair buffers
 proc next_register {net} {
   set pending [list $net]
   while {[llength $pending] > 0} {
@@ -37,6 +33,8 @@ proc leaf_changes {chain} {
   return $changes
 }
 
+# take each chain leaf by leaf, in the order in which its leaves first appear, because neighbours on
+# different leaves need hold buffers on their shift paths
 set block [ord::get_db_block]
 for {set index 0} {$index < 8} {incr index} {
   # walk the chain from its input port
@@ -51,8 +49,7 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set last_net [[[lindex $chain end] findITerm QN] getNet]
 
-  # the output port is reached through the port buffer and repair buffers, and the topmost of them
-  # that serves the port alone moves to the new last register
+  # the topmost buffer that serves the output port alone moves to the new last register
   set port [$block findBTerm "scan_out\[$index\]"]
   set out_load ""
   set net [$port getNet]

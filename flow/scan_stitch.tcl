@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   dict lappend registers $domain [list $inst {*}[centre $inst]]
 }
 
-# cut a domain into strips of equal count along x, and run each chain up and down its strip in bands
+# strips of equal count along x, each chain up and down its strip in bands
 proc order_chains {entries count band} {
   set entries [lsort -integer -index 1 $entries]
   set total [llength $entries]
@@ -55,7 +55,7 @@ set band [expr {10 * $dbu}]
 set chains [concat [order_chains [dict get $registers clk] 7 $band] [order_chains [dict get $registers hclk] 1 $band]]
 set domains {clk clk clk clk clk clk clk hclk}
 
-# stitch, chain i from scan_in[i] to scan_out[i]
+# stitch
 set chain_index 0
 foreach chain $chains domain $domains {
   set last [lindex $chain end]
@@ -74,8 +74,7 @@ foreach chain $chains domain $domains {
     }
   }
 
-  # the tie cell that held scan_out low gives the port up to the chain's last register, and
-  # buffer_ports puts a buffer in front of it
+  # the last register takes scan_out over from its tie cell
   set port [$block findBTerm "scan_out\[$chain_index\]"]
   set tie ""
   foreach iterm [[$port getNet] getITerms] {
@@ -92,7 +91,7 @@ foreach chain $chains domain $domains {
   incr chain_index
 }
 
-# drop the tie cells that nothing reads any more
+# drop unused tie cells
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     continue

@@ -1,10 +1,9 @@
-# every plain flop becomes the scan flop of the same drive and flavour, since scan_replace
-# does not work on this kit; chains are stitched by location after global placement
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set swapped 0
 
+# scan flop of the same drive and flavour, swapped by hand because scan_replace does not work on this kit
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL|R)$} $master_name -> drive flavour]} {
@@ -12,7 +11,7 @@ foreach inst [$block getInsts] {
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
 
-  # the scan flop has more pins, so swapMaster refuses it and the instance is made again
+  # make the instance again, because swapMaster refuses a master with more pins
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {

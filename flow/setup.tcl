@@ -7,7 +7,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-# a stage that judges clock slew also loads the typical corner, where its limit applies
+# stages that judge clock slew also load the typical corner, where the slew limit applies
 if {![info exists ::typical_corner]} {
   set ::typical_corner 0
 }
@@ -28,10 +28,10 @@ if {$::typical_corner} {
   }
 }
 
-# parasitics and constraints of a linked design
+# parasitics and constraints
 proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # the platform leaves the two supply layers without resistance, which stops power grid analysis
+  # the platform gives M8 and M9 no resistance, which stops power grid analysis
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 

@@ -19,7 +19,7 @@ foreach lib $::env(MACRO_LIBS) {
 yosys read_slang {*}$::env(RTL_FILES) --top $top --keep-hierarchy
 yosys hierarchy -check -top $top
 
-# assertions are for simulation only
+# drop simulation assertions
 yosys chformal -remove
 
 # generic synthesis, hierarchy kept
@@ -30,7 +30,7 @@ yosys opt_clean -purge
 yosys dfflibmap -liberty $seq_lib {*}$dont_use
 yosys opt
 
-# gates, mapped for delay against the clock period
+# gates, mapped for delay
 set abc_libs {}
 foreach lib $comb_libs {
   lappend abc_libs -liberty $lib
@@ -40,9 +40,7 @@ yosys setundef -zero
 yosys splitnets
 yosys opt_clean -purge
 
-# ties and buffers for assigns
-# one tie cell for every constant bit, so that a constant output port is driven by its own tie
-# rather than by a buffer after a shared one; those buffers drew long wires with slews over 1 ns
+# one tie cell per constant bit, because buffers behind a shared tie drew long wires with slews over 1 ns
 yosys hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 yosys opt_clean -purge
 yosys insbuf -buf {*}$::env(SYNTH_BUFFER)

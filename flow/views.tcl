@@ -16,7 +16,7 @@ if {$view eq "abstract"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
 
-  # netlists, with and without the cells that have supply pins only (taps, fill, decap)
+  # netlists, with and without physical cells
   set physical_cells {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -36,9 +36,9 @@ if {$view eq "abstract"} {
   set lef_file $views_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # the writer covers every layer in full, so the obstructions are drawn again: none on the supply
-  # pin layer, the keep-out corner left open up to the top layer that it blocks inside the block,
-  # and the whole outline above that, since block signals and the mesh cross the corner there
+  # redraw the obstructions, because the writer covers every layer in full. The keep-out corner stays
+  # open up to its top blocked layer, since block signals and the mesh cross it above, and the supply
+  # pin layer gets none
   set keepout_top 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -98,14 +98,14 @@ if {$view eq "abstract"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
 
-  # integration form: propagated clocks and none of the flow's settings, so the port delays name
-  # the register nearest the mean arrival over the three corners and need no helper script
+  # integration form without the flow's settings, so that each port delay names the register nearest
+  # the mean arrival over the three corners
   set ::clock_tree_built 1
   read_sdc constraints/$view.sdc
   set sdc_file $views_dir/${design}_$view.sdc
   write_sdc $sdc_file
 
-  # the derates on the fakeram cells come once for every corner's library, and once is enough
+  # one copy of each fakeram derate, which the writer repeats for every corner's library
   set stream [open $sdc_file]
   set lines [split [read $stream] \n]
   close $stream
@@ -121,15 +121,15 @@ if {$view eq "abstract"} {
   close $stream
 
 } else {
-  # one corner a session, since with several loaded the fast model takes the slow clock-to-output
+  # one corner per run, because with several loaded the fast model takes the slow clock-to-output
   foreach lib [dict get $corner_libs $view] {
     read_liberty $lib
   }
   read_db $::env(RESULTS_DIR)/6_final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
 
-  # the model counts a port's driving cell into every arc from it, the clock's included, so the
-  # constraints are read without set_driving_cell and the chip times its own drivers at the top
+  # read the constraints without set_driving_cell, because the model would count the driver into every
+  # arc, the clock's included. The chip times its own drivers
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
@@ -146,7 +146,7 @@ if {$view eq "abstract"} {
   set text [read $stream]
   close $stream
 
-  # the writer gives the cells' area without a semicolon, so the outline's is put in its place
+  # outline area in place of the cell area, which the writer leaves without a semicolon
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set outline_area [expr {[[$block getDieArea] dx] * [[$block getDieArea] dy] / double($dbu * $dbu)}]
@@ -154,7 +154,7 @@ if {$view eq "abstract"} {
     utl::error FLW 22 "no area in $model"
   }
 
-  # the supply ports come out as plain inputs and become supply pins at the corner's voltage
+  # supply ports, written as plain inputs, become supply pins at the corner's voltage
   regexp {nom_voltage\s*:\s*([0-9.]+)} $text match voltage
   set voltage_maps {}
   foreach bterm [$block getBTerms] {

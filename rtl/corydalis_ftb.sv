@@ -142,8 +142,8 @@ module corydalis_ftb #(
     .power_early_channel (power_early_channel),
     .power_early_ring    (power_early_ring),
     .power_valid         (power_valid),
-    // the back matches a power word on the early copies of its channel and
-    // ring, so these two serve only the front's own testbench
+    // open, because the back matches on the early channel and ring. These two
+    // serve only the front's own testbench
     /* verilator lint_off PINCONNECTEMPTY */
     .power_channel       (),
     .power_ring          (),

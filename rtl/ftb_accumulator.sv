@@ -10,9 +10,8 @@ module ftb_accumulator #(
   output logic [WIDTH-1:0] total_carry
 );
 
-  // The sum is kept in carry-save form and wraps modulo 2^WIDTH, which is
-  // exact because the final value fits in WIDTH bits. CARRY_INIT is loaded
-  // with the first quad of a channel and lets callers pass inverted terms.
+  // the carry-save sum wraps modulo 2^WIDTH, which is exact because the final
+  // value fits. CARRY_INIT, loaded at quad 0, makes up for inverted terms
   function automatic logic [WIDTH-1:0] carry_of(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b,
                                                  logic [WIDTH-1:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;

@@ -3,7 +3,7 @@ module ftb_ahb_slave (
   input  logic        hresetn,
   input  logic        hsel,
   input  logic [11:0] haddr,
-  // SEQ and NONSEQ transfers are served alike, so htrans[0] is not read.
+  // htrans[0] unread, because SEQ and NONSEQ are served alike
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  htrans,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -29,7 +29,7 @@ module ftb_back #(
   output logic [31:0] count_busy
 );
 
-  // each pair of rows gets RF_ENTRIES / 2 entries: a ring of A words and a ring of B words
+  // RF_ENTRIES / 2 entries per row pair, in an A ring and a B ring
   localparam int PAIR_ENTRIES = RF_ENTRIES / 2;
   localparam int A_WORDS = PAIR_ENTRIES >= 8 ? 2 : 1;
   localparam int B_WORDS = PAIR_ENTRIES / 2 - A_WORDS;
@@ -38,8 +38,8 @@ module ftb_back #(
     $error("RF_ENTRIES must be 12, 16 or 20");
   end
 
-  // the fill takes a bank only in its own cycles and the tree sees every
-  // fill request before it chooses, so no tree access is ever displaced
+  // tied to 0, because the fill takes a bank only in its own cycles and the
+  // tree sees every fill request before it chooses
   assign count_stalls = '0;
 
   // buffer banks

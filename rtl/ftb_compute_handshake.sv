@@ -62,9 +62,9 @@ module ftb_compute_handshake (
     .arrived   (commit_arrived)
   );
 
-  // A commit is held while the front has a swap, which happens only after an
-  // hclk reset. The armed swap already reads the bank that a commit would
-  // write.
+  // hold a commit while the front still has a swap, because the armed swap
+  // already reads the bank that the commit would write. This happens only
+  // after an hclk reset
   assign commit_present = (commit_arrived | commit_wanted) & ~swap_at_front & ~swap_valid;
 
   ftb_clock_gate u_commit_gate (
@@ -79,8 +79,8 @@ module ftb_compute_handshake (
     commit_address <= staged_address;
   end
 
-  // The acknowledge takes the value of the request that was served, so that a
-  // late commit_done can never make the two toggles differ.
+  // the acknowledge takes the served request's value, so that a late
+  // commit_done cannot make the toggles differ
   always_ff @(posedge clk) begin
     if (clear) begin
       commit_wanted <= 1'b0;
@@ -103,10 +103,9 @@ module ftb_compute_handshake (
     .arrived   (swap_arrived)
   );
 
-  // A swap that the front armed before an hclk reset still completes after
-  // it. A new swap is held until then, and the acknowledge takes the toggle
-  // value of the swap that was presented, so the old swap_done can never
-  // acknowledge the new request.
+  // a swap armed before an hclk reset still completes after it, so a new swap
+  // is held until then. The acknowledge takes the presented swap's value, so
+  // that the old swap_done cannot acknowledge the new request
   assign swap_present = (swap_arrived | swap_wanted) & ~swap_at_front & ~swap_valid;
 
   ftb_clock_gate u_swap_gate (
@@ -173,8 +172,8 @@ module ftb_compute_handshake (
                       count_words, count_overruns, count_stalls};
   end
 
-  // The acknowledge follows one cycle after the capture, so the held values
-  // are settled a full cycle before the hclk side can see it change.
+  // acknowledge a cycle after the capture, so that the held values settle a
+  // full cycle before the hclk side sees it
   always_ff @(posedge clk) begin
     if (clear)
       snapshot_ack <= 1'b0;

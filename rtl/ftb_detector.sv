@@ -108,7 +108,7 @@ module ftb_detector (
     sum_ring       <= square_ring;
   end
 
-  // channel and ring are reset so that they are never unknown beside power_valid
+  // channel and ring reset, so that they are never unknown beside power_valid
   always_ff @(posedge clk) begin
     if (reset) begin
       power_channel <= '0;

@@ -17,7 +17,7 @@ module ftb_fifo (
 
   assign second_pointer = write_pointer + 4'd1;
 
-  // pushes always come in pairs, and the sequencer never pushes beyond 16
+  // pushes come in pairs, and the sequencer never pushes beyond 16
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;

@@ -21,17 +21,17 @@ module ftb_fill (
     bank_function = {row[2] ^ row[3] ^ row[4], row[1] ^ row[4], row[0] ^ row[3]};
   endfunction
 
-  // ring word of stream s, channel c: 40 s + 10 c[4:3] + ring / 16
+  // ring word 40 s + 10 c[4:3] + ring / 16 of stream s, channel c
   function automatic logic [7:0] ring_address(input logic [2:0] stream, input logic [1:0] group,
                                               input logic [3:0] word);
     ring_address = {stream, 5'b00000} + {2'b00, stream, 3'b000} + {3'b000, group, 3'b000}
                  + {5'b00000, group, 1'b0} + {4'b0000, word};
   endfunction
 
-  // slot phase: the fill owns bank b at the pins in every cycle whose phase
-  // differs from the parity of b, so a fill access never meets a tree access it
-  // did not see. A request chosen now is at the pins two cycles later, which has
-  // the same phase.
+  // slot phase. The fill owns bank b in every cycle whose phase differs from
+  // the parity of b, so a fill access never meets a tree access it did not
+  // see. A request is at the pins two cycles after it is chosen, in the same
+  // phase
   logic       phase;
   logic [7:0] owned;
 
@@ -47,11 +47,9 @@ module ftb_fill (
     assign owned[bank] = phase != ^3'(bank);
   end
 
-  // notice records, two deep because the next notice can come before the
-  // reads; bank addresses and streams are worked out as the notice arrives.
-  // A notice can follow one of a channel cut short by only 2 cycles and take
-  // a record before its reads. Such a channel has no powers, so its reads
-  // only load hold registers that the next channel reads again.
+  // two notice records, because the next notice can come before the reads. A
+  // notice 2 cycles behind a channel cut short can take its record before its
+  // reads, which is harmless because that channel has no powers
   logic [1:0][4:0]      record_channel;
   logic [1:0][7:0]      record_ring;
   logic [1:0][7:0][7:0] record_address;
@@ -102,7 +100,7 @@ module ftb_fill (
   assign read_address = read_record ? record_address[1] : record_address[0];
   assign read_stream = read_record ? record_stream[1] : record_stream[0];
 
-  // the words now in the hold registers
+  // words in the hold registers
   logic            held_valid;
   logic [4:0]      held_channel;
   logic [7:0]      held_ring;
@@ -128,8 +126,8 @@ module ftb_fill (
     end
   end
 
-  // the power word is matched against the held words in the cycle before
-  // power_valid, so that the write requests leave the fill from flops
+  // match the power word a cycle before power_valid, so that the write
+  // requests leave the fill from flops
   logic match_next;
   logic power_match;
 
@@ -144,8 +142,7 @@ module ftb_fill (
     end
   end
 
-  // requests for the next cycle, registered: each access goes in whichever
-  // of its two cycles the fill owns on the bank
+  // registered requests, each in whichever of its two cycles the fill owns
   logic [7:0] next_read;
   logic [7:0] next_write;
 

@@ -105,10 +105,8 @@ module ftb_input_stage (
   assign word_ring     = ring;
   assign word_ending   = ending;
 
-  // fill notice
-  // The notice must be valid in the cycle in which quad 0 sits in the port
-  // registers, so s_axis_tvalid reaches this flop through one gate with a
-  // qualifier that comes from registers only.
+  // fill notice, valid while quad 0 is in the port registers, so s_axis_tvalid
+  // reaches this flop through one gate with a qualifier from registers only
   logic notice_armed;
 
   assign notice_armed = ready & ~next_discard & (next_position[2:0] == 3'd0);

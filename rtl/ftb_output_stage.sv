@@ -64,8 +64,7 @@ module ftb_output_stage (
   // last word of a stream is trial 31, word 15, whichever way it came
   assign head_last = head[60:56] == 5'd31 && head[55:52] == 4'd15;
 
-  // the skid register takes a word while the output is held, so the fifo read
-  // depends only on registers and never on m_axis_tready
+  // skid register, so that the fifo read never depends on m_axis_tready
   assign pop = fifo_count != 5'd0 && !skid_valid;
   assign load_output = !m_axis_tvalid || m_axis_tready;
 
@@ -81,7 +80,7 @@ module ftb_output_stage (
     end
   end
 
-  // tlast is a control output, so it is reset and only taken with a word
+  // tlast is a control output, so it is reset
   always_ff @(posedge clk) begin
     if (reset) begin
       m_axis_tlast <= 1'b0;

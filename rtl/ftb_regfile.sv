@@ -35,7 +35,7 @@ module ftb_regfile #(
   localparam int A_ENTRIES = 4 * A_WORDS;
   localparam int B_ENTRIES = 4 * B_WORDS;
 
-  // write port: the word read from the bank two cycles after the fetch
+  // write port, the bank word two cycles after the fetch
   logic         write_valid;
   logic [1:0]   write_role;
   logic [1:0]   write_slot;
@@ -154,7 +154,7 @@ module ftb_regfile #(
     assign carry[side] = stored;
   end
 
-  // alignment: halfword h of {high, low} for 16-bit rows, byte 7 + y for 8-bit rows
+  // alignment, halfword h of {high, low} for 16-bit rows and byte 7 + y for 8-bit rows
   logic [7:0][15:0] halfword;
   logic [8:0][7:0] byte_lane;
 

@@ -84,9 +84,9 @@ module ftb_register_bank (
   logic [31:0] stored_data;
   logic [31:0] status_word;
 
-  // Requests are cleared by either reset. The acknowledge receivers are also
-  // cleared for the extended hclk reset, while stale acknowledges of the
-  // compute side can still be in flight.
+  // requests clear on either reset. The acknowledge receivers also stay clear
+  // through the extended hclk reset, while stale acknowledges can still be in
+  // flight
   assign request_clear = ~hresetn | compute_in_reset;
   assign receive_clear = request_clear | hreset_extended;
 
@@ -99,7 +99,7 @@ module ftb_register_bank (
     .arrived   (commit_arrived)
   );
 
-  // The swap acknowledge is used only as a level.
+  // swap acknowledge used only as a level
   /* verilator lint_off PINCONNECTEMPTY */
   ftb_toggle_detect u_swap_ack (
     .clk       (hclk),
@@ -125,8 +125,8 @@ module ftb_register_bank (
   assign snapshot_start = command_write & write_data[2];
   assign lost_clear     = command_write & write_data[3];
 
-  // A swap written together with a commit waits for the commit, so that the
-  // committed word belongs to the set that the swap makes active.
+  // a swap written with a commit waits for it, so that the committed word
+  // belongs to the set that the swap makes active
   assign swap_launch = (swap_start & ~commit_start) | (swap_queued & commit_arrived);
 
   // request toggles
@@ -147,8 +147,8 @@ module ftb_register_bank (
   assign swap_pending     = swap_toggle != swap_level;
   assign snapshot_pending = snapshot_toggle != snapshot_level;
 
-  // While the toggles are cleared the receiver levels still hold their old
-  // values for one edge, so the busy bits are forced to 0 then.
+  // force the busy bits to 0 while the toggles clear, because the receiver
+  // levels keep their old values for one edge
   assign commit_busy_next   = ~request_clear & (commit_toggle_next != commit_level);
   assign swap_busy_next     = ~request_clear & (swap_queued_next | (swap_toggle_next != swap_level));
   assign snapshot_busy_next = ~request_clear & (snapshot_toggle_next != snapshot_level);
@@ -271,8 +271,7 @@ module ftb_register_bank (
       stored_data = {28'd0, snapshot_flags};
   end
 
-  // A read in the cycle where a write to the same register completes returns
-  // the written value.
+  // a read meeting a completing write to the same register returns the new value
   always_comb begin
     rw_mask = '1;
     if (access_word == WORD_WADDR)

@@ -4,9 +4,9 @@ module ftb_requantize (
   output logic [7:0]         magnitude
 );
 
-  // The detector only squares the requantized value, so this returns its
-  // magnitude. For a negative value the magnitude of (v >>> k) + r is
-  // ~(v >>> k) + ~r, which folds the negation into the rounding increment.
+  // magnitude only, because the detector squares it. For a negative value
+  // |(v >>> k) + r| is ~(v >>> k) + ~r, which folds the negation into the
+  // rounding increment
   logic signed [17:0] shifted;
   logic [15:0]        extended;
   logic               round_bit;

@@ -45,9 +45,9 @@ module ftb_reset_control (
     .sync_out (compute_in_reset)
   );
 
-  // The hclk reset state is held for eight cycles after hresetn rises, so
-  // that the compute side has cleared its acknowledges and the cleared values
-  // have reached the hclk synchronizers before their clear ends.
+  // hold the hclk reset state for eight cycles after hresetn rises, so that the
+  // compute side's cleared acknowledges reach the hclk synchronizers before
+  // their clear ends
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       hreset_extended <= 1'b1;
@@ -69,9 +69,8 @@ module ftb_reset_control (
     .sync_out (hreset_synced)
   );
 
-  // The delayed copy goes to the front, one cycle behind the fabric's own
-  // clear, so that commit_valid and swap_valid are never 1 in a cycle where
-  // hreset_in_clk is 1.
+  // the front gets a copy one cycle behind the fabric's own clear, so that
+  // commit_valid and swap_valid are never 1 while hreset_in_clk is 1
   always_ff @(posedge clk) begin
     hreset_in_clk <= hreset_synced;
   end

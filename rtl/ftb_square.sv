@@ -5,9 +5,8 @@ module ftb_square (
   output logic [13:0] square_carry
 );
 
-  // The value is a magnitude of at most 128, so bit 7 alone gives 2^14 and
-  // the low seven bits are squared without it. Row i folds the cross terms
-  // x_i x_j (j > i) onto x_i 2^(2i), which halves the partial products.
+  // bit 7 is set only for 128, so it gives 2^14 alone. Row i folds the cross
+  // terms x_i x_j (j > i) onto x_i 2^(2i), which halves the partial products
   function automatic logic [13:0] carry_of(logic [13:0] a, logic [13:0] b, logic [13:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
@@ -22,7 +21,7 @@ module ftb_square (
     assign rows[i] = low[i] ? ((14'(low >> (i + 1)) << (2 * i + 2)) | (14'd1 << (2 * i))) : 14'd0;
   end
 
-  // seven rows to two; every row is below 2^14 and so is their sum, so no carry is lost
+  // seven rows to two, with no carry lost because the sum stays below 2^14
   logic [13:0] sum1a;
   logic [13:0] carry1a;
   logic [13:0] sum1b;

@@ -3,7 +3,7 @@ module ftb_sync2 #(
   parameter bit USE_RESET = 1'b1
 ) (
   input  logic             clk,
-  // reset is left unread when USE_RESET is 0
+  // reset unread when USE_RESET is 0
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic             reset,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -14,8 +14,8 @@ module ftb_sync2 #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
-  // Without the reset the first stage takes nothing but async_in, even where
-  // synthesis keeps the hierarchy and cannot fold a reset tied to 0.
+  // no reset logic here, so that the first stage sees only async_in even where
+  // synthesis keeps the hierarchy and cannot fold a reset tied to 0
   generate
     if (USE_RESET) begin : g_reset
       always_ff @(posedge clk) begin

@@ -21,7 +21,7 @@ module ftb_tf_buffer (
     logic [1:0]   slot;
     logic [127:0] write_data;
 
-    // pin registers; the fill and the tree never ask for one bank together
+    // pin registers, never asked for by the fill and the tree together
     always_ff @(posedge clk) begin
       if (reset) begin
         enable <= 1'b0;

@@ -18,11 +18,10 @@ module ftb_toggle_detect (
     .sync_out (synced)
   );
 
-  // The two extra stages keep a toggle behind the reset indication of the
-  // sending domain, which is used straight from its synchronizer. With the
-  // crossing paths bounded to one clk period the two synchronizers can
-  // resolve up to two edges apart, and a toggle cleared by that reset must
-  // still land inside the clear.
+  // two extra stages keep a toggle behind the sending domain's reset
+  // indication, which comes straight from its synchronizer. The two
+  // synchronizers can resolve up to two edges apart, and a toggle cleared by
+  // that reset must still land inside the clear
   always_ff @(posedge clk) begin
     if (clear) begin
       late  <= '0;

@@ -157,8 +157,8 @@ module ftb_tree_sequencer #(
     next_slot = slot == 2'(words - 1) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  // spill slot n lies in bank n[2:0] at line n[7:3]. Lines 0 to 7 are the spare words and lines 8 to 23
-  // are stream 0's ring words of samples 64k - 32 to 64k + 31, which no later read of block k or k + 1 needs.
+  // spill slot n is in bank n[2:0] at line n[7:3]. Lines 8 to 23 are stream 0's ring words of samples
+  // 64k - 32 to 64k + 31, which no later read of block k or k + 1 needs
   function automatic logic [7:0] spill_address(input logic [4:0] line, input logic [3:0] base);
     logic [2:0] quarter;
     logic [4:0] ring_sum;
@@ -234,8 +234,7 @@ module ftb_tree_sequencer #(
     end
   end
 
-  // the overrun count and the busy figure are taken a cycle late, which keeps the end-of-block
-  // test out of their 32-bit carry chains
+  // overrun count and busy figure a cycle late, to keep the end-of-block test out of their carry chains
   always_ff @(posedge clk) begin
     if (reset) begin
       busy_count <= '0;
@@ -290,8 +289,7 @@ module ftb_tree_sequencer #(
   assign low_slot = b_head[op_side];
   assign high_slot = low_fetch && b_high[1] ? next_slot(b_head[op_side], B_WORDS) : b_head[op_side];
 
-  // the operation after this one; a_need and b_high are registered for it
-  // so that the issue test starts from flops
+  // next operation, with a_need and b_high registered so that the issue test starts from flops
   logic [2:0] next_op_stream;
   logic [2:0] next_op_stage;
   logic [2:0] next_op_couple;
@@ -409,8 +407,8 @@ module ftb_tree_sequencer #(
                 + {3'b000, drain_stage[2], 1'b0};
   assign fifo_room = queued <= 6'd14;
 
-  // stage 5 goes straight to the fifo only behind an empty spill queue, which keeps the order.
-  // Other stages wait while spilled words still need the write buffer.
+  // stage 5 goes straight to the fifo only behind an empty spill queue, which keeps the order. Other
+  // stages wait while spilled words still need the write buffer
   assign direct = spill_count == 8'd0 && !draining && fifo_room;
   assign spill_open = spill_count != 8'd192 && !(pending[spill_tail[1:0]] && spill_held[spill_tail[1:0]]);
   assign spill_unwritten = (pending & spill_held) != 4'b0000
@@ -424,7 +422,7 @@ module ftb_tree_sequencer #(
   assign pop_ready = op_side ? {pop_b, pop_a, 2'b00} : {2'b00, pop_b, pop_a};
   assign pop = issue ? pop_ready : 4'b0000;
 
-  // a block finishes when its last word is in the fifo, which at the deadline itself is in time
+  // a block finishes when its last word is in the fifo, at the deadline edge included
   assign finished = running && op_done && !tag1_valid && !tag2_valid && spill_count == 8'd0 && !draining;
 
   always_ff @(posedge clk) begin
@@ -493,8 +491,8 @@ module ftb_tree_sequencer #(
     end
   end
 
-  // the byte selects of all three operands are one register, and both halves align alike,
-  // since synthesis merges registers that load the same value and the copies then have no flop
+  // one byte select register for all three operands and both halves, because synthesis merges
+  // registers that load the same value and the copies then have no flop
   assign a_lane_select = {byte_select, wide_select};
   assign even_select = {byte_select, halfword_select};
   assign odd_select = even_select;
@@ -552,8 +550,7 @@ module ftb_tree_sequencer #(
   logic [7:0]      write_wanted;
   logic [7:0][1:0] write_slot;
 
-  // the lowest waiting slot of each bank is worked out from flops, and the
-  // fill's requests, which arrive late in the cycle, only mask the result
+  // lowest waiting slot per bank from flops, masked only by the fill's late requests
   always_comb begin
     write_wanted = '0;
     write_slot = '0;
@@ -611,9 +608,8 @@ module ftb_tree_sequencer #(
     end
   end
 
-  // fetch choice: the ring with fewest words, of those with room on a free bank.
-  // Room depends on whether this cycle's operation issues, which settles late,
-  // so the choice is made for both outcomes and the issue selects one at the end.
+  // fetch choice, the ring with fewest words of those with room on a free bank. Room depends on
+  // the issue, which settles late, so both outcomes are worked out and the issue selects one
   logic [4:0] fetch_row [4];
   logic [2:0] fetch_bank_of [4];
   logic [7:0] fetch_address_of [4];
@@ -681,8 +677,7 @@ module ftb_tree_sequencer #(
   assign fetch_go = |chosen;
   assign fetch_choice = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
 
-  // drain of the head slot, only in a cycle without a fetch and, like the fetch,
-  // decided for both outcomes of the issue
+  // head slot drain, only without a fetch and, like the fetch, for both outcomes of the issue
   logic [2:0] drain_bank;
   logic [7:0] drain_address;
   logic       drain_free;
@@ -742,7 +737,7 @@ module ftb_tree_sequencer #(
     end
   end
 
-  // a drained word takes the fetch's read path to the register file, which does not store it
+  // a drained word takes the fetch's read path, and the register file does not store it
   always_ff @(posedge clk) begin
     fetch_role <= fetch_choice;
     fetch_slot <= chosen_slot;
@@ -812,8 +807,8 @@ module ftb_tree_sequencer #(
 
   assign head_next = next_spill(spill_head);
 
-  // the drain test is registered a cycle ahead, for the head and for the slot after it in case this
-  // cycle drains. A slot is ready once its word is neither in the add stages nor in the write buffer.
+  // drain test a cycle ahead, for the head and for the slot after it in case this cycle drains. A slot
+  // is ready once its word is neither in the add stages nor in the write buffer
   assign still_held = pending & spill_held & ~write_grant;
   assign head_held = (tag1_valid && tag1_spill && tag1_slot == spill_head)
                   || (tag2_valid && tag2_spill && tag2_slot == spill_head)
@@ -844,8 +839,8 @@ module ftb_tree_sequencer #(
     end
   end
 
-  // the drained word is on the read path two cycles after the drain and enters the fifo at the
-  // edge after its register is loaded, unless the block is abandoned in that cycle
+  // a drained word is on the read path two cycles after the drain and enters the fifo at the edge
+  // after its register loads, unless the block is abandoned in that cycle
   assign drain_load = drain_stage[1];
   assign drain_push = drain_stage[2] && !block_ready;
 

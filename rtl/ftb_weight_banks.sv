@@ -26,12 +26,10 @@ module ftb_weight_banks (
   output logic         set_valid
 );
 
-  // swap state
-  // A swap is pending from swap_valid until the first read of the following
-  // sample's weights is issued from the new bank. From then on it is armed,
-  // can no longer be dropped, and completes at the next sample end. A swap
-  // that arrives between samples reads word 0 from both banks (late) and
-  // completes in the next cycle unless word 0 arrived meanwhile.
+  // swap state. From the first read of the next sample's weights in the new
+  // bank a swap is armed, cannot be dropped, and completes at the sample end.
+  // Between samples it reads word 0 from both banks and completes a cycle
+  // later unless word 0 arrives first
   logic pending;
   logic armed;
   logic late;
@@ -114,11 +112,9 @@ module ftb_weight_banks (
   always_ff @(posedge shift1_clk)
     shifts_set1 <= swap_shifts;
 
-  // read address and bank
-  // The first bus stage holds the weights of the word in the input register
-  // and the read in flight those of the word after it. While words are
-  // discarded both hold word 0 of the next sample, so that the stage is
-  // ready for a word 0 in the cycle after the closing s_axis_tlast.
+  // read address and bank. While words are discarded, the first bus stage and
+  // the read in flight both hold word 0, so that a word 0 can follow the
+  // closing s_axis_tlast at once
   logic [5:0] address_plus1;
   logic [5:0] address_plus2;
   logic       at_last;
@@ -221,8 +217,7 @@ module ftb_weight_banks (
       commit_done <= commit_request;
   end
 
-  // first register stage of the weight bus, which advances with every
-  // accepted word and follows the reads while words are discarded
+  // first stage of the weight bus
   logic stage_load;
   logic stage_bank;
   logic stage_clk;

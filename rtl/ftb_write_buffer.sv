@@ -22,8 +22,8 @@ module ftb_write_buffer (
     assign lane_odd[16 * lane +: 16] = {3'b000, sum_odd[13 * lane +: 13]};
   end
 
-  // slot 2s holds the even trial of side s, slot 2s+1 the odd trial, and a spilled
-  // pair of output words goes whole into the slot its spill slot number selects
+  // slot 2s takes the even trial of side s and 2s+1 the odd one. A spilled
+  // pair goes whole into the slot that its spill slot number selects
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic low_clk;
     logic even_clk;

@@ -13,7 +13,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-# targets of the specification
+# floorplan targets
 ASPECT = 1.5
 START_UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 0.5
@@ -37,7 +37,7 @@ def check(name, passed, detail=""):
 
 
 def load(path):
-    # the design is kept with its technology, since the block is freed along with them
+    # design and technology stay global, because the block is freed with them
     global design, tech
     tech = Tech()
     if path.endswith(".def"):

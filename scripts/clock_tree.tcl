@@ -17,7 +17,7 @@ if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
   puts "NOTE clock_tree parasitics from $::env(CLOCK_SPEF)"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # placed trees are estimated on the flow's own clock layer, because the platform's default is about M4
+  # the flow's clock wire layer, because the platform's default is about M4
   if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   }
@@ -53,7 +53,7 @@ proc summary {arrivals} {
     $low [expr {$total / [llength $arrivals]}] $high [expr {$high - $low}]]
 }
 
-# late arrival of the rising edge at every register and SRAM clock pin, at SS
+# late arrivals at register and SRAM clock pins
 set registers [dict create]
 foreach clock {clk hclk} {
   set flops {}
@@ -85,8 +85,8 @@ foreach clock {clk hclk} {
     $clock $spread [llength $judged] $label $limit]
 }
 
-# skew on the worst path into each register, taken from the arrivals above, because the path's own
-# figure adds the uncertainty and the spread between early and late derates
+# path skew from the arrivals above, because the path's own figure adds the uncertainty and the
+# spread between early and late derates
 foreach delay {max min} {
   set worst [dict create]
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {

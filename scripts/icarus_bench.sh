@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: icarus_bench.sh NAME TOP FILE... ; plusargs in BENCH_ARGS
 name=$1
 top=$2
 shift 2

@@ -19,7 +19,7 @@ proc result {passed text} {
   }
 }
 
-# operand registers: every flop on the gated operand clock, through the tree's buffers once it is built
+# operand registers, through the tree's buffers once it is built
 set operand_cells {}
 set pending [get_nets -of_objects [get_pins u_back/u_regfile/u_operand_gate/u_icg/GCLK]]
 while {[llength $pending] > 0} {
@@ -36,7 +36,7 @@ while {[llength $pending] > 0} {
 set operand_pins [get_pins -of_objects $operand_cells -filter "lib_pin_name==D"]
 result [expr {[llength $operand_pins] == 144}] "operand registers: [llength $operand_pins] of 144 found"
 
-# startpoints behind them: selects come from the sequencer, entries and carries from the file itself
+# startpoints by unit
 set selects {}
 set entries {}
 set others {}
@@ -59,9 +59,8 @@ foreach name [lrange $others 0 9] {
   puts "NOTE regfile_read other startpoint $name"
 }
 
-# Each endpoint must have a setup and a hold check from its sources against the next clk edge. A multicycle
-# path moves the required time past one period, a path delay is flagged as such, and a false path leaves
-# the endpoint without a constrained path.
+# a multicycle path shows as a required time beyond one period, a path delay by its flag, and a false
+# path as no constrained path
 proc check_group {label sources} {
   set worst ""
   set worst_end ""

@@ -3,7 +3,6 @@ set out $::env(SCAN_OUT)
 set block [ord::get_db_block]
 write_verilog $out/netlist.v
 
-# scan flops and single-input repeaters
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -13,7 +12,7 @@ proc output_net {inst} {
   return "NULL"
 }
 
-# what a net reaches through buffers and inverters: scan inputs and scan outputs, with the inverters passed
+# scan inputs and scan outputs that a net reaches through buffers and inverters
 proc reached {net} {
   set found {}
   set queue [list [list $net 0]]
@@ -55,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# walk each chain from its scan_in port to its scan_out port
+# walk each chain
 set arguments {}
 set total 0
 set broken 0

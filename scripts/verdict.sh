@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: verdict.sh NAME LOG STATUS
 name=$1
 log=$2
 status=$3

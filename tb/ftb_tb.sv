@@ -145,7 +145,7 @@ module ftb_tb;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
-  // these bounds are variables so that Verilator keeps the model's loops rolled
+  // loop bounds as variables, so that Verilator keeps the model's loops rolled
   int channels = 32;
   int trials = 32;
   int streams = 5;
@@ -817,9 +817,9 @@ module ftb_tb;
     end
   end
 
-  // block b runs while samples 64(b+1) to 64(b+2)-1 arrive, and its deadline ends that period.
-  // A stall holds ready low from long before the deadline until after it, so the queue is full then.
-  // A window raises ready shortly before the deadline, so the queue is draining when it comes.
+  // block b runs while samples 64(b+1) to 64(b+2)-1 arrive, and its deadline ends that period. A
+  // stall holds ready low across the deadline, so the queue is full then, and a window raises ready
+  // shortly before it, so the queue is draining
   function automatic bit block_period_ready();
     int block;
     int position;
@@ -1721,7 +1721,7 @@ module ftb_tb;
     note($sformatf("%0d framing errors in %0d samples before the reset, FLAGS %h", model_framing, model_time, counts[6]));
 
     // commit and swap pending, words moving on both streams and status reads in flight. The reactive
-    // receiver keeps the spill queue in use once a stream is under way, so the reset finds words in it.
+    // receiver keeps words in the spill queue for the reset to find
     ready_mode = READY_SPARSE;
     write_okay(WADDR_REG, 32'd21);
     write_okay(WDATA_REG + 12'h004, $urandom);
@@ -1990,8 +1990,8 @@ module ftb_tb;
   endtask
 
   // blocks 1 to 10 are abandoned with words in the spill queue, 1 and 10 with the queue full and ready
-  // low across the deadline, 2 to 9 with ready rising 60 to 480 cycles before it, so that the queue
-  // is draining at the deadline. Blocks 0, 11 and 12 run with ready high.
+  // low across the deadline, 2 to 9 with ready rising 60 to 480 cycles before it. Blocks 0, 11 and 12
+  // run with ready high
   task automatic run_overrun();
     logic [31:0] value [7];
     logic [31:0] reference_busy;
@@ -2313,7 +2313,7 @@ module ftb_tb;
     wait_output(20000);
     check_counters();
 
-    // the bench's own model against the reference model
+    // bench model against the reference model
     mismatches = 0;
     for (int t = 0; t < golden_samples; t++)
       for (int c = 0; c < channels; c++)

@@ -1,5 +1,3 @@
-// behavioural model from the macro's LEF pins: one read or write per enabled
-// edge, read data registered, a write also returns the old word
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -13,6 +11,7 @@ module fakeram7_64x256 (
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
+      // a write also returns the old word
       rd_out <= mem[addr_in];
       if (we_in)
         mem[addr_in] <= wd_in;

@@ -1,5 +1,3 @@
-// behavioural model from the macro's LEF pins: one read or write per enabled
-// edge, read data registered, a write also returns the old word
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -13,6 +11,7 @@ module fakeram_256x128 (
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
+      // a write also returns the old word
       rd_out <= mem[addr_in];
       if (we_in)
         mem[addr_in] <= wd_in;

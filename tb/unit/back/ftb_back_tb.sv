@@ -114,10 +114,9 @@ module ftb_back_tb;
     in_file = $fopen("powers.txt", "w");
     out_file = $fopen("words.txt", "w");
 
-    // the input schedule, one word per cycle apart from gaps. A sample cut
-    // short by an early s_axis_tlast, or ended without one, is followed by a
-    // discard up to the next s_axis_tlast, which counts as a sample of its own.
-    // Cuts on quad 0 of channel 0 come in runs, so notices follow 2 cycles apart.
+    // input schedule. A broken sample is followed by a discard up to the next
+    // s_axis_tlast, which counts as a sample of its own. Cuts on quad 0 of
+    // channel 0 come in runs, so that notices follow 2 cycles apart
     accept = 20;
     sample = 0;
     burst = 0;

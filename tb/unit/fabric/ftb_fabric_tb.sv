@@ -134,9 +134,9 @@ module ftb_fabric_tb;
     $display("FAIL %0t ps: %s", $time, message);
   endtask
 
-  // front stand-in: a commit is written two cycles after commit_valid, and a
-  // swap takes effect at the next 256-cycle boundary. A swap is dropped while
-  // hreset_in_clk is 1 unless it was armed at cycle 200 of the period.
+  // front stand-in. A commit lands two cycles after commit_valid. A swap is
+  // armed at cycle 200 of a 256-cycle period and lands at its end, and an
+  // unarmed swap is dropped while hreset_in_clk is 1
   int           commit_events;
   logic [5:0]   committed_address;
   logic [255:0] committed_data;
@@ -258,8 +258,8 @@ module ftb_fabric_tb;
     end
   endtask
 
-  // Runs items 0 to count-1 back to back. The first address phase is driven
-  // 100 ps after the next hclk edge.
+  // items 0 to count-1 back to back, the first address phase 100 ps after the
+  // next hclk edge
   task automatic ahb_run(input int count);
     int   address_item;
     int   data_item;

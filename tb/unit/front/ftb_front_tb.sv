@@ -232,8 +232,8 @@ module ftb_front_tb;
     foreach (keys[i]) lost_expect.delete(keys[i]);
   endfunction
 
-  // one cycle of the specified behaviour: the word now in the input
-  // register and the requests of this cycle give the next state
+  // one cycle of the model, from the word in the input register and this
+  // cycle's requests
   function automatic void model_step(int now, bit in_reset, bit offered, logic [31:0] offered_data,
                                      bit offered_last);
     bit accepted;
