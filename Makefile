@@ -201,6 +201,22 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS_DIR)/6_final.spef $@
 
+# views read back as a parent reads them, with the models held against flat timing of the final database;
+# it has no prerequisites and builds nothing, so VIEW_DB must be the database that the views were built from
+VIEW_DB        ?= $(RESULTS_DIR)/6_final.odb
+VIEW_CHECK_DIR ?= build/checks/view_check
+.PHONY: view_check
+view_check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/*.figures
+	@status=0; \
+	for step in abstract $(foreach corner,$(VIEW_CORNERS),flat_$(corner) model_$(corner) context_$(corner)); do \
+	  VIEW_STEP=$$step VIEW_DB=$(VIEW_DB) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) $(OPENROAD) scripts/view_readback.tcl \
+	    > $(VIEW_CHECK_DIR)/$$step.log 2>&1; \
+	  scripts/verdict.sh view_check $(VIEW_CHECK_DIR)/$$step.log $$? || status=1; \
+	done; \
+	exit $$status
+
 # floorplan targets on a placed design and the flow's settings, and the flavour count; neither builds anything
 CHECK_DB ?= $(RESULTS_DIR)/3_2_place.odb
 check_floorplan:

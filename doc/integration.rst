@@ -10,13 +10,15 @@ dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
 slave of its own.
 
 The layout of the run "resistance-aware, ECO" is signed off (SIGNOFF PASS),
-but its views were not built, and release 1.0 is not signed off. Release 1.0
+and release 1.0 is not signed off. Release 1.0
 is the build of the table of runs
 named "release 1.0", and the figures under Figures and Open items are its
-own. The figures of the views, the pins and the timing models were taken
-from the earlier routed database of "leaves centred, ECO", which predates
-the spill queue, and each names that run. They are to be taken again from
-the release's views.
+own. The views of "resistance-aware, ECO" were built by ``make views`` from
+its final database. The figures of the views, the pins, the timing models and
+the scan chains are taken from those views and that database, and each names
+the run. The views were read back into a parent by ``make view_check``
+(section Read-back check), which fails on the late clock-to-output delay of
+some scan outputs in the timing models.
 
 Placement of the instances
 --------------------------
@@ -48,17 +50,17 @@ Pins
 
 Every signal pin is a 24 nm wide, 84 nm deep rectangle on the edge of the
 outline. The LEF view gives the exact position of each. The spans below are
-those of "leaves centred, ECO", because the pins are placed again after the
+those of "resistance-aware, ECO", because the pins are placed again after the
 first global placement of every run.
 
 =========  ===========================================  =====  =====  ======================
 Edge       Ports                                        Count  Layer  Span
 =========  ===========================================  =====  =====  ======================
-West       ``s_axis_tdata``, ``s_axis_tvalid``,         35     M4     y = 50.9 to 59.1 um
+West       ``s_axis_tdata``, ``s_axis_tvalid``,         35     M4     y = 50.9 to 64.8 um
            ``s_axis_tlast``, ``s_axis_tready``
-East       ``m_axis_tdata``, ``m_axis_tvalid``,         67     M4     y = 22.3 to 122.0 um,
+East       ``m_axis_tdata``, ``m_axis_tvalid``,         67     M4     y = 56.6 to 100.8 um,
            ``m_axis_tlast``, ``m_axis_tready``                        below the keep-out
-South      AHB-Lite slave, ``clk``, ``rst_n``,          108    M5     x = 84.6 to 223.8 um
+South      AHB-Lite slave, ``clk``, ``rst_n``,          108    M5     x = 84.6 to 224.2 um
            ``hclk``, ``hresetn``, ``scan_en``,
            ``test_mode``, ``scan_in``, ``scan_out``
 North      none
@@ -73,9 +75,13 @@ M9. The LEF view obstructs M1 to M8 over the whole outline, except the
 keep-out corner on M1 to M4, so chip wiring must go around the instance or
 cross it on M9 between the supply straps, where the chip grid leaves room.
 
-In the views of "leaves centred, ECO" the input pin capacitance at SS is at
-most 2.6 fF, except ``s_axis_tvalid`` (24.0 fF), ``clk`` (15.8 fF) and
-``hclk`` (4.7 fF). ``htrans[0]`` is not connected inside, because the slave
+In the views of "resistance-aware, ECO" the input pin capacitance at SS is
+at most 2.3 fF, except ``s_axis_tvalid`` (18.8 fF), ``clk`` (17.3 fF),
+``s_axis_tdata[10]`` (8.6 fF), ``hclk`` (5.5 fF) and ``m_axis_tready``
+(4.3 fF). The outputs show at most 1.7 fF, except ``scan_out[1]`` and
+``scan_out[3]`` to ``scan_out[7]`` (4.8 to 14.4 fF), in which the model
+carries the wire from each driver to its pin. ``htrans[0]`` is not connected
+inside, because the slave
 serves SEQ and NONSEQ transfers alike.
 
 Process-monitor keep-out
@@ -251,8 +257,10 @@ Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 0 to 6 are on ``clk`` and chain 7 is on ``hclk``, so no chain crosses a clock
 domain. The chains are stitched after placement, so they exist only in the
 netlists of the views, where every stage of a chain inverts. In
-"leaves centred, ECO" chains 0 to 6 hold 1,163 or 1,164 registers each and
-chain 7 holds 566. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and
+"resistance-aware, ECO" chains 0 to 6 hold 1,207 or 1,208 registers each and
+chain 7 holds 566, 9,018 in all, as the chain walk of ``make scan_flush``
+counts them in its final database. In ``shift`` both ``scan_en`` and
+``test_mode`` are 1 and
 both clocks run at 100 MHz. ``test_mode`` holds every clock gate open, since
 the test enable of each gate is ``test_mode | scan_en``. In functional
 operation both must be 0.
@@ -362,24 +370,24 @@ maximum clock tree paths can end at an SRAM and rest on the typical-only
 fakeram views. Those two figures are therefore estimates at every corner, as
 is every other figure of these notes that includes an SRAM.
 
-Figures from the models of "leaves centred, ECO", in ps, counted from the
+Figures from the models of "resistance-aware, ECO", in ps, counted from the
 clock pin of the block, at 1.44 fF on the outputs:
 
 =================================================  ===============  ===============  ===============
 Figure                                             SS               TT               FF
 =================================================  ===============  ===============  ===============
-``clk`` clock tree path, minimum to maximum        308 to 462       233 to 365       191 to 308
+``clk`` clock tree path, minimum to maximum        320 to 415       240 to 300       194 to 240
 (estimate)
-``hclk`` clock tree path, minimum to maximum       144 to 214       108 to 162       87 to 133
-Stream outputs, clock to output                    446 to 574       331 to 436       264 to 355
-Stream inputs, worst setup and worst hold          17 and 283       4 and 207        4 and 166
-AHB outputs, clock to output                       268 to 302       195 to 217       153 to 170
-AHB inputs, worst setup and worst hold             619 and 112      458 and 84       374 and 73
+``hclk`` clock tree path, minimum to maximum       159 to 219       116 to 152       91 to 117
+Stream outputs, clock to output                    443 to 542       329 to 396       262 to 313
+Stream inputs, worst setup and worst hold          -2 and 296       3 and 217        10 and 175
+AHB outputs, clock to output                       283 to 323       206 to 233       162 to 181
+AHB inputs, worst setup and worst hold             524 and 119      377 and 88       303 and 75
 =================================================  ===============  ===============  ===============
 
 On the SS model of the same run the clock-to-output delay of
-``m_axis_tvalid`` at 1.44 fF is 515.7 ps, against 516.3 ps for the same path
-timed in the block without derates and 542.1 ps with them.
+``m_axis_tvalid`` at 1.44 fF is 534.2 ps, against 534.8 ps for the same path
+timed in the block without derates and 561.5 ps with them.
 
 The hold requirements are large because the inputs reach their registers
 quickly while the clock reaches them through the tree. Each is below the
@@ -407,10 +415,128 @@ load of every port. They serve to time the block alone in its context, with
 the final netlist and the SPEF views. At the chip level the timing models take
 their place.
 
-Read on the final database of "leaves centred, ECO" with its three SPEF
-views, ``corydalis_ftb_func.sdc`` gave a worst setup slack of +12.2 ps at SS
-and a worst hold slack of -6.6 ps at FF, the same as the recorded sign-off of
-that run.
+Read by ``make view_check`` on the final database of "resistance-aware, ECO"
+with the SPEF view of each corner, ``corydalis_ftb_func.sdc`` gives a worst
+setup slack of +19.8 ps at SS and a worst hold slack of +1.3 ps at FF
+(+4.8 ps at TT), the same as the recorded sign-off of that run.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make view_check`` reads the views back as a parent reads them and holds the
+timing models against flat timing of the final database. It has no
+prerequisites and builds nothing, so ``VIEWS_DIR`` must name the views and
+``VIEW_DB`` the database that they were built from (by default
+``6_final.odb`` of the flow folder). Each step below is an OpenROAD session
+of its own that loads one corner at most, and leaves its log in
+``VIEW_CHECK_DIR`` (by default ``build/checks/view_check/``). The target
+fails when any step reports a miss.
+
+====================  ============================================================
+Step                  Checks
+====================  ============================================================
+``abstract``          The tech, cell and block LEF are read together. Every port of
+                      ``corydalis_ftb.v`` must be a signal pin with the same
+                      direction, on an edge of the outline and on that edge's
+                      layer. ``VDD`` and ``VSS`` must be full-height straps on M9
+                      alone, every routing layer below M9 must carry obstructions
+                      and M9 must carry none.
+``flat_<corner>``     The final database is timed with its own extraction, which
+                      must be the same file as the corner's SPEF view. The figures
+                      of every data port are recorded for the model step.
+``model_<corner>``    The cell and fakeram Liberty of the corner and
+                      ``corydalis_ftb_<corner>.lib`` are read, a parent that ties
+                      every port of the block to a port of its own is linked, and
+                      the model's figures are compared with the flat ones. The
+                      parent's interface timing is then reported.
+``context_<corner>``  The final database is timed with the corner's SPEF view and
+                      ``corydalis_ftb_func.sdc``, whose clock periods must be those
+                      of ``constraints/func.sdc``.
+====================  ============================================================
+
+The figures are taken under the same bare constraints in the flat and the
+model step: propagated clocks at the periods of ``constraints/func.sdc``, no
+derate, uncertainty or driving cell, every data input at zero delay on its
+own clock and 10 fF on every output. For each input they give the setup and
+hold requirement at the pin, and for each output the late and the early
+clock-to-output delay. A model figure must lie within 5 ps of the flat one,
+and a figure that only one side has is a miss. The early delay is reported
+but not judged, because the models hold late tables only. ``rst_n`` is left
+out, because its arc comes from the bound on its synchronizer.
+
+The parent reads ``corydalis_ftb_func.sdc`` with every reference register
+replaced by a virtual clock (``clk_chip``, ``hclk_chip``) whose latency is
+the middle of the model's minimum and maximum clock tree path for the rising
+edge. This stands for a chip clock balanced against the block. The clock
+ports lose their driving cell, and the 5% derates apply to the model as to
+any other cell. Setup is judged at SS and hold at FF.
+
+The check was run on the views of "resistance-aware, ECO" and its final
+database, and failed. Every setup and hold requirement of the models matches
+flat timing to within 0.1 ps at every corner, and the late clock-to-output
+delay of every stream and AHB output lies within the 5 ps. The late
+clock-to-output delay of the scan outputs named below is too early in the
+models.
+
+========================================  ===================  ===================  ===================
+Figure                                    SS                   TT                   FF
+========================================  ===================  ===================  ===================
+Setup and hold requirement, 95 inputs,    0.0 ps               0.0 ps               0.0 ps
+largest difference
+Late clock to output, 109 outputs,        16.8 ps              20.0 ps              22.3 ps
+largest difference (``scan_out[6]``)
+Outputs beyond 5 ps                       ``scan_out[3]`` to   ``scan_out[3]`` to   ``scan_out[1]``,
+                                          ``scan_out[7]``      ``scan_out[7]``      ``scan_out[3]`` to
+                                                                                    ``scan_out[7]``
+Early clock to output, model later by     18.6 ps              12.6 ps              9.2 ps
+up to (``m_axis_tvalid``)
+``clk`` chip clock, against the mean      348.6 against        260.8 against        211.2 against
+register arrival                          350.3 ps             262.7 ps             211.8 ps
+``hclk`` chip clock, against the mean     173.8 against        128.3 against        102.3 against
+register arrival                          173.5 ps             129.1 ps             103.7 ps
+========================================  ===================  ===================  ===================
+
+===========================================  =============================  =============================
+Ports of the parent                          Worst setup slack at SS        Worst hold slack at FF
+===========================================  =============================  =============================
+``clk`` inputs (stream, ``scan_in[6:0]``)    +136.5 ps (``m_axis_tready``)  +29.7 ps (``s_axis_tdata[14]``)
+``clk`` outputs (stream, ``scan_out[6:0]``)  +144.1 ps (``scan_out[2]``)    +39.6 ps (``m_axis_tdata[44]``)
+``hclk`` inputs (AHB, ``hresetn``,           +1,380.5 ps (``haddr[3]``)     +20.1 ps (``hwdata[3]``)
+``scan_in[7]``)
+``hclk`` outputs (AHB, ``scan_out[7]``)      +1,652.7 ps (``scan_out[7]``)  +53.3 ps (``hresp``)
+===========================================  =============================  =============================
+
+The outputs that miss are driven through long wires, which the model carries
+as output pin capacitance at the driver (section Pins). The delay of the
+wire into the external load is then lost, so the error grows with the load.
+On ``scan_out[6]`` at SS the flat path has 61.7 ps of wire after its output
+buffer at 10 fF. The scan outputs only carry data in ``shift``, at 10 ns,
+but a parent that times them through the models must add at least 22.3 ps
+to their late clock-to-output delay at 10 fF, and more at larger loads, or
+time them with the netlist and SPEF views. This miss is open and stands in
+``signoff/pending``.
+
+Because the models hold no early clock-to-output table, a parent takes the
+late delay for the early one, and output hold through the models is
+optimistic by up to the figure in the table (9.2 ps at FF). The worst output
+hold slack of the parent at FF, +39.6 ps, is larger than that. The middle of
+the clock tree paths lies within 2 ps of the mean register arrival at every
+corner, so a chip clock balanced to it launches and captures the port data
+within 2 ps of where the block's port budgets place them.
+
+The check was also run once on a copy of the views in which the LEF lacks
+the pin ``hsel`` and the SS model lacks the setup arc of ``s_axis_tvalid``.
+Besides the scan outputs above, it reported::
+
+    FAIL view_check abstract: 209 signal pins for the 210 ports of corydalis_ftb.v, missing {hsel}, extra {}
+    FAIL view_check model ss: setup of hsel only in the flat timing
+    FAIL view_check model ss: setup of s_axis_tvalid only in the flat timing
+    FAIL view_check model ss: hold of hsel only in the flat timing
+
+The parent is linked through the block LEF, so the missing pin also left
+``hsel`` unconnected in the parent at TT and FF, where the same lines for
+``hsel`` appear. The check does not read the GDS, the physical netlist or
+``corydalis_ftb_shift.sdc``.
 
 Figures
 -------
@@ -458,5 +584,7 @@ Register-file read ports      3 built against the 4 that the requirements     no
 ============================  ==============================================  =============================
 
 The views of release 1.0 were built by ``make views`` but were not read back
-into a parent, and the figures of these notes that name "leaves centred,
-ECO" were not taken again from them.
+into a parent. The views of "resistance-aware, ECO" were read back by
+``make view_check``, which fails on the late clock-to-output delay of the
+scan outputs in the timing models (section Read-back check). That miss is
+not in ``signoff/pending``.

@@ -2,9 +2,9 @@
 export DESIGN       = corydalis_ftb
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS      = 4
-# the detailed router alone runs wider; results repeat exactly only at the same counts
+# results repeat exactly only at the same thread counts
 export ROUTE_THREADS = 12
-# the whole sign-off run checks in parallel
+# sign-off jobs
 SIGNOFF_JOBS = 12
 
 # libraries
@@ -89,7 +89,7 @@ export MACRO_HOLD_MARGIN_PS = 30
 # routing
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
-# clock nets kept to M5 and above left global routing congested, so they start on M4
+# clock nets start on M4, because keeping them to M5 and above congested global routing
 export MIN_CLOCK_ROUTING_LAYER = M4
 export SLEW_MARGIN             = 20
 export CAP_MARGIN              = 20
@@ -101,12 +101,13 @@ export ROUTE_ITERATIONS        = 64
 export ECO_SWAP_ROUNDS     = 8
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_GUARD_PS   = 15
-# the sign-off's limit on register clock pins at typical; the final extraction repeats this one's
+# sign-off limit on register clock pins at typical
 export CLOCK_SLEW_LIMIT_PS = 60
 export ECO_SLEW_GUARD_PS   = 0.5
 
-# clock skew trim after routing: the own check's limit, a guard below it, and no trim of a cell within
-# the floor of the clock's earliest sink, since one swap takes up to about 5 ps off every sink below it
+# clock skew trim
+# a cell within the floor of the clock's earliest sink keeps its flavour, because one swap takes up to
+# about 5 ps off every sink below it
 export CLOCK_SKEW_LIMIT_PS = 35
 export ECO_SKEW_ROUNDS     = 8
 export ECO_SKEW_GUARD_PS   = 1.5
