@@ -1,10 +1,4 @@
-"""Render a GDS as a PNG with every layer in KLayout's default colours.
-
-Run with a Python that has the klayout module: layout_picture.py GDS IMAGE [LAYERS]
-LAYERS is a comma-separated list of layer/datatype pairs to show, all by default.
-"""
-
-import sys
+import argparse
 
 import klayout.lay as lay
 
@@ -12,11 +6,15 @@ WIDTH = 1600
 
 
 def main():
-    gds, image = sys.argv[1], sys.argv[2]
-    shown = set(sys.argv[3].split(",")) if len(sys.argv) > 3 else None
+    parser = argparse.ArgumentParser(description="Render a GDS as a PNG in KLayout's default layer colours")
+    parser.add_argument("gds", help="GDS to render")
+    parser.add_argument("image", help="PNG to write")
+    parser.add_argument("layers", nargs="?", help="layer/datatype pairs to show, separated by commas (all by default)")
+    args = parser.parse_args()
+    shown = set(args.layers.split(",")) if args.layers is not None else None
 
     view = lay.LayoutView()
-    view.load_layout(gds, True)
+    view.load_layout(args.gds, True)
     view.max_hier()
 
     # requested layers only
@@ -27,7 +25,7 @@ def main():
     box = view.active_cellview().cell.bbox().to_dtype(view.active_cellview().layout().dbu)
     height = int(WIDTH * box.height() / box.width())
     view.zoom_box(box)
-    view.save_image(image, WIDTH, height)
+    view.save_image(args.image, WIDTH, height)
 
 
 if __name__ == "__main__":

@@ -1,10 +1,5 @@
-"""Draw a placed database as a PNG, one colour a unit group.
-
-Run under 'openroad -python': picture.py DATABASE IMAGE
-"""
-
+import argparse
 import struct
-import sys
 import zlib
 
 from openroad import Design, Tech
@@ -49,9 +44,14 @@ def write_png(path, width, height, pixels):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Draw a placed database as a PNG, one colour per unit group")
+    parser.add_argument("database", help="database (.odb), read under openroad -python")
+    parser.add_argument("image", help="PNG to write")
+    args = parser.parse_args()
+
     tech = Tech()
     design = Design(tech)
-    design.readDb(sys.argv[1])
+    design.readDb(args.database)
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -89,8 +89,8 @@ def main():
                 if box.getTechLayer().getName() != "M9":
                     fill(box, (0, 0, 0))
 
-    write_png(sys.argv[2], width, height, pixels)
-    print(f"picture: {sys.argv[2]}, {width} x {height} pixels")
+    write_png(args.image, width, height, pixels)
+    print(f"picture: {args.image}, {width} x {height} pixels")
 
 
 if __name__ == "__main__":

@@ -5,30 +5,47 @@ file mkdir $views_dir
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
+# setup.tcl is not sourced, because it loads the slow and fast corners and each view loads its own
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 set corner_libs [dict create ss $::env(SLOW_LIBS) tt $::env(TYPICAL_LIBS) ff $::env(FAST_LIBS)]
 
+proc read_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc write_text {path text} {
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
 if {$view eq "abstract"} {
   read_db $::env(RESULTS_DIR)/6_final.odb
   set block [ord::get_db_block]
-  set die [$block getDieArea]
 
-  # netlists, with and without physical cells
+  # physical cells have supply pins only
   set physical_cells {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-      set signal_pins [lmap mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        set mterm
-      }]
-      if {[llength $signal_pins] == 0} {
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins == 0} {
         lappend physical_cells [$master getName]
       }
     }
   }
+
+  # netlists
   write_verilog -remove_cells $physical_cells $views_dir/$design.v
   write_verilog -include_pwr_gnd $views_dir/${design}_physical.v
 
@@ -36,9 +53,9 @@ if {$view eq "abstract"} {
   set lef_file $views_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # redraw the obstructions, because the writer covers every layer in full. The keep-out corner stays
-  # open up to its top blocked layer, since block signals and the mesh cross it above, and the supply
-  # pin layer gets none
+  # The writer covers every layer in full, so the obstructions are drawn again. The keep-out corner
+  # stays open up to its top blocked layer, since block signals and the mesh cross it above, and the
+  # supply pin layer gets none.
   set keepout_top 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -50,7 +67,9 @@ if {$view eq "abstract"} {
     utl::error FLW 20 "no keep-out obstruction in the final database"
   }
 
+  # obstruction rectangles in microns
   set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
   set width [expr {[$die xMax] / double($dbu)}]
   set height [expr {[$die yMax] / double($dbu)}]
   set keepout_x [expr {$keepout_x / double($dbu)}]
@@ -58,32 +77,31 @@ if {$view eq "abstract"} {
   set whole [list "0 0 $width $height"]
   set around_keepout [list "0 0 $width $keepout_y" "0 $keepout_y $keepout_x $height"]
 
-  set stream [open $lef_file]
-  set text [read $stream]
-  close $stream
-  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs_range]} {
+  # obstruction section of the written abstract
+  set lines [split [read_text $lef_file] \n]
+  set obs_start [lsearch -exact $lines "  OBS"]
+  set obs_end [lsearch -exact -start $obs_start $lines "  END"]
+  if {$obs_start < 0 || $obs_end < 0} {
     utl::error FLW 21 "no obstructions in $lef_file"
   }
 
-  set obstructions "\n  OBS\n"
-  foreach {match layer_name} [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$obs_range]] {
-    if {$layer_name eq $::env(SUPPLY_PIN_LAYER)} {
+  # same layers, new rectangles
+  set obstructions [list "  OBS"]
+  foreach line [lrange $lines $obs_start $obs_end] {
+    if {![regexp {LAYER (\S+) ;} $line match layer_name] || $layer_name eq $::env(SUPPLY_PIN_LAYER)} {
       continue
     }
-    append obstructions "    LAYER $layer_name ;\n"
+    lappend obstructions "    LAYER $layer_name ;"
     set rectangles $whole
     if {[[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel] <= $keepout_top} {
       set rectangles $around_keepout
     }
     foreach rectangle $rectangles {
-      append obstructions "     RECT  $rectangle ;\n"
+      lappend obstructions "     RECT  $rectangle ;"
     }
   }
-  append obstructions "  END\n"
-
-  set stream [open $lef_file w]
-  puts -nonewline $stream [string replace $text {*}$obs_range $obstructions]
-  close $stream
+  lappend obstructions "  END"
+  write_text $lef_file [join [lreplace $lines $obs_start $obs_end {*}$obstructions] \n]
 
 } elseif {$view in {func shift}} {
   define_corners {*}[dict keys $corner_libs]
@@ -106,19 +124,14 @@ if {$view eq "abstract"} {
   write_sdc $sdc_file
 
   # one copy of each fakeram derate, which the writer repeats for every corner's library
-  set stream [open $sdc_file]
-  set lines [split [read $stream] \n]
-  close $stream
-  set written {}
-  set stream [open $sdc_file w]
-  foreach line $lines {
-    if {[string match set_timing_derate* $line] && [dict exists $written $line]} {
+  set kept {}
+  foreach line [split [read_text $sdc_file] \n] {
+    if {[string match set_timing_derate* $line] && $line in $kept} {
       continue
     }
-    dict set written $line 1
-    puts $stream $line
+    lappend kept $line
   }
-  close $stream
+  write_text $sdc_file "[join $kept \n]\n"
 
 } else {
   # one corner per run, because with several loaded the fast model takes the slow clock-to-output
@@ -128,8 +141,9 @@ if {$view eq "abstract"} {
   read_db $::env(RESULTS_DIR)/6_final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
 
-  # read the constraints without set_driving_cell, because the model would count the driver into every
-  # arc, the clock's included. The chip times its own drivers
+  # Port drivers are left out, because the model would count the driver into every arc, the clock's
+  # included, and the chip times its own drivers. STA has no command to remove a driving cell, so
+  # set_driving_cell does nothing while the constraints are read.
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
@@ -141,16 +155,15 @@ if {$view eq "abstract"} {
 
   set model $views_dir/${design}_$view.lib
   write_timing_model -library_name ${design}_$view $model
-
-  set stream [open $model]
-  set text [read $stream]
-  close $stream
+  set text [read_text $model]
+  set block [ord::get_db_block]
 
   # outline area in place of the cell area, which the writer leaves without a semicolon
-  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set outline_area [expr {[[$block getDieArea] dx] * [[$block getDieArea] dy] / double($dbu * $dbu)}]
-  if {![regsub {\n(\s*)area : [0-9.]+ *;?\n} $text [format "\n\\1area : %.3f ;\n" $outline_area] text]} {
+  set die [$block getDieArea]
+  set outline_area [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]
+  set area_line [format {\1area : %.3f ;} $outline_area]
+  if {![regsub -line {^(\s*)area : [0-9.]+ *;?$} $text $area_line text]} {
     utl::error FLW 22 "no area in $model"
   }
 
@@ -162,23 +175,26 @@ if {$view eq "abstract"} {
     switch [$bterm getSigType] {
       POWER {
         set pg_type primary_power
-        append voltage_maps "  voltage_map ($supply, $voltage);\n"
+        set supply_voltage $voltage
       }
       GROUND {
         set pg_type primary_ground
-        append voltage_maps "  voltage_map ($supply, 0);\n"
+        set supply_voltage 0
       }
       default {
         continue
       }
     }
+    append voltage_maps "  voltage_map ($supply, $supply_voltage);\n"
+
+    set input_pin [format {pin\("%s"\) \{[^\}]*\}} $supply]
     set pg_pin "pg_pin ($supply) {\n      voltage_name : $supply;\n      pg_type : $pg_type;\n    }"
-    if {![regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text $pg_pin text]} {
+    if {![regsub $input_pin $text $pg_pin text]} {
       utl::error FLW 23 "no pin $supply in $model"
     }
   }
-  regsub {\n(\s*nom_voltage[^\n]*\n)} $text "\n\\1$voltage_maps" text
-  set stream [open $model w]
-  puts -nonewline $stream $text
-  close $stream
+
+  # voltage maps after the nominal voltage
+  regsub -line {^\s*nom_voltage.*\n} $text "&$voltage_maps" text
+  write_text $model $text
 }

@@ -1,17 +1,11 @@
-"""Hold a placed corydalis_ftb and the flow's settings to the floorplan targets.
-
-Runs under 'openroad -python' through 'make check_floorplan', which passes the
-settings in the environment. A DEF carries no record of the area that the
-floorplan was sized for, so the starting utilization of a DEF is judged on the
-cells it holds, which is right only for the floorplan's own DEF.
-"""
-
+import argparse
 import os
 import re
 import sys
 
 import odb
-from openroad import Design, Tech
+
+from database import load_database
 
 # floorplan targets
 ASPECT = 1.5
@@ -34,21 +28,6 @@ results = []
 def check(name, passed, detail=""):
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'}  {name}" + (f": {detail}" if detail else ""))
-
-
-def load(path):
-    # design and technology stay global, because the block is freed with them
-    global design, tech
-    tech = Tech()
-    if path.endswith(".def"):
-        for lef in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
-            tech.readLef(lef)
-        design = Design(tech)
-        design.readDef(path)
-    else:
-        design = Design(tech)
-        design.readDb(path)
-    return design.getBlock()
 
 
 def box_um(box, dbu):
@@ -91,8 +70,8 @@ def check_outline(block, dbu):
 
     cell_area = 0.0
     macro_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
+    for instance in block.getInsts():
+        master = instance.getMaster()
         area = master.getWidth() * master.getHeight() / dbu / dbu
         if master.isBlock():
             macro_area += area
@@ -100,7 +79,8 @@ def check_outline(block, dbu):
             cell_area += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # the floorplan records the scan netlist's area, which later stages outgrow
+    # The floorplan records the scan netlist's area, which later stages outgrow. A DEF has no such record,
+    # so its own cell area is used, which is right only for the floorplan's DEF.
     recorded = odb.dbDoubleProperty_find(block, "floorplan_cell_area_um2")
     start_area = recorded.getValue() if recorded else cell_area
     start = 100.0 * (start_area + macro_area) / core_area
@@ -132,8 +112,8 @@ def check_keepout(block, dbu, die):
     rows = [row.getName() for row in block.getRows() if overlaps(box_um(row.getBBox(), dbu), keepout)]
     check("keep-out has no rows", not rows, ", ".join(rows[:5]))
 
-    inside = [inst.getName() for inst in block.getInsts()
-              if inst.isPlaced() and overlaps(box_um(inst.getBBox(), dbu), keepout)]
+    inside = [instance.getName() for instance in block.getInsts()
+              if instance.isPlaced() and overlaps(box_um(instance.getBBox(), dbu), keepout)]
     check("keep-out has no cells or macros", not inside, ", ".join(inside[:5]))
 
     metal = []
@@ -149,18 +129,19 @@ def check_keepout(block, dbu, die):
 
 def macros_of(block, master_name, dbu):
     found = []
-    for inst in block.getInsts():
-        if inst.getMaster().getName() == master_name:
-            found.append((box_um(inst.getBBox(), dbu), inst.getOrient(), inst.getName()))
+    for instance in block.getInsts():
+        if instance.getMaster().getName() == master_name:
+            found.append((box_um(instance.getBBox(), dbu), instance.getOrient(), instance.getName()))
     return sorted(found)
 
 
 def check_macros(block, dbu, core, keepout):
-    turned = [inst.getName() for inst in block.getInsts()
-              if inst.getMaster().isBlock() and inst.getOrient() not in ("R0", "R180", "MX", "MY")]
+    turned = [instance.getName() for instance in block.getInsts()
+              if instance.getMaster().isBlock() and instance.getOrient() not in ("R0", "R180", "MX", "MY")]
     check("no macro is turned by 90 degrees", not turned, ", ".join(turned))
 
-    placed = [(box_um(inst.getBBox(), dbu), inst.getName()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    placed = [(box_um(instance.getBBox(), dbu), instance.getName()) for instance in block.getInsts()
+              if instance.getMaster().isBlock()]
     clashes = [f"{a[1]} and {b[1]}" for i, a in enumerate(placed) for b in placed[i + 1:] if overlaps(a[0], b[0])]
     check("macros do not overlap", not clashes, ", ".join(clashes[:3]))
     outside = [name for box, name in placed if not covers(core, box, 0.001)]
@@ -258,11 +239,11 @@ def buffered(net):
 
 
 def check_chains(block):
-    scan = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None]
+    scan = [instance for instance in block.getInsts() if instance.findITerm("SI") is not None]
     if not scan:
         check("scan flops present", False)
         return
-    unstitched = [inst for inst in scan if inst.findITerm("SI").getNet() is None]
+    unstitched = [instance for instance in scan if instance.findITerm("SI").getNet() is None]
     if len(unstitched) == len(scan):
         print(f"note  scan chains not stitched yet ({len(scan)} scan flops)")
         return
@@ -293,10 +274,12 @@ def check_chains(block):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print(__doc__)
-        return 2
-    block = load(sys.argv[1])
+    parser = argparse.ArgumentParser(description="Check a placed design and the flow's settings against the floorplan")
+    parser.add_argument("database", help="database (.odb), or DEF with the LEFs in the environment")
+    args = parser.parse_args()
+
+    tech, design = load_database(args.database)
+    block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
 
     check_settings()

@@ -1,11 +1,4 @@
-"""Count standard cells per unit and the share of SLVT cells.
-
-A Verilog netlist is read directly, a database (.odb, .def) under
-'openroad -python'.
-"""
-
 import argparse
-import os
 import re
 import sys
 from collections import Counter
@@ -44,24 +37,16 @@ def netlist_cells(path, top):
 
 
 def database_cells(path):
-    from openroad import Design, Tech
+    # a netlist is read without OpenROAD, so the loader is imported only here
+    from database import load_database
 
-    global design, tech
-    tech = Tech()
-    if path.endswith(".def"):
-        for lef in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
-            tech.readLef(lef)
-        design = Design(tech)
-        design.readDef(path)
-    else:
-        design = Design(tech)
-        design.readDb(path)
-    return [(inst.getName(), inst.getMaster().getName()) for inst in design.getBlock().getInsts()]
+    tech, design = load_database(path)
+    return [(instance.getName(), instance.getMaster().getName()) for instance in design.getBlock().getInsts()]
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="netlist (.v) or database (.odb, .def)")
+    parser = argparse.ArgumentParser(description="Count standard cells per unit and the share of SLVT cells")
+    parser.add_argument("design", help="netlist (.v), or database (.odb, .def) under openroad -python")
     parser.add_argument("--top", default="corydalis_ftb")
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT_PCT, help="largest SLVT share in percent")
     parser.add_argument("--depth", type=int, default=1, help="levels of hierarchy that name a unit")
