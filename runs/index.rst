@@ -56,6 +56,11 @@ release 1.0, ECO           6_final      +8.2      0         -2.0       0        
 resistance-aware, global   5_1_grt      +20.4     0         +10.0      0         n/a     9,773            spill-layout.rst
 resistance-aware, routed   5_3_fill     +19.8     0         n/a        0         0       9,773            spill-layout.rst
 resistance-aware, ECO      6_final      +19.8     0         +1.3       0         0       9,773            spill-layout.rst
+skew trim, ECO             6_final      +30.8     0         +3.5       0         0       9,773            skew-trim.rst
+release 1.1, tree          4_1_cts      +20.0     0         +0.1       not run   n/a     9,566            release-1.1.rst
+release 1.1, global        5_1_grt      +20.4     0         +10.0      0         n/a     9,773            release-1.1.rst
+release 1.1, routed        5_3_fill     +19.8     0         n/a        0         0       9,773            release-1.1.rst
+release 1.1, ECO           6_final      +30.8     0         +3.5       0         0       9,773            release-1.1.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from
@@ -65,6 +70,7 @@ unrouted layout is in layout-trial.rst. The cycle model of the tree engine has
 its own record, cycle-model.rst, and
 the floorplan check run on a bad input has floorplan-check.rst, and the
 project's own checks on good and bad inputs have own-checks.rst. The hold of
-"release 1.0, ECO" and "resistance-aware, ECO" is the sign-off's, and their
+"release 1.0, ECO", "resistance-aware, ECO", "skew trim, ECO" and
+"release 1.1, ECO" is the sign-off's, and their
 routed rows give none, because the flow's own hold figure after routing
 disagrees with the sign-off's (release-1.0.rst).
