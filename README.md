@@ -9,40 +9,51 @@ AHB-Lite slave, with a 1.06 GHz compute clock.
 
 ![Routed layout](runs/layout.png)
 
-*Routed layout of the signed-off run "resistance-aware, ECO" in
-runs/index.rst, from its GDS, with layers M2 to M7 shown. Signals cross the macros on M5 to
+*Routed layout of release 1.1 (run "release 1.1, ECO" in runs/index.rst),
+from its GDS, with layers M2 to M7 shown. Signals cross the macros on M5 to
 M7, and the dark areas are where only supply straps run. The picture is
 made by `make layout_picture`.*
 
 ## State
 
-**The layout of the run "resistance-aware, ECO" is signed off.** It was
-built from the committed flow of commit 8dd5c01 in a build folder of this
-checkout, and its whole sign-off run ended
+**Release 1.1 is signed off.** It was built by `make signoff` in a clean
+clone with an empty build folder, at commit 0c6ca15 (runs/release-1.1.rst),
+and its whole sign-off run ended
 
     SIGNOFF PASS corydalis_ftb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with setup +19.8 ps at SS, hold +1.3 ps, no slew miss, DRC and LVS clean
-(runs/spill-layout.rst, `runs/signoff.csv`). The project's own targets
-still open on it stand in `signoff/pending`: the clock skew of `clk`
-(51.4 ps against 35 ps), the IR drop on VDD against the block's share
-(1.70% against 1.5%, within the locked 3%), and the register-file read
-ports (3 built against 4).
+with setup +30.8 ps at SS, hold +3.5 ps at FF, no slew miss, DRC and LVS
+clean (`runs/signoff.csv`). The project's own checks pass on its final
+database, the clock skew included (33.5 ps on `clk` against 35 ps).
 
-## Release 1.0
+The clone was made at commit 32b32c1 and fast-forwarded to 0c6ca15 during
+detailed routing. The newer commit adds the clock skew trim of the ECO stage
+and changes no input of an earlier stage. After the first `make` stopped at
+the ECO stage for the new setting, `make signoff` was run again in the same
+checkout. The release record gives the details.
 
-Release 1.0 was built by `make signoff` from a clean clone of commit
-4b57d3e with an empty build folder (runs/release-1.0.rst). It predates the
-resistance-aware global routing of commit d062657, and **it is not signed
-off**:
+Three targets of the project stand open in `signoff/pending`:
 
-    SIGNOFF FAIL corydalis_ftb (not signed off): 26 passed; failed: slack; open: clocks
+| Item | Target | Release 1.1 |
+|---|---|---|
+| Static IR drop on VDD, the block's share | 1.5% (of the locked 3%) | 1.71%, hot spot at `clkbuf_macro_3_2` |
+| Register-file read ports | 4 | 3, because the fourth has no operand to read |
+| Timing models, late clock-to-output | within 5 ps of flat timing | six scan outputs up to 22.3 ps early |
 
-Its misses were hold at FF (-2.0 ps on 6 scan-path endpoints) and TT
-(-0.7 ps on 1), the clock slew at TT (68.3 ps on 4 detector pins), the scan
-flush of chain 2 and a `clk` skew of 135.4 ps. The signed-off layout above
-has none of these but the skew, which falls to 51.4 ps. The next release is
-to be a clean rebuild of the signed-off flow.
+Commits after 0c6ca15 change comments, documents, records and the scripts
+that write views and check results. They do not change the flow's stage
+scripts, settings, RTL, constraints or benches, apart from comments and
+whitespace.
+
+## Releases
+
+| Release | Commit | Verdict | Record |
+|---|---|---|---|
+| 1.1 | 0c6ca15 | SIGNOFF PASS, own checks pass | runs/release-1.1.rst |
+| 1.0 | 4b57d3e | SIGNOFF FAIL, 26 passed: hold -2.0 ps at FF, clock slew 68.3 ps at TT, scan chain 2 one cycle short, `clk` skew 135.4 ps | runs/release-1.0.rst |
+
+Release 1.0 predates the resistance-aware global routing of commit d062657
+and the skew trim, and is not signed off.
 
 ## RTL freeze
 
@@ -63,22 +74,21 @@ queue the signed-off layout fills 57.5% of the core when routed.
 
 ## Targets and results
 
-Every figure is from the signed-off run "resistance-aware, ECO" (flow at
-commit 8dd5c01): its sign-off run, `make final_checks` on its final
-database, or its flow logs. The figures of release 1.0 are in
-runs/release-1.0.rst.
+Every figure is from release 1.1 (commit 0c6ca15): its sign-off run,
+`make final_checks` on its final database, or its flow logs. The figures of
+earlier runs are in runs/.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +19.8 ps, with no ECO swap | sign-off slack |
-| Hold at FF and TT | 8 ps uncertainty | +1.3 ps (TT +4.8 ps) | sign-off slack |
-| Clock slew at TT | 60 ps | 32.7 ps worst register clock pin | sign-off clocks |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +30.8 ps | sign-off slack |
+| Hold at FF and TT | 8 ps uncertainty | +3.5 ps (TT +7.4 ps) | sign-off slack |
+| Clock slew at TT | 60 ps | 30.8 ps worst register clock pin | sign-off clocks |
 | Data slew and load | Liberty limits | pass at SS, TT and FF | sign-off electrical |
-| Port skew | 5% or 30 ps | 16.1 ps | sign-off clocks |
-| Clock skew, registers and SRAMs | 35 ps | 51.4 ps on `clk` (40.8 ps over the registers alone), 24.3 ps on `hclk` (open) | `make clock_tree`, extracted |
+| Port skew | 5% or 30 ps | 12.9 ps | sign-off clocks |
+| Clock skew, registers and SRAMs | 35 ps | 33.5 ps on `clk` (22.9 ps over the registers alone), 24.3 ps on `hclk` | `make clock_tree`, extracted |
 | Register match against the RTL | every register | passes | sign-off rtl |
-| Static IR drop per rail | 3%, of which 1.5% is the block's share | 1.70% on VDD (over the share, open), 0.98% on VSS | sign-off ir |
-| Power on the workload | estimate | 88.0 mW, 62.3 mW of it in the SRAMs | sign-off power |
+| Static IR drop per rail | 3%, of which 1.5% is the block's share | 1.71% on VDD (over the share, open), 1.01% on VSS | sign-off ir |
+| Power on the workload | estimate | 88.2 mW, 62.3 mW of it in the SRAMs | sign-off power |
 | DRC and LVS | no class beyond a stock block's | 0 violations, 18 stock rules only; LVS pass | sign-off drc, lvs |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
@@ -86,13 +96,14 @@ runs/release-1.0.rst.
 | Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
 | Cells | 54,407 planned (synthesis at 12 entries, before the spill queue) | 55,679 at synthesis, 70,921 placed | sign-off size and placement |
 | Utilization of the core | 53% at start | 57.5% routed | sign-off placement |
-| SLVT share | at most 25% | 0.29% | `make count_slvt` |
+| SLVT share | at most 25% | 1.33%, 735 of them clock cells of the skew trim | `make count_slvt` |
 | Line and branch coverage | 90% | 100% and 99.8% | sign-off coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 17 of 20 | sign-off mutants |
 | Bench on the netlists | every run | 24 of 24 | sign-off gatesim |
 | Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
 | Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read` |
 | Scan chains | eight, each shifting its length | 8 of 8 | `make scan_flush` |
+| Views read back | models within 5 ps of flat timing | six scan outputs up to 22.3 ps early (open) | `make view_check` |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
@@ -116,8 +127,9 @@ checks, and `signoff --early` on the placed database.
 |---|---|
 | `make synth` | synthesised netlist, `build/flow/results/1_synth.v` |
 | `make place` | placed database, `build/flow/results/3_2_place.odb` |
-| `make cts`, `make global_route`, `make detail_route`, `make fill`, `make eco`, `make final` | later stages, one database each; `make eco` swaps cells on the worst setup paths to SLVT |
+| `make cts`, `make global_route`, `make detail_route`, `make fill`, `make eco`, `make final` | later stages, one database each; `make eco` gives SLVT cells to the late clock branches, the worst setup paths and the drivers of slew misses |
 | `make gds`, `make views` | GDS; every hand-off view in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, SDC of `func` and `shift` |
+| `make view_check` | the views read back into a parent, with the timing models held against flat timing of the final database |
 | `make signoff` | the block from a clean checkout to GDS, the whole `signoff` run, then `make final_checks` on the final database |
 | `make check_floorplan` | the placed design against the floorplan targets |
 | `make count_slvt` | share of SLVT cells |
