@@ -1951,10 +1951,18 @@ The ECO stage works on the extracted, filled block and changes flavours
 only, so no pin or wire moves and no new route is needed. It reads the SS,
 FF and TT corners.
 
-1. In up to eight rounds, every LVT cell on a path within 5 ps of a setup
+1. In up to eight rounds, the clock skew is trimmed at SS. Every sink later
+   than the clock's earliest sink plus 35 ps less a guard of 1.5 ps gives
+   the deepest LVT cell above it the SLVT flavour. A cell stays LVT when a
+   sink below it lies within 10 ps of the earliest sink, so that no sink
+   moves below the SRAMs, and a round that lowers the worst hold slack at FF
+   under both its previous value and the 10 ps hold margin is undone.
+   Detailed routing spreads the branches that global routing balanced, and
+   this step closes the spread without new wires.
+2. In up to eight rounds, every LVT cell on a path within 5 ps of a setup
    miss at SS takes the SLVT cell of the same footprint, unless its pin has
    less than 15 ps of hold slack.
-2. In up to three rounds, the driver of every pin over its slew or
+3. In up to three rounds, the driver of every pin over its slew or
    capacitance limit takes its SLVT flavour. Register clock pins are judged
    at TT against 60 ps (``CLOCK_SLEW_LIMIT_PS``) less a guard of 0.5 ps,
    because the sign-off applies that limit at TT. SRAM clock pins are left
@@ -1966,15 +1974,12 @@ the block again with the same rules.
 Status
 ^^^^^^
 
-Release 1.0, built from a clean clone with the spill queue, the register
-moves and the slew ECO, passes setup at SS
-(+8.2 ps), the data slew and load limits, DRC, LVS, IR drop, the register
-match and the bench on the RTL and both netlists. It misses hold on scan
-paths (-2.0 ps at FF on 6 endpoints, -0.7 ps at TT on 1), the clock slew at
-TT (68.3 ps on 4 register clock pins of the detector), the scan flush of
-chain 2 and the clock skew (135.4 ps on ``clk`` over registers and SRAMs,
-61.2 ps over the registers alone). With global routing that assigns layers
-by resistance, the same tree routed to the run "resistance-aware, ECO",
-whose whole sign-off run passes. On it the skew of ``clk`` is 51.4 ps and
-the drop on VDD 1.70%, over the skew target and the block's 1.5% share. Each
-open item stands with its figure in ``signoff/pending``.
+Release 1.1, built by ``make signoff`` from a clean clone, passes the whole
+sign-off run with setup +30.8 ps at SS and hold +3.5 ps at FF, and every own
+check. The skew trim takes ``clk`` from 51.4 ps to 33.5 ps over registers and
+SRAMs with 735 clock cells in SLVT. Release 1.0, built before the
+resistance-aware global routing and the trim, missed hold on scan paths
+(-2.0 ps at FF), the clock slew at TT (68.3 ps), the scan flush of chain 2
+and the clock skew (135.4 ps). The static drop on VDD, 1.71% on release 1.1,
+is over the block's 1.5% share of the 3% limit, and it stands with the other
+open items in ``signoff/pending``.
