@@ -9,16 +9,30 @@ corner-turn on a 32-bit input stream, sends its trials to the second-stage
 dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
 slave of its own.
 
-The layout of the run "resistance-aware, ECO" is signed off (SIGNOFF PASS),
-and release 1.0 is not signed off. Release 1.0
-is the build of the table of runs
-named "release 1.0", and the figures under Figures and Open items are its
-own. The views of "resistance-aware, ECO" were built by ``make views`` from
-its final database. The figures of the views, the pins, the timing models and
-the scan chains are taken from those views and that database, and each names
-the run. The views were read back into a parent by ``make view_check``
-(section Read-back check), which fails on the late clock-to-output delay of
-some scan outputs in the timing models.
+Integration takes release 1.1, which is signed off. It was built by
+``make signoff`` in a clean clone, from synthesis to GDS and the views, with
+the flow of commit 0c6ca15, whose ECO stage gives 735 clock cells the SLVT
+flavour after routing to trim the clock skew. The clone was fast-forwarded
+from commit 32b32c1 to 0c6ca15 during the build, and ``make signoff`` was
+started again at the ECO stage, as runs/release-1.1.rst records. The whole
+sign-off run of release 1.1 ended::
+
+    SIGNOFF PASS corydalis_ftb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every check of ``make final_checks`` on its final database passed
+(``four_state``, ``fill_latency``, ``regfile_read``, ``scan_flush``,
+``clock_tree``, ``check_floorplan`` and ``count_slvt``). The figures of the
+views, the pins, the timing models, the scan chains and the tables under
+Figures and Open items are taken from release 1.1, and each names it. Its
+views were read back into a parent by ``make view_check`` (section Read-back
+check), which fails on the late clock-to-output delay of some scan outputs in
+the timing models.
+
+Release 1.0, the earlier clean build (runs/release-1.0.rst), is not signed
+off. Its sign-off run ended ``SIGNOFF FAIL`` on hold at FF and TT on scan
+paths and on the clock slew at TT, and its own checks failed on the scan
+flush of chain 2 and a ``clk`` skew of 135.4 ps. Release 1.1 has none of
+these misses.
 
 Placement of the instances
 --------------------------
@@ -50,8 +64,8 @@ Pins
 
 Every signal pin is a 24 nm wide, 84 nm deep rectangle on the edge of the
 outline. The LEF view gives the exact position of each. The spans below are
-those of "resistance-aware, ECO", because the pins are placed again after the
-first global placement of every run.
+read from the LEF view of release 1.1, because the pins are placed again after
+the first global placement of every run.
 
 =========  ===========================================  =====  =====  ======================
 Edge       Ports                                        Count  Layer  Span
@@ -75,7 +89,7 @@ M9. The LEF view obstructs M1 to M8 over the whole outline, except the
 keep-out corner on M1 to M4, so chip wiring must go around the instance or
 cross it on M9 between the supply straps, where the chip grid leaves room.
 
-In the views of "resistance-aware, ECO" the input pin capacitance at SS is
+In the timing models of release 1.1 the input pin capacitance at SS is
 at most 2.3 fF, except ``s_axis_tvalid`` (18.8 fF), ``clk`` (17.3 fF),
 ``s_axis_tdata[10]`` (8.6 fF), ``hclk`` (5.5 fF) and ``m_axis_tready``
 (4.3 fF). The outputs show at most 1.7 fF, except ``scan_out[1]`` and
@@ -139,16 +153,16 @@ is an estimate as well.
 =========================  ==========================  ==================================
 Item                       Figure                      Run
 =========================  ==========================  ==================================
-Static IR drop, block      1.69% on VDD (11.8 mV),     release 1.0, sign-off ir
-                           0.96% on VSS; VDD is over
-                           the 1.5% share
-Power on the workload      89.3 mW per instance,       release 1.0, sign-off power,
+Static IR drop, block      1.71% on VDD (11.9 mV),     release 1.1, sign-off ir
+                           1.01% on VSS (7.1 mV); VDD
+                           is over the 1.5% share
+Power on the workload      88.2 mW per instance,       release 1.1, sign-off power,
                            62.3 mW of it in the SRAMs  activity of the sustained bench
                                                        run
 =========================  ==========================  ==================================
 
-The worst VDD drop lies at a clock buffer of an SRAM feed in the buffer-bank
-row (``clkbuf_macro_3_2``).
+In release 1.1 the worst VDD drop lies at a clock buffer of an SRAM feed in
+the buffer-bank row (``clkbuf_macro_3_2``).
 
 Clocks
 ------
@@ -256,14 +270,14 @@ Scan and test mode
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 0 to 6 are on ``clk`` and chain 7 is on ``hclk``, so no chain crosses a clock
 domain. The chains are stitched after placement, so they exist only in the
-netlists of the views, where every stage of a chain inverts. In
-"resistance-aware, ECO" chains 0 to 6 hold 1,207 or 1,208 registers each and
-chain 7 holds 566, 9,018 in all, as the chain walk of ``make scan_flush``
-counts them in its final database. In ``shift`` both ``scan_en`` and
-``test_mode`` are 1 and
-both clocks run at 100 MHz. ``test_mode`` holds every clock gate open, since
-the test enable of each gate is ``test_mode | scan_en``. In functional
-operation both must be 0.
+netlists of the views, where every stage of a chain inverts. In release 1.1
+chains 0 to 6 hold 1,207 or 1,208 registers each and chain 7 holds 566,
+9,018 in all, as the chain walk of ``make scan_flush`` counts them in its
+final database, and a pattern shifted through each of the eight chains
+comes out after that many cycles. In ``shift`` both ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` holds
+every clock gate open, since the test enable of each gate is
+``test_mode | scan_en``. In functional operation both must be 0.
 
 AHB programming sequence
 ------------------------
@@ -370,13 +384,13 @@ maximum clock tree paths can end at an SRAM and rest on the typical-only
 fakeram views. Those two figures are therefore estimates at every corner, as
 is every other figure of these notes that includes an SRAM.
 
-Figures from the models of "resistance-aware, ECO", in ps, counted from the
-clock pin of the block, at 1.44 fF on the outputs:
+Figures from the models of release 1.1, in ps, counted from the clock pin of
+the block, at 1.44 fF on the outputs:
 
 =================================================  ===============  ===============  ===============
 Figure                                             SS               TT               FF
 =================================================  ===============  ===============  ===============
-``clk`` clock tree path, minimum to maximum        320 to 415       240 to 300       194 to 240
+``clk`` clock tree path, minimum to maximum        320 to 401       240 to 292       194 to 236
 (estimate)
 ``hclk`` clock tree path, minimum to maximum       159 to 219       116 to 152       91 to 117
 Stream outputs, clock to output                    443 to 542       329 to 396       262 to 313
@@ -385,9 +399,9 @@ AHB outputs, clock to output                       283 to 323       206 to 233  
 AHB inputs, worst setup and worst hold             524 and 119      377 and 88       303 and 75
 =================================================  ===============  ===============  ===============
 
-On the SS model of the same run the clock-to-output delay of
+On the SS model of release 1.1 the clock-to-output delay of
 ``m_axis_tvalid`` at 1.44 fF is 534.2 ps, against 534.8 ps for the same path
-timed in the block without derates and 561.5 ps with them.
+timed in its final database without derates and 561.5 ps with them.
 
 The hold requirements are large because the inputs reach their registers
 quickly while the clock reaches them through the tree. Each is below the
@@ -415,10 +429,12 @@ load of every port. They serve to time the block alone in its context, with
 the final netlist and the SPEF views. At the chip level the timing models take
 their place.
 
-Read by ``make view_check`` on the final database of "resistance-aware, ECO"
-with the SPEF view of each corner, ``corydalis_ftb_func.sdc`` gives a worst
-setup slack of +19.8 ps at SS and a worst hold slack of +1.3 ps at FF
-(+4.8 ps at TT), the same as the recorded sign-off of that run.
+Read by ``make view_check`` on the final database of release 1.1 with the
+SPEF view of each corner, ``corydalis_ftb_func.sdc`` gives a worst setup
+slack of +30.8 ps at SS and a worst hold slack of +3.5 ps at FF, the same as
+the sign-off of release 1.1. At TT it gives a worst hold slack of +8.0 ps,
+against +7.4 ps in the sign-off, at the same register
+(``u_front/u_input/_943_``, fed by ``s_axis_tdata[31]``).
 
 Read-back check
 ~~~~~~~~~~~~~~~
@@ -471,8 +487,8 @@ edge. This stands for a chip clock balanced against the block. The clock
 ports lose their driving cell, and the 5% derates apply to the model as to
 any other cell. Setup is judged at SS and hold at FF.
 
-The check was run on the views of "resistance-aware, ECO" and its final
-database, and failed. Every setup and hold requirement of the models matches
+The check was run on the views of release 1.1 and its final database, and
+failed. Every setup and hold requirement of the models matches
 flat timing to within 0.1 ps at every corner, and the late clock-to-output
 delay of every stream and AHB output lies within the 5 ps. The late
 clock-to-output delay of the scan outputs named below is too early in the
@@ -490,8 +506,8 @@ Outputs beyond 5 ps                       ``scan_out[3]`` to   ``scan_out[3]`` t
                                                                                     ``scan_out[7]``
 Early clock to output, model later by     18.6 ps              12.6 ps              9.2 ps
 up to (``m_axis_tvalid``)
-``clk`` chip clock, against the mean      348.6 against        260.8 against        211.2 against
-register arrival                          350.3 ps             262.7 ps             211.8 ps
+``clk`` chip clock, against the mean      340.0 against        256.7 against        209.4 against
+register arrival                          347.1 ps             260.9 ps             210.8 ps
 ``hclk`` chip clock, against the mean     173.8 against        128.3 against        102.3 against
 register arrival                          173.5 ps             129.1 ps             103.7 ps
 ========================================  ===================  ===================  ===================
@@ -499,8 +515,8 @@ register arrival                          173.5 ps             129.1 ps         
 ===========================================  =============================  =============================
 Ports of the parent                          Worst setup slack at SS        Worst hold slack at FF
 ===========================================  =============================  =============================
-``clk`` inputs (stream, ``scan_in[6:0]``)    +136.5 ps (``m_axis_tready``)  +29.7 ps (``s_axis_tdata[14]``)
-``clk`` outputs (stream, ``scan_out[6:0]``)  +144.1 ps (``scan_out[2]``)    +39.6 ps (``m_axis_tdata[44]``)
+``clk`` inputs (stream, ``scan_in[6:0]``)    +145.0 ps (``m_axis_tready``)  +28.6 ps (``s_axis_tdata[31]``)
+``clk`` outputs (stream, ``scan_out[6:0]``)  +138.4 ps (``scan_out[0]``)    +41.5 ps (``m_axis_tdata[44]``)
 ``hclk`` inputs (AHB, ``hresetn``,           +1,380.5 ps (``haddr[3]``)     +20.1 ps (``hwdata[3]``)
 ``scan_in[7]``)
 ``hclk`` outputs (AHB, ``scan_out[7]``)      +1,652.7 ps (``scan_out[7]``)  +53.3 ps (``hresp``)
@@ -509,23 +525,29 @@ Ports of the parent                          Worst setup slack at SS        Wors
 The outputs that miss are driven through long wires, which the model carries
 as output pin capacitance at the driver (section Pins). The delay of the
 wire into the external load is then lost, so the error grows with the load.
-On ``scan_out[6]`` at SS the flat path has 61.7 ps of wire after its output
-buffer at 10 fF. The scan outputs only carry data in ``shift``, at 10 ns,
-but a parent that times them through the models must add at least 22.3 ps
-to their late clock-to-output delay at 10 fF, and more at larger loads, or
-time them with the netlist and SPEF views. This miss is open and stands in
+On ``scan_out[6]`` at SS the flat path of release 1.1 has 61.7 ps of wire
+after its output buffer at 10 fF. The scan outputs only carry data in
+``shift``, at 10 ns, but a parent that times them through the models must
+add at least 22.3 ps to their late clock-to-output delay at 10 fF, and more
+at larger loads, or time them with the netlist and SPEF views. This miss is open and stands in
 ``signoff/pending``.
 
 Because the models hold no early clock-to-output table, a parent takes the
 late delay for the early one, and output hold through the models is
 optimistic by up to the figure in the table (9.2 ps at FF). The worst output
-hold slack of the parent at FF, +39.6 ps, is larger than that. The middle of
-the clock tree paths lies within 2 ps of the mean register arrival at every
-corner, so a chip clock balanced to it launches and captures the port data
-within 2 ps of where the block's port budgets place them.
+hold slack of the parent at FF, +41.5 ps, is larger than that.
 
-The check was also run once on a copy of the views in which the LEF lacks
-the pin ``hsel`` and the SS model lacks the setup arc of ``s_axis_tvalid``.
+The middle of the ``hclk`` clock tree paths lies within 1.4 ps of the mean
+register arrival at every corner. For ``clk`` it lies 7.1 ps before the mean
+arrival at SS, 4.2 ps at TT and 1.4 ps at FF. The skew trim of the ECO stage
+shortens the latest branches, which set the maximum path, and moves the mean
+arrival much less. A chip clock balanced to the middle therefore launches
+and captures the ``clk`` port data up to 7.1 ps earlier than the block's
+port budgets place them. The parent slacks above include this offset.
+
+The check was also run once on a copy of the earlier views of
+"resistance-aware, ECO" in which the LEF lacks the pin ``hsel`` and the SS
+model lacks the setup arc of ``s_axis_tvalid``.
 Besides the scan outputs above, it reported::
 
     FAIL view_check abstract: 209 signal pins for the 210 ports of corydalis_ftb.v, missing {hsel}, extra {}
@@ -548,43 +570,48 @@ Figure                       Value                             Run
 ===========================  ================================  ==================================
 SRAM area                    14,348 um² (8 of 16.72 by 84 um,  abstract model, estimate
                              2 of 33.25 by 46.8 um)
-Standard-cell area           9,786 um² routed                  release 1.0, sign-off placement
-Cells                        72,972 placed, with the 10 SRAMs  release 1.0, sign-off placement
+Standard-cell area           9,614 um² routed                  release 1.1, sign-off placement
+Cells                        70,921 placed, with the 10 SRAMs  release 1.1, sign-off placement
                              besides
-Setup slack at SS            +8.2 ps                           release 1.0, sign-off slack
-Hold slack at FF             -2.0 ps on 6 scan-path endpoints  release 1.0, sign-off slack
-Static IR drop               1.69% on VDD, 0.96% on VSS        release 1.0, sign-off ir
-Power on the workload        89.3 mW, 62.3 mW in the SRAMs     release 1.0, sign-off power
-Sustained output             1,280 words per 8,192 cycles      release 1.0, bench ``+test=workload``
+Setup slack at SS            +30.8 ps                          release 1.1, sign-off slack
+Hold slack at FF             +3.5 ps (+7.4 ps at TT)           release 1.1, sign-off slack
+Clock slew at TT             30.8 ps against 60 ps             release 1.1, sign-off clocks
+``clk`` skew at SS           33.5 ps over registers and SRAMs  release 1.1, ``make clock_tree``
+                             against 35 ps
+SLVT share                   1.33% of cells against 25%        release 1.1, ``make count_slvt``
+Static IR drop               1.71% on VDD, 1.01% on VSS        release 1.1, sign-off ir
+Power on the workload        88.2 mW, 62.3 mW in the SRAMs     release 1.1, sign-off power
+Sustained output             1,280 words per 8,192 cycles,     release 1.1, sign-off bench
+                             no tree conflict stall            (``+test=workload``)
 ===========================  ================================  ==================================
 
 Open items
 ----------
 
-The items below stand in ``signoff/pending`` with the figures of release
-1.0 (runs/release-1.0.rst).
+The items below stand in ``signoff/pending``. Their figures are those of
+release 1.1.
 
 ============================  ==============================================  =============================
 Item                          Figure                                          Effect on integration
 ============================  ==============================================  =============================
-Hold at FF and TT             -2.0 ps at FF on 6 scan-path endpoints, 5 of    scan shift; the functional
-                              them from the ``scan_in`` ports, and -0.7 ps    paths meet hold
-                              at TT on 1
-Scan flush                    chain 2 shifts one cycle short, the other       chain 2 cannot be relied on
-                              seven pass                                      in scan test until fixed
-Static IR drop share          1.69% on VDD against the block's 1.5% share     leaves 1.31% on VDD for the
-                              (0.96% on VSS), within the locked 3%            chip grid until fixed
-Clock slew at TT              68.3 ps against 60 ps on 4 of 9,018 register    inside the block
-                              clock pins of the detector
-Clock skew                    135.4 ps on ``clk`` over registers and SRAMs    widens the spread between
-                              (61.2 ps over registers alone) and 24.2 ps on   the minimum and maximum
-                              ``hclk`` at SS, against 35 ps                   clock tree paths
 Register-file read ports      3 built against the 4 that the requirements     none
                               name
+Static IR drop share          1.71% on VDD against the block's 1.5% share     leaves 1.29% on VDD for the
+                              (1.01% on VSS), within the locked 3%            chip grid until fixed
+Scan outputs in the timing    late clock-to-output of ``scan_out[1]`` and     a parent that times the scan
+models                        ``scan_out[3]`` to ``scan_out[7]`` up to        outputs through the models
+                              22.3 ps (FF, ``scan_out[6]``) earlier than      adds 22.3 ps at 10 fF, or
+                              flat timing, against 5 ps                       uses the netlist and SPEF
+                              (``make view_check``)                           views
 ============================  ==============================================  =============================
 
-The views of release 1.0 were built by ``make views`` but were not read back
-into a parent. The views of "resistance-aware, ECO" were read back by
-``make view_check``, which fails on the late clock-to-output delay of the
-scan outputs in the timing models (section Read-back check). That miss is
-not in ``signoff/pending``.
+The clock skew of ``clk`` (51.4 ps on "resistance-aware, ECO", 135.4 ps on
+release 1.0) is closed and no longer stands in ``signoff/pending``. On
+release 1.1 ``make clock_tree`` reported::
+
+    PASS clock_tree clk skew 33.5 ps over 8462 registers and SRAMs at SS, limit 35.0 ps
+    PASS clock_tree hclk skew 24.3 ps over 566 registers at SS, limit 35.0 ps
+
+The ``clk`` registers arrive from 388.9 to 411.7 ps and the SRAMs from 378.3
+to 407.5 ps at SS. The skew trim that closes it also moves the ``clk`` chip
+clock against the mean register arrival (section Read-back check).
