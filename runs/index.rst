@@ -61,6 +61,7 @@ release 1.1, tree          4_1_cts      +20.0     0         +0.1       not run  
 release 1.1, global        5_1_grt      +20.4     0         +10.0      0         n/a     9,773            release-1.1.rst
 release 1.1, routed        5_3_fill     +19.8     0         n/a        0         0       9,773            release-1.1.rst
 release 1.1, ECO           6_final      +30.8     0         +3.5       0         0       9,773            release-1.1.rst
+release 1.1, clean clone   6_final      +30.8     0         +3.5       0         0       9,773            release-1.1.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from

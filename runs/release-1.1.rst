@@ -19,6 +19,14 @@ the ECO stage stopped on the new setting it lacked::
 stage, the GDS, the views, the whole sign-off run with ``--record`` and the
 own checks. No file was edited by hand.
 
+A second build, with no step by hand, confirmed the release. ``make
+signoff`` ran once in a new clean clone of commit 76e26e6 with a new, empty
+build folder, and ended with the same verdict and every own check passing.
+Its final DEF equals that of the first build line for line (the GDS differs
+only in its time stamp), and the figures that its ``--record`` run wrote equal
+those in signoff.csv. Commit 76e26e6 carries the same flow as 0c6ca15 with
+comments reworded, and the rewritten views and check scripts.
+
 Build
 -----
 

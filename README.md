@@ -30,7 +30,9 @@ The clone was made at commit 32b32c1 and fast-forwarded to 0c6ca15 during
 detailed routing. The newer commit adds the clock skew trim of the ECO stage
 and changes no input of an earlier stage. After the first `make` stopped at
 the ECO stage for the new setting, `make signoff` was run again in the same
-checkout. The release record gives the details.
+checkout. A second `make signoff` in a new clean clone of commit 76e26e6,
+with no step by hand, gave the same verdict, the same figures and the same
+final DEF. The release record gives the details.
 
 Three targets of the project stand open in `signoff/pending`:
 
