@@ -55,6 +55,8 @@ export PIN_LAYER_V      = M5
 
 # power grid
 export SUPPLY_PIN_LAYER = M9
+# half the core strap pitch, so that a channel rail is fed as well as a row outside the channels
+export CHANNEL_STRAP_REACH_UM = 2.7
 
 # placement
 export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL

@@ -116,7 +116,7 @@ set pair_pitch [expr {2.0 * $bank_width + $::env(BANK_CHANNEL)}]
 # start the row a track below the core top, because place_macro snaps a macro to the M4 tracks of its pins
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set bank_y [expr {floor(($core_top - $bank_height) / $m4_pitch) * $m4_pitch}]
-set row_end [expr {$core_x + [llength $buffer_banks] / 2 * $pair_pitch - $::env(BANK_CHANNEL)}]
+set row_end [expr {$core_x + [llength $buffer_banks] / 2 * $pair_pitch}]
 if {$row_end > $keepout_x} {
   utl::error FLW 4 [format "buffer banks end at %.3f um, past the keep-out at %.3f um" $row_end $keepout_x]
 }
