@@ -12,6 +12,8 @@ proc report_stage {stage} {
   report_design_area >> $file
   report_unit_paths $stage
   report_unit_boxes $stage
+  set furthest [tcl::mathfunc::max 0 {*}[lmap {bterm driver distance} [output_drivers] {set distance}]]
+  puts [format "timing: %s output drivers within %.2f um of their pins" $stage $furthest]
 
   foreach corner {slow fast} {
     puts [format "timing: %s %s setup wns %.1f tns %.1f, hold wns %.1f ps" $stage $corner \
@@ -80,4 +82,30 @@ proc report_unit_boxes {stage} {
       [lindex $x $low] [lindex $y $low] [lindex $x $high] [lindex $y $high]]
   }
   close $file
+}
+
+# each output port with its driving cell and the gap between them in um
+proc output_drivers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      utl::error FLW 6 "output [$bterm getName] has no driving cell"
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set box [$driver getBBox]
+    set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    lappend drivers $bterm $driver [expr {$gap / double($dbu)}]
+  }
+  return $drivers
 }
