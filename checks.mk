@@ -28,8 +28,12 @@ scan_flush:
 	@scripts/scan_flush.sh $(SCAN_DB)
 
 # CLOCK_SKEW_LIMIT_PS below 35 ps only shows the check failing
+# each corner has a session of its own, because OpenSTA mixes the arrivals of corners loaded together
 clock_tree:
 	@mkdir -p build/checks/clock_tree
-	@CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(if $(CLOCK_SKEW_LIMIT_PS),CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)) \
-	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > build/checks/clock_tree/clock_tree.log 2>&1; \
-	  scripts/verdict.sh clock_tree build/checks/clock_tree/clock_tree.log $$?
+	@failed=0; for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(if $(CLOCK_SKEW_LIMIT_PS),CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)) \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > build/checks/clock_tree/clock_tree_$$corner.log 2>&1; \
+	  scripts/verdict.sh clock_tree build/checks/clock_tree/clock_tree_$$corner.log $$? || failed=1; \
+	done; exit $$failed

@@ -25,7 +25,7 @@ proc faster_master {master} {
 # clock skew trim
 # routed clock branches still spread wider than the skew budget, so the cells above the latest sinks
 # take the SLVT flavour, which needs no new wiring; a cell is left alone when a sink below it is near
-# the clock's earliest arrival, and a round that costs hold is undone
+# the clock's earliest arrival at any corner
 proc clock_path {pin} {
   set cells {}
   set iterm [sta::sta_to_db_pin $pin]
@@ -53,38 +53,107 @@ proc clock_path {pin} {
   return $cells
 }
 
+# the pin's arrival_max_rise is the latest over all corners, which is always slow, so each corner is
+# read from the corner named in the tag of every late path at the pin
+set skew_corners {slow typical fast}
+proc sink_arrivals {sinks} {
+  sta::find_timing
+  set arrivals [dict create]
+  foreach {pin cells} $sinks {
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set corner [lindex [$path tag] 1]
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $arrivals $corner $pin] || $arrival > [dict get $arrivals $corner $pin]} {
+          dict set arrivals $corner $pin $arrival
+        }
+      }
+      $paths finish
+    }
+  }
+  foreach corner $::skew_corners {
+    if {![dict exists $arrivals $corner] || [dict size [dict get $arrivals $corner]] != [llength $sinks] / 2} {
+      error "eco: clock arrivals missing at $corner"
+    }
+  }
+  return $arrivals
+}
+
+proc skew_by_corner {arrivals} {
+  set skew [dict create]
+  foreach corner $::skew_corners {
+    set values [dict values [dict get $arrivals $corner]]
+    dict set skew $corner [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  return $skew
+}
+
+proc skew_text {skew} {
+  set parts {}
+  dict for {corner value} $skew {
+    lappend parts [format "%.1f ps at %s" $value $corner]
+  }
+  return [join $parts ", "]
+}
+
+proc hold_by_corner {} {
+  return [list fast [worst_slack -min -corner fast] typical [worst_slack -min -corner typical]]
+}
+
 set trimmed 0
 foreach clock {clk hclk} {
   set sinks {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     lappend sinks $pin [clock_path $pin]
   }
+  set arrivals [sink_arrivals $sinks]
+  set skew [skew_by_corner $arrivals]
+  set hold [hold_by_corner]
   for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
-    set arrivals [dict create]
+    set slow [dict get $arrivals slow]
+    puts [format "eco: %s round %d, sinks %.1f to %.1f ps at slow, skew %s" $clock $round \
+      [tcl::mathfunc::min {*}[dict values $slow]] [tcl::mathfunc::max {*}[dict values $slow]] [skew_text $skew]]
+
+    # each corner's window above its earliest sink
     set earliest_below [dict create]
-    foreach {pin cells} $sinks {
-      set arrival [get_property $pin arrival_max_rise]
-      dict set arrivals $pin $arrival
-      foreach inst $cells {
-        if {![dict exists $earliest_below $inst] || $arrival < [dict get $earliest_below $inst]} {
-          dict set earliest_below $inst $arrival
+    foreach corner $::skew_corners {
+      set earliest($corner) [tcl::mathfunc::min {*}[dict values [dict get $arrivals $corner]]]
+      set high($corner) [expr {$earliest($corner) + $::env(CLOCK_SKEW_LIMIT_PS) - $::env(ECO_SKEW_GUARD_PS)}]
+      foreach {pin path} $sinks {
+        set arrival [dict get $arrivals $corner $pin]
+        foreach inst $path {
+          if {![dict exists $earliest_below $corner $inst] || $arrival < [dict get $earliest_below $corner $inst]} {
+            dict set earliest_below $corner $inst $arrival
+          }
         }
       }
     }
-    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set high [expr {$earliest + $::env(CLOCK_SKEW_LIMIT_PS) - $::env(ECO_SKEW_GUARD_PS)}]
-    puts [format "eco: %s round %d, sinks %.1f to %.1f ps at slow" $clock $round $earliest $latest]
 
-    # the deepest cell that may still be made faster above each late sink
+    # the deepest cell that may still be made faster above each sink that is late at any corner
     set cells {}
     foreach {pin path} $sinks {
-      if {[dict get $arrivals $pin] <= $high} {
+      set late 0
+      foreach corner $::skew_corners {
+        if {[dict get $arrivals $corner $pin] > $high($corner)} {
+          set late 1
+        }
+      }
+      if {!$late} {
         continue
       }
       foreach inst $path {
-        if {[faster_master [[$inst getMaster] getName]] eq ""
-            || [dict get $earliest_below $inst] < $earliest + $::env(ECO_SKEW_FLOOR_PS)} {
+        if {[faster_master [[$inst getMaster] getName]] eq ""} {
+          continue
+        }
+        set near_earliest 0
+        foreach corner $::skew_corners {
+          if {[dict get $earliest_below $corner $inst] < $earliest($corner) + $::env(ECO_SKEW_FLOOR_PS)} {
+            set near_earliest 1
+          }
+        }
+        if {$near_earliest} {
           continue
         }
         if {[lsearch -exact $cells $inst] < 0} {
@@ -97,21 +166,44 @@ foreach clock {clk hclk} {
       break
     }
 
-    set hold_before [worst_slack -min -corner fast]
     foreach inst $cells {
       $inst swapMaster [faster_master [[$inst getMaster] getName]]
     }
-    set hold_after [worst_slack -min -corner fast]
-    if {$hold_after < min($hold_before, $::env(HOLD_MARGIN_PS))} {
+    set arrivals_after [sink_arrivals $sinks]
+    set skew_after [skew_by_corner $arrivals_after]
+    set hold_after [hold_by_corner]
+
+    # a round is undone when it widens the skew of a corner beyond the trim's target or takes hold below
+    # the margin; a corner within the target may widen by a fraction of a picosecond, because a swapped
+    # cell loads its driver differently, and undoing that would stop the trim at the other corners
+    set worse {}
+    foreach corner $::skew_corners {
+      set before [dict get $skew $corner]
+      set after [dict get $skew_after $corner]
+      if {$after > $before && $after > $::env(CLOCK_SKEW_LIMIT_PS) - $::env(ECO_SKEW_GUARD_PS)} {
+        lappend worse [format "skew %.2f ps at %s against %.2f" $after $corner $before]
+      }
+    }
+    dict for {corner slack} $hold_after {
+      if {$slack < min([dict get $hold $corner], $::env(HOLD_MARGIN_PS))} {
+        lappend worse [format "hold %.1f ps at %s against %.1f" $slack $corner [dict get $hold $corner]]
+      }
+    }
+    if {[llength $worse] > 0} {
       foreach inst $cells {
         set master [[$inst getMaster] getName]
         $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-2]L]
       }
-      puts [format "eco: %s round %d undone, hold %.1f ps at fast against %.1f" $clock $round $hold_after $hold_before]
+      puts "eco: $clock round $round undone, [join $worse {, }]"
       break
     }
     incr trimmed [llength $cells]
+    set arrivals $arrivals_after
+    set skew $skew_after
+    set hold $hold_after
   }
+  puts [format "eco: %s skew %s after the trim, hold %.1f ps at fast, %.1f ps at typical" $clock [skew_text $skew] \
+    [dict get $hold fast] [dict get $hold typical]]
 }
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock clk] {

@@ -1,5 +1,16 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(SLOW_LIBS) {
+
+# one corner per session, because OpenSTA mixes the arrivals of corners loaded together
+set corner SS
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner $::env(CLOCK_CORNER)
+}
+set corner_libs [dict create SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS]
+if {![dict exists $corner_libs $corner]} {
+  puts "FAIL clock_tree unknown corner '$corner', expected SS, TT or FF"
+  exit 1
+}
+foreach lib $::env([dict get $corner_libs $corner]) {
   read_liberty $lib
 }
 read_db $::env(CLOCK_DB)
@@ -31,16 +42,9 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] && [string is double -strict $::env
     && $::env(CLOCK_SKEW_LIMIT_PS) < $limit} {
   set limit [expr {double($::env(CLOCK_SKEW_LIMIT_PS))}]
 }
+set check_name clock_tree
 set failures 0
-
-proc result {passed text} {
-  if {$passed} {
-    puts "PASS clock_tree $text"
-  } else {
-    puts "FAIL clock_tree $text"
-    incr ::failures
-  }
-}
+source scripts/result.tcl
 
 proc summary {arrivals} {
   set total 0.0
@@ -72,17 +76,17 @@ foreach clock {clk hclk} {
     result 0 "$clock: no register clock pins found"
     continue
   }
-  puts "NOTE clock_tree $clock insertion delay at SS over [llength $flops] registers: [summary $flops]"
+  puts "NOTE clock_tree $clock insertion delay at $corner over [llength $flops] registers: [summary $flops]"
   set judged $flops
   set label "registers"
   if {[llength $macros] > 0} {
-    puts "NOTE clock_tree $clock insertion delay at SS over [llength $macros] SRAMs: [summary $macros]"
+    puts "NOTE clock_tree $clock insertion delay at $corner over [llength $macros] SRAMs: [summary $macros]"
     set judged [concat $flops $macros]
     set label "registers and SRAMs"
   }
   set spread [expr {[tcl::mathfunc::max {*}$judged] - [tcl::mathfunc::min {*}$judged]}]
-  result [expr {$spread <= $limit}] [format "%s skew %.1f ps over %d %s at SS, limit %.1f ps" \
-    $clock $spread [llength $judged] $label $limit]
+  result [expr {$spread <= $limit}] [format "%s skew %.1f ps over %d %s at %s, limit %.1f ps" \
+    $clock $spread [llength $judged] $label $corner $limit]
 }
 
 # path skew from the arrivals above, because the path's own figure adds the uncertainty and the
@@ -111,7 +115,8 @@ foreach delay {max min} {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
   dict for {clock found} $worst {
     lassign $found skew start end
-    puts [format "NOTE clock_tree %s worst %s path skew %.1f ps at SS, from %s to %s" $clock $check $skew $start $end]
+    puts [format "NOTE clock_tree %s worst %s path skew %.1f ps at %s, from %s to %s" $clock $check $skew \
+      $corner $start $end]
   }
 }
 
