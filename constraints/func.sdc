@@ -57,19 +57,22 @@ set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$hclk_reference -max 2000.0 $ahb_outputs
 set_output_delay {*}$hclk_reference -min 0.0 $ahb_outputs
 
-# scan chains 0 to 6 on clk
-set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# scan chains, the last one on hclk and the others on clk
+set scan_last [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set hclk_scan_in [get_ports "scan_in\[$scan_last\]"]
+set hclk_scan_out [get_ports "scan_out\[$scan_last\]"]
+set clk_scan_in [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] $hclk_scan_in]
+set clk_scan_out [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] $hclk_scan_out]
+
 set_input_delay {*}$clk_reference -max [expr {0.5 * $clk_period}] $clk_scan_in
 set_input_delay {*}$clk_reference -min 0.0 $clk_scan_in
 set_output_delay {*}$clk_reference -max [expr {0.5 * $clk_period}] $clk_scan_out
 set_output_delay {*}$clk_reference -min 0.0 $clk_scan_out
 
-# scan chain 7 on hclk
-set_input_delay {*}$hclk_reference -max [expr {0.5 * $hclk_period}] [get_ports {scan_in[7]}]
-set_input_delay {*}$hclk_reference -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$hclk_reference -max [expr {0.5 * $hclk_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$hclk_reference -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$hclk_reference -max [expr {0.5 * $hclk_period}] $hclk_scan_in
+set_input_delay {*}$hclk_reference -min 0.0 $hclk_scan_in
+set_output_delay {*}$hclk_reference -max [expr {0.5 * $hclk_period}] $hclk_scan_out
+set_output_delay {*}$hclk_reference -min 0.0 $hclk_scan_out
 
 # test controls reach both domains
 set test_controls [get_ports {scan_en test_mode}]

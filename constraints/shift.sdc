@@ -32,17 +32,24 @@ set clk_reference [at_mean_arrival clk]
 set hclk_reference [at_mean_arrival hclk]
 set half_period [expr {0.5 * $shift_period}]
 
-# compute side ports and chains 0 to 6
-set clk_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# scan chains, the last one on hclk and the others on clk
+set scan_last [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set hclk_scan_in [get_ports "scan_in\[$scan_last\]"]
+set hclk_scan_out [get_ports "scan_out\[$scan_last\]"]
+set clk_scan_in [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] $hclk_scan_in]
+set clk_scan_out [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] $hclk_scan_out]
+
+# compute side ports and their chains
+set clk_inputs [concat [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] $clk_scan_in]
+set clk_outputs [concat [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}] $clk_scan_out]
 set_input_delay {*}$clk_reference -max $half_period $clk_inputs
 set_input_delay {*}$clk_reference -min 0.0 $clk_inputs
 set_output_delay {*}$clk_reference -max $half_period $clk_outputs
 set_output_delay {*}$clk_reference -min 0.0 $clk_outputs
 
-# fabric side ports and chain 7
-set hclk_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[7]}]
-set hclk_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[7]}]
+# fabric side ports and their chain
+set hclk_inputs [concat [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}] $hclk_scan_in]
+set hclk_outputs [concat [get_ports {hrdata[*] hreadyout hresp}] $hclk_scan_out]
 set_input_delay {*}$hclk_reference -max $half_period $hclk_inputs
 set_input_delay {*}$hclk_reference -min 0.0 $hclk_inputs
 set_output_delay {*}$hclk_reference -max $half_period $hclk_outputs

@@ -36,7 +36,12 @@ proc leaf_changes {chain} {
 # take each chain leaf by leaf, in the order in which its leaves first appear, because neighbours on
 # different leaves need hold buffers on their shift paths
 set block [ord::get_db_block]
-for {set index 0} {$index < 8} {incr index} {
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {$chain_count == 0} {
+  utl::error FLW 13 "no scan_in port to start a chain from"
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
   # walk the chain from its input port
   set first_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set chain {}

@@ -51,9 +51,15 @@ proc order_chains {entries count band} {
   return $chains
 }
 
+# one chain a scan_in port, the last one on hclk
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {$chain_count < 2} {
+  utl::error FLW 14 "$chain_count scan_in ports, against one chain for each clock at least"
+}
 set band [expr {10 * $dbu}]
-set chains [concat [order_chains [dict get $registers clk] 7 $band] [order_chains [dict get $registers hclk] 1 $band]]
-set domains {clk clk clk clk clk clk clk hclk}
+set chains [concat [order_chains [dict get $registers clk] [expr {$chain_count - 1}] $band] \
+  [order_chains [dict get $registers hclk] 1 $band]]
+set domains [concat [lrepeat [expr {$chain_count - 1}] clk] hclk]
 
 # stitch
 set chain_index 0

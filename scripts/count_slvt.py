@@ -6,6 +6,10 @@ from collections import Counter
 SLVT_LIMIT_PCT = 25.0
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# the clock tree's buffers sit at the top but are named after hierarchical nets with escaped slashes
+# (clkbuf_leaf_0_u_front\/u_weights\/stage_clk), so only a slash without a backslash starts a level
+LEVEL = re.compile(r"(?:\\.|[^/\\])+")
+ESCAPE = re.compile(r"\\(.)")
 
 
 def netlist_cells(path, top):
@@ -63,7 +67,7 @@ def main():
         flavour = CELL_SUFFIX.search(master)
         if not flavour or PHYSICAL.match(master):
             continue
-        path = name.split("/")[:-1]
+        path = [ESCAPE.sub(r"\1", level) for level in LEVEL.findall(name)][:-1]
         unit = "/".join(path[:args.depth]) if path else "top"
         totals[unit] += 1
         if flavour.group(1) == "SL":

@@ -8,16 +8,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set period [get_property [get_clocks clk] period]
+set check_name regfile_read
 set failures 0
-
-proc result {passed text} {
-  if {$passed} {
-    puts "PASS regfile_read $text"
-  } else {
-    puts "FAIL regfile_read $text"
-    incr ::failures
-  }
-}
+source scripts/result.tcl
 
 # operand registers, through the tree's buffers once it is built
 set operand_cells {}

@@ -54,11 +54,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# one chain for each scan_in bit
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {$chain_count == 0} {
+  puts "FAIL scan_flush ports: no scan_in port"
+  exit 1
+}
+
 # walk each chain
 set arguments {}
 set total 0
 set broken 0
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set inverters 0
@@ -100,9 +107,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 if {$broken == 0 && $total == $scan_flops} {
-  puts "PASS scan_flush stitching: all $scan_flops scan flops on the eight chains"
+  puts "PASS scan_flush stitching: all $scan_flops scan flops on the $chain_count chains"
 } elseif {$broken == 0} {
-  puts "FAIL scan_flush stitching: $total of $scan_flops scan flops on the eight chains"
+  puts "FAIL scan_flush stitching: $total of $scan_flops scan flops on the $chain_count chains"
   incr broken
 }
 

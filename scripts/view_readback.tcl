@@ -4,20 +4,13 @@ set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(VIEW_CHECK_DIR)
 lassign [split $::env(VIEW_STEP) _] step corner
 set corner_libs [dict create ss $::env(SLOW_LIBS) tt $::env(TYPICAL_LIBS) ff $::env(FAST_LIBS)]
+set check_name view_check
 set failures 0
+source scripts/result.tcl
 
 # model and flat figures of one port may differ by this much
 set tolerance 5.0
 set output_load 10.0
-
-proc result {passed text} {
-  if {$passed} {
-    puts "PASS view_check $text"
-  } else {
-    puts "FAIL view_check $text"
-    incr ::failures
-  }
-}
 
 # port declarations of the netlist view, and each bit with its direction
 proc netlist_ports {file} {
@@ -44,8 +37,10 @@ proc netlist_ports {file} {
   return [list $declarations $bits]
 }
 
+# the last scan chain is on hclk
 proc port_clock {port} {
-  if {[string match h* $port] || $port in {scan_in[7] scan_out[7]}} {
+  set scan_last [expr {[llength [dict keys $::ports {scan_in\[*\]}]] - 1}]
+  if {[string match h* $port] || $port in [list "scan_in\[$scan_last\]" "scan_out\[$scan_last\]"]} {
     return hclk
   }
   return clk
