@@ -1,11 +1,18 @@
-# the tree builder puts each buffer among its registers, and legalizing in the crowded bank channels
-# pushed leaf buffers up to 70 um away from them, so the clock cells are seated first on the nearest
-# free sites and held there while the other cells make room
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
 proc clock_drivers {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+    foreach net [output_nets $inst] {
+      if {[$net getSigType] eq "CLOCK"} {
         lappend cells $inst
         break
       }
@@ -14,9 +21,14 @@ proc clock_drivers {} {
   return $cells
 }
 
-proc seat_cells {cells} {
+# the tree builder puts each buffer among its registers, and legalizing in the crowded bank channels
+# pushed leaf buffers up to 70 um away from them, so the clock cells are seated first on the nearest
+# free sites and held there while the other cells make room
+proc legalize_around_clock {} {
   set block [ord::get_db_block]
   set reach [expr {round($::env(CLOCK_SEAT_REACH_UM) * [$block getDbUnitsPerMicron])}]
+
+  # rows, fixed cells and blockages
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -34,6 +46,8 @@ proc seat_cells {cells} {
     lappend blocked [$blockage getBBox]
   }
 
+  # nearest row, then the first free site along it
+  set cells [clock_drivers]
   set seated {}
   foreach inst $cells {
     lassign [$inst getLocation] x y
@@ -84,31 +98,28 @@ proc seat_cells {cells} {
     dict lappend taken $row_y [list $seat [expr {$seat + $width}]]
     lappend seated $inst
   }
-  return $seated
+  puts "clock: [llength $seated] of [llength $cells] clock cells seated before legalizing"
+
+  detailed_placement
+  foreach inst $seated {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc buffer_driven {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
 }
 
 # the tree builder moves leaf buffers off the macros, up to 70 um from their registers and often into
-# another bank channel, so each leaf buffer and the dummy loads beside it go back to the middle of
-# its registers before legalizing
-# the tree builder's dummy loads are buffers and inverters with a floating output
-proc dummy_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
-
+# another bank channel, so each leaf buffer goes back to the middle of its registers before legalizing.
+# Its dummy loads (buffers and inverters with a floating output) go with it
 proc center_leaf_buffers {} {
-  set reach [expr {$::env(CLOCK_LEAF_REACH_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set block [ord::get_db_block]
+  set reach [expr {$::env(CLOCK_LEAF_REACH_UM) * [$block getDbUnitsPerMicron]}]
   set moved 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![buffer_driven $net]} {
       continue
     }
     set xs {}
@@ -125,7 +136,7 @@ proc center_leaf_buffers {} {
         lassign [$inst getLocation] x y
         lappend xs $x
         lappend ys $y
-      } elseif {[dummy_load $inst]} {
+      } elseif {[llength [output_nets $inst]] == 0} {
         lappend dummies $inst
       } else {
         set leaf 0
@@ -134,10 +145,11 @@ proc center_leaf_buffers {} {
     if {!$leaf || [llength $xs] == 0} {
       continue
     }
+
     set middle [expr {[llength $xs] / 2}]
     set x [lindex [lsort -integer $xs] $middle]
     set y [lindex [lsort -integer $ys] $middle]
-    set buffer [$driver getInst]
+    set buffer [[$net getFirstOutput] getInst]
     lassign [$buffer getLocation] from_x from_y
     if {abs($x - $from_x) + abs($y - $from_y) < $reach} {
       continue
@@ -149,83 +161,6 @@ proc center_leaf_buffers {} {
     incr moved
   }
   puts "clock: $moved leaf buffers moved to the middle of their registers"
-}
-
-# the tree builder clusters registers by load, so a leaf can reach registers 40 to 70 um away, whose
-# wire then breaks the clock slew limit and detours at global routing; such a register moves to the
-# leaf nearest to it below the same gate
-proc buffer_driven {net} {
-  set driver [$net getFirstOutput]
-  return [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
-}
-
-proc gate_net {net} {
-  while {[buffer_driven $net]} {
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  }
-  return [$net getName]
-}
-
-proc rehang_far_registers {} {
-  if {$::env(CLOCK_SINK_REACH_UM) <= 0} {
-    return
-  }
-  set block [ord::get_db_block]
-  set reach [expr {$::env(CLOCK_SINK_REACH_UM) * [$block getDbUnitsPerMicron]}]
-  set groups [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [buffer_driven $net]} {
-      dict lappend groups [gate_net $net] $net
-    }
-  }
-
-  set moved 0
-  dict for {gate leaves} $groups {
-    if {[llength $leaves] < 2} {
-      continue
-    }
-    set registers {}
-    foreach net $leaves {
-      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-          lappend registers $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        }
-      }
-    }
-    foreach {iterm distance} $registers {
-      lassign [[$iterm getInst] getLocation] x y
-      set nearest ""
-      foreach net $leaves {
-        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-        set candidate [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$candidate < $distance} {
-          set nearest $net
-          set distance $candidate
-        }
-      }
-      if {$nearest ne ""} {
-        $iterm disconnect
-        $iterm connect $nearest
-        incr moved
-      }
-    }
-  }
-  puts "clock: $moved registers moved to a nearer leaf below the same gate"
-}
-
-proc legalize_around_clock {} {
-  set cells [clock_drivers]
-  set seated [seat_cells $cells]
-  puts "clock: [llength $seated] of [llength $cells] clock cells seated before legalizing"
-  detailed_placement
-  foreach inst $seated {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # a leaf of the register tree is a net that a tree buffer drives and a flop reads
@@ -243,11 +178,7 @@ proc leaf_nets {clock_net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master] || [string match CKINV* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
+        lappend pending {*}[output_nets $inst]
       } elseif {[string match SDF* $master]} {
         set is_leaf 1
       }
@@ -259,10 +190,15 @@ proc leaf_nets {clock_net} {
   return $leaves
 }
 
-# the tree builder balances gated branches against free ones coarsely, and its leaves spread over
-# 60 ps at slow, so delay buffers are added top-down toward a common target: a branch whose registers
-# are all early by whole steps takes them ahead of its own buffer or gate, and the rest is rounded at
-# the leaf
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc branch_output {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
@@ -288,16 +224,23 @@ proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# latest register arrival below each load pin of the tree
+# latest register arrival below each load pin of the tree (latest), every register arrival
+# (arrivals) and the latest of all (worst)
 proc latest_below {net} {
-  global latest arrivals
+  set latest [dict create]
+  set arrivals {}
   set worst ""
   foreach {kind iterm} [tree_loads $net] {
     if {$kind eq "register"} {
       set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
       lappend arrivals $arrival
     } else {
-      set arrival [latest_below [[branch_output [$iterm getInst]] getNet]]
+      set below [latest_below [[branch_output [$iterm getInst]] getNet]]
+      dict for {pin value} [dict get $below latest] {
+        dict set latest $pin $value
+      }
+      lappend arrivals {*}[dict get $below arrivals]
+      set arrival [dict get $below worst]
     }
     if {$arrival eq ""} {
       continue
@@ -307,25 +250,28 @@ proc latest_below {net} {
       set worst $arrival
     }
   }
-  return $worst
+  return [dict create latest $latest arrivals $arrivals worst $worst]
 }
 
-proc add_delay {iterm count} {
-  global dbu delay_index
-  set inst [$iterm getInst]
-  set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
-  for {set step 0} {$step < $count} {incr step} {
+# buffers are numbered on from index, and the next free index is returned
+proc add_delay {iterm count index} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
     insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins [pin_name $iterm]] \
-      -location $location -buffer_name clkbuf_delay_$delay_index -net_name clknet_delay_$delay_index
-    incr delay_index
+      -location $location -buffer_name clkbuf_delay_$index -net_name clknet_delay_$index
+    incr index
   }
+  return $index
 }
 
-# a register on a leaf net gets a delay of its own only after the first pass, because a leaf can spread
-# over 12 ps along its wire; a buffer ahead of one register adds nearer 30 ps than a step, so it is
-# used only from three quarters of a step
-proc place_delay {net target added} {
-  global latest inserted pass
+# the tree builder balances gated branches against free ones coarsely, and its leaves spread over
+# 60 ps at slow, so delay buffers are added top-down toward a common target. A branch whose registers
+# are all early by whole steps takes them ahead of its own buffer or gate, and the rest is rounded at
+# the leaf. A register on a leaf net gets a delay of its own only after the first pass, because a leaf
+# can spread over 12 ps along its wire. A buffer ahead of one register adds nearer 30 ps than a step,
+# so it is used only from three quarters of a step
+proc place_delay {net target added latest pass index} {
   set step $::env(CLOCK_DELAY_STEP_PS)
   set loads [tree_loads $net]
   set branched [expr {[lsearch -exact $loads branch] >= 0}]
@@ -336,72 +282,44 @@ proc place_delay {net target added} {
     set early [expr {$target - [dict get $latest [pin_name $iterm]] - $added}]
     if {$kind eq "register"} {
       set count [expr {max(0, int(floor($early / $step + 0.25)))}]
-      add_delay $iterm $count
-      incr inserted $count
+      set index [add_delay $iterm $count $index]
       continue
     }
+
     set output [[branch_output [$iterm getInst]] getNet]
     if {[lsearch -exact [tree_loads $output] branch] < 0} {
       set count [expr {max(0, int(round($early / $step)))}]
     } else {
       set count [expr {max(0, int(floor($early / $step)))}]
     }
-    add_delay $iterm $count
-    incr inserted $count
-    place_delay $output $target [expr {$added + $count * $step}]
+    set index [add_delay $iterm $count $index]
+    set index [place_delay $output $target [expr {$added + $count * $step}] $latest $pass $index]
   }
+  return $index
 }
 
-proc balance {root target first last} {
-  global latest arrivals inserted pass
+# returns the earliest register arrival after the last pass and the next buffer index
+proc balance {root target first last index} {
   set net [[ord::get_db_block] findNet $root]
   for {set pass $first} {$pass < $last} {incr pass} {
-    set latest [dict create]
-    set arrivals {}
-    latest_below $net
-    set inserted 0
-    place_delay $net $target 0.0
+    set start $index
+    set index [place_delay $net $target 0.0 [dict get [latest_below $net] latest] $pass $index]
     estimate_parasitics -placement
-    set latest [dict create]
-    set arrivals {}
-    latest_below $net
+    set arrivals [dict get [latest_below $net] arrivals]
     set low [tcl::mathfunc::min {*}$arrivals]
     puts [format "clock: %s pass %d, target %.1f ps, %d delay buffers, registers %.1f to %.1f ps at slow" \
-      $root $pass $target $inserted $low [tcl::mathfunc::max {*}$arrivals]]
-    if {$inserted == 0} {
+      $root $pass $target [expr {$index - $start}] $low [tcl::mathfunc::max {*}$arrivals]]
+    if {$index == $start} {
       break
     }
   }
-  return $low
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc remove_feed {iterm} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match clkbuf_macro_* [$driver getName]]} {
-      break
-    }
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
+  return [list $low $index]
 }
 
 proc build_feed {iterm tap name} {
-  global macro_buffer repeater_distance
   set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  set repeater_distance [expr {round($::env(MACRO_CLOCK_REPEATER_UM) * [$block getDbUnitsPerMicron])}]
   lassign [[driver_of $tap] getLocation] start_x start_y
   lassign [$iterm getAvgXY] found end_x end_y
   set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
@@ -409,7 +327,7 @@ proc build_feed {iterm tap name} {
   set net $tap
   for {set stage 0} {$stage < $count} {incr stage} {
     set fraction [expr {double($stage) / $count}]
-    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_${name}_$stage"]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_${name}_$stage"]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "clknet_macro_${name}_$stage"]
     $net setSigType CLOCK
@@ -422,24 +340,23 @@ proc build_feed {iterm tap name} {
 }
 
 # an early feed gets whole steps of delay ahead of its first stage, and the size of that stage,
-# which spans about a step between BUFx2 and BUFx12, takes up the rest
-proc tune_feeds {target} {
-  global feeds step
+# which spans about a step between BUFx2 and BUFx12, takes up the rest. Returns the next buffer index
+proc tune_feeds {feeds target index} {
   set block [ord::get_db_block]
+  set step $::env(CLOCK_DELAY_STEP_PS)
   set padded 0
   foreach {iterm name tap} $feeds {
     set arrival [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
     set count [expr {int(ceil(($target - $arrival) / $step))}]
-    add_delay [[$block findInst clkbuf_macro_${name}_0] findITerm A] $count
+    set index [add_delay [[$block findInst clkbuf_macro_${name}_0] findITerm A] $count $index]
     incr padded [expr {max(0, $count)}]
   }
   estimate_parasitics -placement
 
   # every first stage takes each size in turn, because a swapped cell has no parasitics until the
   # next estimate
-  set cells [concat $::env(CTS_BUFFERS) $::env(CLOCK_DELAY_BUFFER)]
   set best [dict create]
-  foreach cell $cells {
+  foreach cell [concat $::env(CTS_BUFFERS) $::env(CLOCK_DELAY_BUFFER)] {
     foreach {iterm name tap} $feeds {
       [$block findInst clkbuf_macro_${name}_0] swapMaster [[ord::get_db] findMaster $cell]
     }
@@ -455,12 +372,14 @@ proc tune_feeds {target} {
     [$block findInst clkbuf_macro_${name}_0] swapMaster [[ord::get_db] findMaster [lindex [dict get $best $name] 0]]
   }
   estimate_parasitics -placement
+
   foreach {iterm name tap} $feeds {
     puts [format "clock: %s from %s, %s first, arrival %.1f ps at slow against a target of %.1f ps" \
       [[$iterm getInst] getName] [$tap getName] [lindex [dict get $best $name] 0] \
       [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise] $target]
   }
   puts "clock: $padded delay buffers ahead of macro feeds"
+  return $index
 }
 
 proc report_clock_spread {label} {
@@ -486,12 +405,12 @@ proc report_clock_spread {label} {
   }
 }
 
-# one top-down pass of delay buffers toward the latest register less the goal, as in the tree stage;
-# the macro feeds are measured before it, and padded toward the registers' new low only when asked,
-# because delay added above a feed's tap moves the feed too
-proc rebalance_on_routes {pad_feeds} {
-  global latest arrivals inserted pass step
+# one top-down pass of delay buffers toward the latest register less the goal, as in the tree stage.
+# The macro feeds are measured before it, and padded toward the registers' new low only when asked,
+# because delay added above a feed's tap moves the feed too. Returns the next buffer index
+proc rebalance_on_routes {pad_feeds index} {
   set block [ord::get_db_block]
+  set step $::env(CLOCK_DELAY_STEP_PS)
   set feed_arrivals {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -499,20 +418,19 @@ proc rebalance_on_routes {pad_feeds} {
     }
   }
 
-  set pass 1
   foreach root {clk hclk} {
-    set latest [dict create]
-    set arrivals {}
-    set target [expr {[latest_below [$block findNet $root]] - $::env(CLOCK_SKEW_GOAL_PS) + 0.5 * $step}]
-    set inserted 0
-    place_delay [$block findNet $root] $target 0.0
-    puts [format "clock: %s on routes, target %.1f ps, %d delay buffers" $root $target $inserted]
+    set net [$block findNet $root]
+    set below [latest_below $net]
+    set target [expr {[dict get $below worst] - $::env(CLOCK_SKEW_GOAL_PS) + 0.5 * $step}]
+    set start $index
+    set index [place_delay $net $target 0.0 [dict get $below latest] 1 $index]
+    puts [format "clock: %s on routes, target %.1f ps, %d delay buffers" $root $target [expr {$index - $start}]]
     if {$root eq "clk"} {
       set macro_target [expr {$target - 0.5 * $step - $::env(MACRO_CLOCK_LEAD_PS)}]
     }
   }
   if {!$pad_feeds} {
-    return
+    return $index
   }
 
   set padded 0
@@ -523,9 +441,10 @@ proc rebalance_on_routes {pad_feeds} {
     }
     set count [expr {int(floor(($macro_target - $arrival) / $step + 0.5))}]
     if {$count > 0} {
-      add_delay [$first findITerm A] $count
+      set index [add_delay [$first findITerm A] $count $index]
       incr padded $count
     }
   }
   puts "clock: $padded delay buffers ahead of macro feeds on routes"
+  return $index
 }

@@ -6,7 +6,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # clock wire model on M5, where the trunks run at 19 ohm/um, because the platform's is about M4 at 51
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -26,7 +25,63 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 center_leaf_buffers
-rehang_far_registers
+
+# the tree builder clusters registers by load, so a leaf can reach registers 40 to 70 um away, whose
+# wire then breaks the clock slew limit and detours at global routing. Such a register moves to the
+# leaf nearest to it below the same gate
+if {$::env(CLOCK_SINK_REACH_UM) > 0} {
+  set leaves_by_gate [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![buffer_driven $net]} {
+      continue
+    }
+    set gate $net
+    while {[buffer_driven $gate]} {
+      set gate [[[[$gate getFirstOutput] getInst] findITerm A] getNet]
+    }
+    dict lappend leaves_by_gate [$gate getName] $net
+  }
+
+  set reach [expr {$::env(CLOCK_SINK_REACH_UM) * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  dict for {gate leaves} $leaves_by_gate {
+    if {[llength $leaves] < 2} {
+      continue
+    }
+    set far {}
+    foreach net $leaves {
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+          lappend far $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        }
+      }
+    }
+    foreach {iterm distance} $far {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      foreach net $leaves {
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        set candidate [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$candidate < $distance} {
+          set nearest $net
+          set distance $candidate
+        }
+      }
+      if {$nearest ne ""} {
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved
+      }
+    }
+  }
+  puts "clock: $moved registers moved to a nearer leaf below the same gate"
+}
+
 center_leaf_buffers
 legalize_around_clock
 
@@ -40,26 +95,21 @@ read_constraints
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-set delay_index 0
-set step $::env(CLOCK_DELAY_STEP_PS)
-set clock_target [dict create]
-set clock_low [dict create]
-
 # aim half a step above the latest register less the goal, so that rounding to whole steps keeps every
 # register within the goal
+set step $::env(CLOCK_DELAY_STEP_PS)
+set delay_index 0
+set clock_target [dict create]
+set clock_low [dict create]
 foreach root {clk hclk} {
-  set latest [dict create]
-  set arrivals {}
-  dict set clock_target $root [expr {[latest_below [$block findNet $root]] - $::env(CLOCK_SKEW_GOAL_PS) + 0.5 * $step}]
-  dict set clock_low $root [balance $root [dict get $clock_target $root] 0 $::env(CLOCK_BALANCE_PASSES)]
+  set latest [dict get [latest_below [$block findNet $root]] worst]
+  dict set clock_target $root [expr {$latest - $::env(CLOCK_SKEW_GOAL_PS) + 0.5 * $step}]
+  lassign [balance $root [dict get $clock_target $root] 0 $::env(CLOCK_BALANCE_PASSES) $delay_index] low delay_index
+  dict set clock_low $root $low
 }
 
 # feed each macro through a buffer chain from beside a tree driver, so that the long wire to its pin
-# never loads the register tree. The chain starts above the nearest leaf and moves up while the macro
-# is late
-set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set repeater_distance [expr {round($::env(MACRO_CLOCK_REPEATER_UM) * $dbu)}]
-
+# never loads the register tree. The chain starts above the nearest leaf
 set feeds {}
 set index 0
 foreach {iterm root_name} $macro_clocks {
@@ -82,8 +132,9 @@ foreach {iterm root_name} $macro_clocks {
 }
 global_connect
 
-# aim the macros at the earliest registers, because their inputs need about 50 ps of hold and a later
-# macro clock costs hold buffers on every one of them
+# a late macro moves its chain up one driver at a time. The macros aim at the earliest registers,
+# because their inputs need about 50 ps of hold and a later macro clock costs hold buffers on every one
+# of them
 set target [expr {[dict get $clock_low clk] - $::env(MACRO_CLOCK_LEAD_PS)}]
 for {set pass 0} {$pass < 10} {incr pass} {
   estimate_parasitics -placement
@@ -94,7 +145,19 @@ for {set pass 0} {$pass < 10} {incr pass} {
     set driver [driver_of $tap]
     set upper [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
     if {$arrival > $target + 0.5 * $step && $upper ne "NULL" && [llength [$upper getBTerms]] == 0} {
-      remove_feed $iterm
+      # old chain
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf_macro_* [$driver getName]]} {
+          break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+      }
+
       build_feed $iterm $upper $name
       set tap $upper
       incr moved
@@ -109,16 +172,17 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 estimate_parasitics -placement
 
-tune_feeds $target
+set delay_index [tune_feeds $feeds $target $delay_index]
 
 # balance once more on legal positions, because legalizing the delay buffers and feed stages shifted
 # macro clocks by up to 30 ps
 legalize_around_clock
 estimate_parasitics -placement
 foreach root {clk hclk} {
-  dict set clock_low $root [balance $root [dict get $clock_target $root] 1 2]
+  lassign [balance $root [dict get $clock_target $root] 1 2 $delay_index] low delay_index
+  dict set clock_low $root $low
 }
-tune_feeds [expr {[dict get $clock_low clk] - $::env(MACRO_CLOCK_LEAD_PS)}]
+set delay_index [tune_feeds $feeds [expr {[dict get $clock_low clk] - $::env(MACRO_CLOCK_LEAD_PS)}] $delay_index]
 legalize_around_clock
 estimate_parasitics -placement
 

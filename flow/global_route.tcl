@@ -71,9 +71,7 @@ global_route -resistance_aware -congestion_iterations 50 -verbose \
 
 # balance the tree again on routed parasitics, because some branches route longer than the wire model
 estimate_parasitics -global_routing
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set step $::env(CLOCK_DELAY_STEP_PS)
+
 # delay buffer names continue well above those of the tree stage
 set delay_index 900000
 # set up the legalizer on the legal placement, before the first buffer goes in
@@ -81,7 +79,7 @@ detailed_placement
 for {set round 0} {$round < 2} {incr round} {
   report_clock_spread "route: round $round"
   global_route -resistance_aware -start_incremental
-  rebalance_on_routes 0
+  set delay_index [rebalance_on_routes 0 $delay_index]
   foreach inst $clock_cells {
     $inst setPlacementStatus PLACED
   }
