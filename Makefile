@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill eco final gds views check_floorplan count_slvt picture layout_picture run_script clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill eco final gds views check_floorplan count_slvt picture layout_picture floorplan_picture run_script clean FORCE
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -84,7 +84,7 @@ $(STAMPS_DIR)/floorplan: FORCE $(RESULTS_DIR)/1_synth.v
 $(RESULTS_DIR)/2_1_floorplan.odb: $(STAMPS_DIR)/floorplan
 	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
 
-PDN_VARS = $(SETUP_VARS) SUPPLY_PIN_LAYER
+PDN_VARS = $(SETUP_VARS) SUPPLY_PIN_LAYER MACRO_ROW_HALO CHANNEL_STRAP_REACH_UM
 $(STAMPS_DIR)/pdn: FORCE $(RESULTS_DIR)/2_1_floorplan.odb
 	$(call stamp,$(call settings,$(PDN_VARS)),$(RESULTS_DIR)/2_1_floorplan.odb flow/setup.tcl flow/pdn.tcl $(FUNC_SDC))
 
@@ -238,6 +238,10 @@ LAYOUT_LAYERS = 20/0,30/0,40/0,50/0,60/0,70/0,235/0
 layout_picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_layout.png $(LAYOUT_LAYERS)
 
+# floorplan picture of the final database: macros, bank channels, keep-out, ports by side and cell density
+floorplan_picture:
+	$(OPENROAD_PYTHON) flow/floorplan_picture.py $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_floorplan.png
+
 # a script of one's own in the flow's settings, to look into a stage
 run_script:
 	$(OPENROAD) $(SCRIPT)
@@ -256,14 +260,14 @@ early_check: $(RESULTS_DIR)/3_2_place.odb
 	signoff run signoff/corydalis_ftb.toml -j $(THREADS) --early $(RESULTS_DIR)/3_2_place.odb --out build/signoff/early
 
 # the hand-off from a clean checkout: layout to GDS and views, the whole sign-off run with its figures
-# recorded in runs/signoff.csv, then the project's own checks on the final database; every check runs
-# even when an earlier one fails
+# recorded in runs/signoff.csv, then the project's own checks and the views' read-back on the final
+# database; every check runs even when an earlier one fails
 FINAL_DB = $(RESULTS_DIR)/6_final.odb
 .PHONY: signoff final_checks
 signoff: gds views
 	signoff run signoff/corydalis_ftb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full; status=$$?; \
-	  $(MAKE) -k final_checks CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) REGFILE_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
-	    CLOCK_SPEF=$(RESULTS_DIR)/6_final.spef; checks=$$?; \
+	  $(MAKE) -k final_checks view_check CHECK_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) REGFILE_DB=$(FINAL_DB) \
+	    CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(RESULTS_DIR)/6_final.spef; checks=$$?; \
 	  exit $$(( status || checks ))
 
 final_checks: own_checks check_floorplan count_slvt

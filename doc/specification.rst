@@ -1674,7 +1674,20 @@ Each pitch holds one strap of each net. The pitches are whole multiples of the
 5.4 um from the core edge (x = 6.48 um) and each ``VDD`` strap 3.2 um east of
 its ``VSS`` strap, which gives 23 straps of each net across the die. M5 straps
 cross every macro, where a macro grid joins them to the macro's M4 supply
-stripes. Cuts between M6 and M7 use a pitch of 0.078 um and cuts between M8
+stripes.
+
+A bank channel's rails stop 2 um short of each macro, and a core M5 pair feeds
+them only where both of its straps lie over the rails with a strap width of
+rail beyond them, since the via stacks down to M2 need that much rail. The
+core pitch puts two such pairs in some channels and only one in others, so
+the flow adds M5 pairs of its own in every channel between two macros, from
+west to east, until every point of the channel's rails lies within 2.7 um
+(``CHANNEL_STRAP_REACH_UM``, half the core pitch) of a pair. A new pair keeps
+0.3 um from any core pair. With the layout of this release the channel
+between buffer banks 2 and 3 and the one between banks 4 and 5 take two
+pairs each, the channel between banks 6 and 7 one, and the other two none.
+
+Cuts between M6 and M7 use a pitch of 0.078 um and cuts between M8
 and M9 a pitch of 0.114 um, because the generator's default via arrays break
 the kit's spacing rules there. M8 and M9 have no resistance in the platform's
 tables, so the flow sets 8.4e-3 and 8.9e-3 ohm per square from the extraction
@@ -1783,6 +1796,17 @@ its leaves first appear along the chain, so that neighbours share a clock
 leaf. A chain never ends on the first stage of a synchronizer. The scan
 output buffers that synthesis left behind the constant ``scan_out`` repeat
 the last flop of each chain.
+
+Output drivers
+^^^^^^^^^^^^^^
+
+Before design repair at placement, the cell that drives each output port is
+moved beside its pin and held there (status ``FIRM``) for the rest of the
+flow. A timing model carries the wire after the last driver only as pin
+capacitance and loses its delay, so the wire must lie ahead of that cell,
+inside the block's own timing. Repair then buffers the long wire from the
+launching register to the driver where it needs to. Each stage report gives
+the largest distance between an output driver and its pin.
 
 Clock tree
 ^^^^^^^^^^
@@ -1951,14 +1975,20 @@ The ECO stage works on the extracted, filled block and changes flavours
 only, so no pin or wire moves and no new route is needed. It reads the SS,
 FF and TT corners.
 
-1. In up to eight rounds, the clock skew is trimmed at SS. Every sink later
-   than the clock's earliest sink plus 35 ps less a guard of 1.5 ps gives
-   the deepest LVT cell above it the SLVT flavour. A cell stays LVT when a
-   sink below it lies within 10 ps of the earliest sink, so that no sink
-   moves below the SRAMs, and a round that lowers the worst hold slack at FF
-   under both its previous value and the 10 ps hold margin is undone.
-   Detailed routing spreads the branches that global routing balanced, and
-   this step closes the spread without new wires.
+1. In up to eight rounds, the clock skew is trimmed at SS, TT and FF
+   together, since the budget comes from hold at FF and SLVT and LVT cells
+   do not scale alike across corners. Every sink that is later, at any
+   corner, than that corner's earliest sink plus 35 ps less a guard of
+   1.5 ps gives the deepest LVT cell above it the SLVT flavour. A cell stays
+   LVT when a sink below it lies within 10 ps of the earliest sink at any
+   corner, so that no sink moves below the SRAMs. A round is undone when it
+   widens the skew of a corner to more than 33.5 ps, or lowers the worst
+   hold slack at FF or TT under both its previous value and the 10 ps hold
+   margin. A corner within 33.5 ps may widen by a fraction of a picosecond,
+   because a swapped cell loads its driver differently, and undoing that
+   would stop the trim at the other corners. Detailed routing spreads the
+   branches that global routing balanced, and this step closes the spread
+   without new wires.
 2. In up to eight rounds, every LVT cell on a path within 5 ps of a setup
    miss at SS takes the SLVT cell of the same footprint, unless its pin has
    less than 15 ps of hold slack.

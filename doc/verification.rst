@@ -268,12 +268,13 @@ Target            What it holds                                       Latest res
 ``clock_tree``    OpenSTA reads a database after the clock tree       PASS on the final database of release 1.1
                   (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   with its SPEF (runs/release-1.1.rst),
                   names one and placement parasitics otherwise, at    33.5 ps on ``clk`` over registers and
-                  the slow corner. For each clock it gives the        SRAMs, 22.9 ps over the registers alone,
+                  SS, TT and FF, one corner a session. For each       SRAMs, 22.9 ps over the registers alone,
                   minimum, mean and maximum late arrival at the       and 24.3 ps on ``hclk``. Release 1.0 had
                   register clock pins, and at the SRAM clock pins     135.4 ps on ``clk`` (runs/release-1.0.rst).
                   for ``clk``. The spread over both must be at most   Insertion delay is reported, since no
-                  35 ps. The worst launch-to-capture skew of real     limit is set.
-                  setup and hold paths is reported too.
+                  35 ps at every corner. The worst                    limit is set.
+                  launch-to-capture skew of real setup and hold
+                  paths is reported too.
 ================  ==================================================  ============================================
 
 The own checks are not part of CI. Run alone, ``regfile_read`` and

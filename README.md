@@ -132,12 +132,12 @@ checks, and `signoff --early` on the placed database.
 | `make cts`, `make global_route`, `make detail_route`, `make fill`, `make eco`, `make final` | later stages, one database each; `make eco` gives SLVT cells to the late clock branches, the worst setup paths and the drivers of slew misses |
 | `make gds`, `make views` | GDS; every hand-off view in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, SDC of `func` and `shift` |
 | `make view_check` | the views read back into a parent, with the timing models held against flat timing of the final database |
-| `make signoff` | the block from a clean checkout to GDS, the whole `signoff` run, then `make final_checks` on the final database |
+| `make signoff` | the block from a clean checkout to GDS, the whole `signoff` run, then `make final_checks` and `make view_check` on the final database |
 | `make check_floorplan` | the placed design against the floorplan targets |
 | `make count_slvt` | share of SLVT cells |
 | `make own_checks` | four-state reset, fill latency, register-file read, scan flush and clock tree checks (`checks.mk`) |
-| `make clock_tree` | clock skew and insertion delay at SS, on the database named by `CLOCK_DB` |
-| `make picture`, `make layout_picture` | placement picture and routed layout picture |
+| `make clock_tree` | clock skew and insertion delay at SS, TT and FF, on the database named by `CLOCK_DB` |
+| `make picture`, `make layout_picture`, `make floorplan_picture` | placement picture, routed layout picture, and the floorplan of the final database (macros, bank channels, keep-out, ports by side) |
 
 ## Layout of the repository
 
