@@ -9,30 +9,38 @@ corner-turn on a 32-bit input stream, sends its trials to the second-stage
 dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
 slave of its own.
 
-Integration takes release 1.1, which is signed off. It was built by
-``make signoff`` in a clean clone, from synthesis to GDS and the views, with
-the flow of commit 0c6ca15, whose ECO stage gives 735 clock cells the SLVT
-flavour after routing to trim the clock skew. The clone was fast-forwarded
-from commit 32b32c1 to 0c6ca15 during the build, and ``make signoff`` was
-started again at the ECO stage, as runs/release-1.1.rst records. The whole
-sign-off run of release 1.1 ended::
+Integration takes release 1.2, which is signed off. It was built by
+``make signoff`` in a clean clone of commit 35578a2, from synthesis to GDS
+and the views. Against release 1.1 (runs/release-1.1.rst) its flow adds M5
+supply pairs in the channels between the macros (runs/ir-channel.rst), moves
+the driving cell of every output port beside its pin at placement and holds
+it there (runs/output-drivers.rst), and trims and checks the clock skew at
+SS, TT and FF (runs/skew-corners.rst). Its ECO stage gives 420 clock cells
+the SLVT flavour after routing.
+
+The first sign-off run failed the ``crossings`` check on the staged data
+register that ends scan chain 7, which the check names after ``scan_out[7]``
+because its QN also drives that port, and which had no crossing entry under
+that name. That run was stopped. The clone was fast-forwarded to commit
+3af61d7, which adds the entry and changes nothing else, and ``make signoff``
+was started again on the built views, as runs/release-1.2.rst records. The
+whole sign-off run of release 1.2 ended::
 
     SIGNOFF PASS corydalis_ftb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and every check of ``make final_checks`` on its final database passed
-(``four_state``, ``fill_latency``, ``regfile_read``, ``scan_flush``,
-``clock_tree``, ``check_floorplan`` and ``count_slvt``). The figures of the
-views, the pins, the timing models, the scan chains and the tables under
-Figures and Open items are taken from release 1.1, and each names it. Its
-views were read back into a parent by ``make view_check`` (section Read-back
-check), which fails on the late clock-to-output delay of some scan outputs in
-the timing models.
+and every check of ``make final_checks`` and ``make view_check`` on its final
+database passed (``four_state``, ``fill_latency``, ``regfile_read``,
+``scan_flush``, ``clock_tree``, ``check_floorplan``, ``count_slvt`` and
+``view_check``). The figures of the views, the pins, the timing models, the
+scan chains and the tables under Figures and Open items are taken from
+release 1.2, and each names it.
 
 Release 1.0, the earlier clean build (runs/release-1.0.rst), is not signed
 off. Its sign-off run ended ``SIGNOFF FAIL`` on hold at FF and TT on scan
 paths and on the clock slew at TT, and its own checks failed on the scan
-flush of chain 2 and a ``clk`` skew of 135.4 ps. Release 1.1 has none of
-these misses.
+flush of chain 2 and a ``clk`` skew of 135.4 ps. Releases 1.1 and 1.2 have
+none of these misses. Release 1.1 is also signed off, but its timing models
+give six scan outputs too early (section Read-back check).
 
 Placement of the instances
 --------------------------
@@ -64,7 +72,7 @@ Pins
 
 Every signal pin is a 24 nm wide, 84 nm deep rectangle on the edge of the
 outline. The LEF view gives the exact position of each. The spans below are
-read from the LEF view of release 1.1, because the pins are placed again after
+read from the LEF view of release 1.2, because the pins are placed again after
 the first global placement of every run.
 
 =========  ===========================================  =====  =====  ======================
@@ -89,14 +97,13 @@ M9. The LEF view obstructs M1 to M8 over the whole outline, except the
 keep-out corner on M1 to M4, so chip wiring must go around the instance or
 cross it on M9 between the supply straps, where the chip grid leaves room.
 
-In the timing models of release 1.1 the input pin capacitance at SS is
-at most 2.3 fF, except ``s_axis_tvalid`` (18.8 fF), ``clk`` (17.3 fF),
-``s_axis_tdata[10]`` (8.6 fF), ``hclk`` (5.5 fF) and ``m_axis_tready``
-(4.3 fF). The outputs show at most 1.7 fF, except ``scan_out[1]`` and
-``scan_out[3]`` to ``scan_out[7]`` (4.8 to 14.4 fF), in which the model
-carries the wire from each driver to its pin. ``htrans[0]`` is not connected
-inside, because the slave
-serves SEQ and NONSEQ transfers alike.
+In the timing models of release 1.2 the input pin capacitance at SS is
+at most 2.3 fF, except ``clk`` (19.1 fF), ``s_axis_tvalid`` (6.1 fF),
+``hclk`` (5.8 fF), ``s_axis_tdata[10]`` (5.5 fF) and ``m_axis_tready``
+(3.0 fF). The outputs show at most 0.25 fF, because the driving cell of
+every output stands within 1.69 um of its pin (runs/output-drivers.rst).
+``htrans[0]`` is not connected inside, because the slave serves SEQ and
+NONSEQ transfers alike.
 
 Process-monitor keep-out
 ------------------------
@@ -153,16 +160,17 @@ is an estimate as well.
 =========================  ==========================  ==================================
 Item                       Figure                      Run
 =========================  ==========================  ==================================
-Static IR drop, block      1.71% on VDD (11.9 mV),     release 1.1, sign-off ir
-                           1.01% on VSS (7.1 mV); VDD
-                           is over the 1.5% share
-Power on the workload      88.2 mW per instance,       release 1.1, sign-off power,
+Static IR drop, block      1.21% on VDD (8.5 mV),      release 1.2, sign-off ir
+                           1.11% on VSS (7.7 mV),
+                           both within the 1.5% share
+Power on the workload      88.3 mW per instance,       release 1.2, sign-off power,
                            62.3 mW of it in the SRAMs  activity of the sustained bench
                                                        run
 =========================  ==========================  ==================================
 
-In release 1.1 the worst VDD drop lies at a clock buffer of an SRAM feed in
-the buffer-bank row (``clkbuf_macro_3_2``).
+In release 1.2 the worst drop of both rails lies at a clock buffer of the
+weight banks' stage clock (``clkbuf_0_u_front/u_weights/stage_clk``), near
+x = 84 um and y = 44 um.
 
 Clocks
 ------
@@ -270,7 +278,7 @@ Scan and test mode
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 0 to 6 are on ``clk`` and chain 7 is on ``hclk``, so no chain crosses a clock
 domain. The chains are stitched after placement, so they exist only in the
-netlists of the views, where every stage of a chain inverts. In release 1.1
+netlists of the views, where every stage of a chain inverts. In release 1.2
 chains 0 to 6 hold 1,207 or 1,208 registers each and chain 7 holds 566,
 9,018 in all, as the chain walk of ``make scan_flush`` counts them in its
 final database, and a pattern shifted through each of the eight chains
@@ -384,24 +392,24 @@ maximum clock tree paths can end at an SRAM and rest on the typical-only
 fakeram views. Those two figures are therefore estimates at every corner, as
 is every other figure of these notes that includes an SRAM.
 
-Figures from the models of release 1.1, in ps, counted from the clock pin of
+Figures from the models of release 1.2, in ps, counted from the clock pin of
 the block, at 1.44 fF on the outputs:
 
 =================================================  ===============  ===============  ===============
 Figure                                             SS               TT               FF
 =================================================  ===============  ===============  ===============
-``clk`` clock tree path, minimum to maximum        320 to 401       240 to 292       194 to 236
+``clk`` clock tree path, minimum to maximum        327 to 407       247 to 302       201 to 246
 (estimate)
-``hclk`` clock tree path, minimum to maximum       159 to 219       116 to 152       91 to 117
-Stream outputs, clock to output                    443 to 542       329 to 396       262 to 313
-Stream inputs, worst setup and worst hold          -2 and 296       3 and 217        10 and 175
-AHB outputs, clock to output                       283 to 323       206 to 233       162 to 181
-AHB inputs, worst setup and worst hold             524 and 119      377 and 88       303 and 75
+``hclk`` clock tree path, minimum to maximum       157 to 220       116 to 153       92 to 118
+Stream outputs, clock to output                    455 to 569       338 to 417       271 to 331
+Stream inputs, worst setup and worst hold          17 and 278       4 and 211        8 and 173
+AHB outputs, clock to output                       284 to 319       207 to 229       162 to 179
+AHB inputs, worst setup and worst hold             584 and 119      399 and 88       307 and 75
 =================================================  ===============  ===============  ===============
 
-On the SS model of release 1.1 the clock-to-output delay of
-``m_axis_tvalid`` at 1.44 fF is 534.2 ps, against 534.8 ps for the same path
-timed in its final database without derates and 561.5 ps with them.
+On the SS model of release 1.2 the clock-to-output delay of
+``m_axis_tvalid`` at 1.44 fF is 527.1 ps, against 527.7 ps for the same path
+timed in its final database without derates and 554.1 ps with them.
 
 The hold requirements are large because the inputs reach their registers
 quickly while the clock reaches them through the tree. Each is below the
@@ -429,12 +437,10 @@ load of every port. They serve to time the block alone in its context, with
 the final netlist and the SPEF views. At the chip level the timing models take
 their place.
 
-Read by ``make view_check`` on the final database of release 1.1 with the
+Read by ``make view_check`` on the final database of release 1.2 with the
 SPEF view of each corner, ``corydalis_ftb_func.sdc`` gives a worst setup
-slack of +30.8 ps at SS and a worst hold slack of +3.5 ps at FF, the same as
-the sign-off of release 1.1. At TT it gives a worst hold slack of +8.0 ps,
-against +7.4 ps in the sign-off, at the same register
-(``u_front/u_input/_943_``, fed by ``s_axis_tdata[31]``).
+slack of +32.5 ps at SS and a worst hold slack of +0.8 ps at FF and +7.5 ps
+at TT, the same as the sign-off of release 1.2.
 
 Read-back check
 ~~~~~~~~~~~~~~~
@@ -487,63 +493,57 @@ edge. This stands for a chip clock balanced against the block. The clock
 ports lose their driving cell, and the 5% derates apply to the model as to
 any other cell. Setup is judged at SS and hold at FF.
 
-The check was run on the views of release 1.1 and its final database, and
-failed. Every setup and hold requirement of the models matches
-flat timing to within 0.1 ps at every corner, and the late clock-to-output
-delay of every stream and AHB output lies within the 5 ps. The late
-clock-to-output delay of the scan outputs named below is too early in the
-models.
+The check was run on the views of release 1.2 and its final database, and
+passed. Every setup and hold requirement of the models matches flat timing
+to within 0.1 ps at every corner, and the late clock-to-output delay of every
+output, the scan outputs included, lies within 0.7 ps of it.
 
-========================================  ===================  ===================  ===================
-Figure                                    SS                   TT                   FF
-========================================  ===================  ===================  ===================
-Setup and hold requirement, 95 inputs,    0.0 ps               0.0 ps               0.0 ps
+========================================  =======================  =======================  =======================
+Figure                                    SS                       TT                       FF
+========================================  =======================  =======================  =======================
+Setup and hold requirement, 95 inputs,    0.0 ps                   0.0 ps                   0.0 ps
 largest difference
-Late clock to output, 109 outputs,        16.8 ps              20.0 ps              22.3 ps
-largest difference (``scan_out[6]``)
-Outputs beyond 5 ps                       ``scan_out[3]`` to   ``scan_out[3]`` to   ``scan_out[1]``,
-                                          ``scan_out[7]``      ``scan_out[7]``      ``scan_out[3]`` to
-                                                                                    ``scan_out[7]``
-Early clock to output, model later by     18.6 ps              12.6 ps              9.2 ps
-up to (``m_axis_tvalid``)
-``clk`` chip clock, against the mean      340.0 against        256.7 against        209.4 against
-register arrival                          347.1 ps             260.9 ps             210.8 ps
-``hclk`` chip clock, against the mean     173.8 against        128.3 against        102.3 against
-register arrival                          173.5 ps             129.1 ps             103.7 ps
-========================================  ===================  ===================  ===================
+Late clock to output, 109 outputs,        0.7 ps                   0.7 ps                   0.7 ps
+largest difference (``hrdata[13]``)
+Outputs beyond 5 ps                       none                     none                     none
+Early clock to output, model later by     18.3 ps                  12.3 ps                  9.0 ps
+up to                                     (``m_axis_tvalid``)      (``m_axis_tdata[60]``)   (``m_axis_tdata[43]``)
+``clk`` chip clock, against the mean      348.2 against            264.4 against            217.0 against
+register arrival                          356.2 ps                 268.6 ps                 217.4 ps
+``hclk`` chip clock, against the mean     173.3 against            128.6 against            102.8 against
+register arrival                          171.0 ps                 127.3 ps                 102.4 ps
+========================================  =======================  =======================  =======================
 
 ===========================================  =============================  =============================
 Ports of the parent                          Worst setup slack at SS        Worst hold slack at FF
 ===========================================  =============================  =============================
-``clk`` inputs (stream, ``scan_in[6:0]``)    +145.0 ps (``m_axis_tready``)  +28.6 ps (``s_axis_tdata[31]``)
-``clk`` outputs (stream, ``scan_out[6:0]``)  +138.4 ps (``scan_out[0]``)    +41.5 ps (``m_axis_tdata[44]``)
-``hclk`` inputs (AHB, ``hresetn``,           +1,380.5 ps (``haddr[3]``)     +20.1 ps (``hwdata[3]``)
+``clk`` inputs (stream, ``scan_in[6:0]``)    +120.2 ps (``m_axis_tready``)  +36.3 ps (``s_axis_tdata[14]``)
+``clk`` outputs (stream, ``scan_out[6:0]``)  +130.7 ps (``scan_out[0]``)    +41.8 ps (``m_axis_tdata[61]``)
+``hclk`` inputs (AHB, ``hresetn``,           +1,321.3 ps (``haddr[3]``)     +20.4 ps (``hwdata[0]``)
 ``scan_in[7]``)
-``hclk`` outputs (AHB, ``scan_out[7]``)      +1,652.7 ps (``scan_out[7]``)  +53.3 ps (``hresp``)
+``hclk`` outputs (AHB, ``scan_out[7]``)      +1,694.2 ps (``hrdata[6]``)    +53.5 ps (``hresp``)
 ===========================================  =============================  =============================
-
-The outputs that miss are driven through long wires, which the model carries
-as output pin capacitance at the driver (section Pins). The delay of the
-wire into the external load is then lost, so the error grows with the load.
-On ``scan_out[6]`` at SS the flat path of release 1.1 has 61.7 ps of wire
-after its output buffer at 10 fF. The scan outputs only carry data in
-``shift``, at 10 ns, but a parent that times them through the models must
-add at least 22.3 ps to their late clock-to-output delay at 10 fF, and more
-at larger loads, or time them with the netlist and SPEF views. This miss is open and stands in
-``signoff/pending``.
 
 Because the models hold no early clock-to-output table, a parent takes the
 late delay for the early one, and output hold through the models is
-optimistic by up to the figure in the table (9.2 ps at FF). The worst output
-hold slack of the parent at FF, +41.5 ps, is larger than that.
+optimistic by up to the figure in the table (9.0 ps at FF). The worst output
+hold slack of the parent at FF, +41.8 ps, is larger than that.
 
-The middle of the ``hclk`` clock tree paths lies within 1.4 ps of the mean
-register arrival at every corner. For ``clk`` it lies 7.1 ps before the mean
-arrival at SS, 4.2 ps at TT and 1.4 ps at FF. The skew trim of the ECO stage
+The middle of the ``hclk`` clock tree paths lies within 2.3 ps of the mean
+register arrival at every corner. For ``clk`` it lies 8.0 ps before the mean
+arrival at SS, 4.2 ps at TT and 0.4 ps at FF. The skew trim of the ECO stage
 shortens the latest branches, which set the maximum path, and moves the mean
 arrival much less. A chip clock balanced to the middle therefore launches
-and captures the ``clk`` port data up to 7.1 ps earlier than the block's
+and captures the ``clk`` port data up to 8.0 ps earlier than the block's
 port budgets place them. The parent slacks above include this offset.
+
+On the views of release 1.1 the check failed. The late clock-to-output delay
+of ``scan_out[1]`` and ``scan_out[3]`` to ``scan_out[7]`` came out up to
+22.3 ps early in the models (FF, ``scan_out[6]``), because their drivers
+stood up to 119.3 um from their pins and a model carries that wire as pin
+capacitance and loses its delay into the load. On ``scan_out[6]`` at SS the
+flat path of release 1.1 had 61.7 ps of wire after its output buffer at
+10 fF, and that of release 1.2 has none.
 
 The check was also run once on a copy of the earlier views of
 "resistance-aware, ECO" in which the LEF lacks the pin ``hsel`` and the SS
@@ -570,48 +570,61 @@ Figure                       Value                             Run
 ===========================  ================================  ==================================
 SRAM area                    14,348 um² (8 of 16.72 by 84 um,  abstract model, estimate
                              2 of 33.25 by 46.8 um)
-Standard-cell area           9,614 um² routed                  release 1.1, sign-off placement
-Cells                        70,921 placed, with the 10 SRAMs  release 1.1, sign-off placement
+Standard-cell area           9,561 um² routed                  release 1.2, sign-off placement
+Cells                        70,063 placed, with the 10 SRAMs  release 1.2, sign-off placement
                              besides
-Setup slack at SS            +30.8 ps                          release 1.1, sign-off slack
-Hold slack at FF             +3.5 ps (+7.4 ps at TT)           release 1.1, sign-off slack
-Clock slew at TT             30.8 ps against 60 ps             release 1.1, sign-off clocks
-``clk`` skew at SS           33.5 ps over registers and SRAMs  release 1.1, ``make clock_tree``
-                             against 35 ps
-SLVT share                   1.33% of cells against 25%        release 1.1, ``make count_slvt``
-Static IR drop               1.71% on VDD, 1.01% on VSS        release 1.1, sign-off ir
-Power on the workload        88.2 mW, 62.3 mW in the SRAMs     release 1.1, sign-off power
-Sustained output             1,280 words per 8,192 cycles,     release 1.1, sign-off bench
+Setup slack at SS            +32.5 ps                          release 1.2, sign-off slack
+Hold slack at FF             +0.8 ps (+7.5 ps at TT)           release 1.2, sign-off slack
+Clock slew at TT             38.0 ps against 60 ps             release 1.2, sign-off clocks
+``clk`` skew                 33.5 ps at SS, 30.9 ps at TT and  release 1.2, ``make clock_tree``
+                             30.2 ps at FF over registers and
+                             SRAMs, against 35 ps
+SLVT share                   0.86% of cells against 25%        release 1.2, ``make count_slvt``
+Static IR drop               1.21% on VDD, 1.11% on VSS        release 1.2, sign-off ir
+Power on the workload        88.3 mW, 62.3 mW in the SRAMs     release 1.2, sign-off power
+Sustained output             1,280 words per 8,192 cycles,     release 1.2, sign-off bench
                              no tree conflict stall            (``+test=workload``)
 ===========================  ================================  ==================================
 
 Open items
 ----------
 
-The items below stand in ``signoff/pending``. Their figures are those of
-release 1.1.
+The item below stands in ``signoff/pending``.
 
 ============================  ==============================================  =============================
 Item                          Figure                                          Effect on integration
 ============================  ==============================================  =============================
 Register-file read ports      3 built against the 4 that the requirements     none
                               name
-Static IR drop share          1.71% on VDD against the block's 1.5% share     leaves 1.29% on VDD for the
-                              (1.01% on VSS), within the locked 3%            chip grid until fixed
-Scan outputs in the timing    late clock-to-output of ``scan_out[1]`` and     a parent that times the scan
-models                        ``scan_out[3]`` to ``scan_out[7]`` up to        outputs through the models
-                              22.3 ps (FF, ``scan_out[6]``) earlier than      adds 22.3 ps at 10 fF, or
-                              flat timing, against 5 ps                       uses the netlist and SPEF
-                              (``make view_check``)                           views
 ============================  ==============================================  =============================
 
+The static IR-drop share is closed and no longer stands in
+``signoff/pending``. On release 1.1 the VDD drop reached
+1.71% (11.9 mV) at ``clkbuf_macro_3_2``, in the channel between buffer banks
+2 and 3, whose rails reached the mesh through one M5 pair only. Release 1.2
+adds M5 pairs in every channel between two macros (runs/ir-channel.rst), and
+its sign-off gives 1.21% on VDD and 1.11% on VSS, so the chip grid has its
+full 1.5% on both rails (section Static IR drop).
+
+The late clock-to-output delay of the scan outputs in the timing models is
+closed and no longer stands in ``signoff/pending``. The placement stage of
+release 1.2 moves the driving cell of every output port beside its pin and
+holds it there (runs/output-drivers.rst), so the models carry no output wire
+and ``make view_check`` passes on its views (section Read-back check).
+
 The clock skew of ``clk`` (51.4 ps on "resistance-aware, ECO", 135.4 ps on
-release 1.0) is closed and no longer stands in ``signoff/pending``. On
-release 1.1 ``make clock_tree`` reported::
+release 1.0) is closed and no longer stands in ``signoff/pending``. Since
+release 1.2 the ECO's skew trim and ``make clock_tree`` judge SS, TT and FF
+alike (runs/skew-corners.rst). On release 1.2 ``make clock_tree``
+reported::
 
     PASS clock_tree clk skew 33.5 ps over 8462 registers and SRAMs at SS, limit 35.0 ps
-    PASS clock_tree hclk skew 24.3 ps over 566 registers at SS, limit 35.0 ps
+    PASS clock_tree hclk skew 25.8 ps over 566 registers at SS, limit 35.0 ps
+    PASS clock_tree clk skew 30.9 ps over 8462 registers and SRAMs at TT, limit 35.0 ps
+    PASS clock_tree hclk skew 21.3 ps over 566 registers at TT, limit 35.0 ps
+    PASS clock_tree clk skew 30.2 ps over 8462 registers and SRAMs at FF, limit 35.0 ps
+    PASS clock_tree hclk skew 19.5 ps over 566 registers at FF, limit 35.0 ps
 
-The ``clk`` registers arrive from 388.9 to 411.7 ps and the SRAMs from 378.3
-to 407.5 ps at SS. The skew trim that closes it also moves the ``clk`` chip
+The ``clk`` registers arrive from 397.8 to 422.8 ps and the SRAMs from 389.3
+to 417.1 ps at SS. The skew trim that closes it also moves the ``clk`` chip
 clock against the mean register arrival (section Read-back check).

@@ -2004,12 +2004,16 @@ the block again with the same rules.
 Status
 ^^^^^^
 
-Release 1.1, built by ``make signoff`` from a clean clone, passes the whole
-sign-off run with setup +30.8 ps at SS and hold +3.5 ps at FF, and every own
-check. The skew trim takes ``clk`` from 51.4 ps to 33.5 ps over registers and
-SRAMs with 735 clock cells in SLVT. Release 1.0, built before the
-resistance-aware global routing and the trim, missed hold on scan paths
-(-2.0 ps at FF), the clock slew at TT (68.3 ps), the scan flush of chain 2
-and the clock skew (135.4 ps). The static drop on VDD, 1.71% on release 1.1,
-is over the block's 1.5% share of the 3% limit, and it stands with the other
-open items in ``signoff/pending``.
+Release 1.2, built by ``make signoff`` from a clean clone, passes the whole
+sign-off run with setup +32.5 ps at SS and hold +0.8 ps at FF, every own
+check and the read-back of its views. The skew trim takes ``clk`` from
+47.6 ps to 33.5 ps at SS with 420 clock cells in SLVT, and ``clk`` reads
+30.9 ps at TT and 30.2 ps at FF. The static drop is 1.21% on VDD and 1.11%
+on VSS, within the block's 1.5% share, after the channel pairs of the power
+grid, and every late clock-to-output delay of the timing models lies within
+0.7 ps of flat timing, after the output drivers were held at their pins.
+Release 1.1 missed both (1.71% on VDD, and 22.3 ps on ``scan_out[6]``).
+Release 1.0, built before the resistance-aware global routing and the trim,
+missed hold on scan paths (-2.0 ps at FF), the clock slew at TT (68.3 ps),
+the scan flush of chain 2 and the clock skew (135.4 ps). The register-file
+read ports stand open in ``signoff/pending``.

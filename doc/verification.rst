@@ -184,9 +184,9 @@ in ``tree_enable`` (seed 2)
 Not covered
 -----------
 
-The bench ran on the synthesized and final netlists of release 1.1 in its
+The bench ran on the synthesized and final netlists of release 1.2 in its
 sign-off run, from three random starts and from all ones, and passed 24 of
-24 runs (runs/release-1.1.rst). Only ``RF_ENTRIES`` = 12, the built size,
+24 runs (runs/release-1.2.rst). Only ``RF_ENTRIES`` = 12, the built size,
 runs in the top-level bench. The unit bench of the back end also ran 16 and
 20. A wrap of ``WORDS`` or
 ``SAMPLES`` at 2^32 is out of reach of a short run. The interface gives the
@@ -246,18 +246,18 @@ Target            What it holds                                       Latest res
                   five bytes is written once, in its ring word and
                   byte lane, with the value of the front's power
                   word.
-``regfile_read``  A unit bench of ``ftb_regfile`` at 12 entries       PASS on the final database of release 1.1
-                  writes 400 random words, and each is read through   (runs/release-1.1.rst): 400 words, 144
+``regfile_read``  A unit bench of ``ftb_regfile`` at 12 entries       PASS on the final database of release 1.2
+                  writes 400 random words, and each is read through   (runs/release-1.2.rst): 400 words, 144
                   selects presented in the cycle after its entry      operand registers, worst setup slack
-                  write. OpenSTA then reads a database with           346.3 ps from the selects and 532.9 ps
+                  write. OpenSTA then reads a database with           386.7 ps from the selects and 537.3 ps
                   ``constraints/func.sdc`` at the slow corner.        from the entries.
                   Every operand register has a setup and a hold
                   check from the sequencer's select registers and
                   from the entry and carry registers against the
                   next ``clk`` edge, with no path delay, multicycle
                   or false path.
-``scan_flush``    A netlist is written from a database, and each      PASS on the final database of release 1.1
-                  chain is traced from ``scan_in`` to ``scan_out``    (runs/release-1.1.rst): all 9,018 scan
+``scan_flush``    A netlist is written from a database, and each      PASS on the final database of release 1.2
+                  chain is traced from ``scan_in`` to ``scan_out``    (runs/release-1.2.rst): all 9,018 scan
                   through buffers and inverters. Every scan flop      flops on the eight chains, and every
                   must lie on a chain. With ``scan_en`` and           chain shifts its counted length. On
                   ``test_mode`` at 1 and both clocks at 10 ns, the    release 1.0 chain 2 was one cycle short
@@ -265,14 +265,14 @@ Target            What it holds                                       Latest res
                   must leave each ``scan_out`` after exactly the
                   traced length, inverted when the count of flops
                   and inverters on the chain is odd.
-``clock_tree``    OpenSTA reads a database after the clock tree       PASS on the final database of release 1.1
-                  (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   with its SPEF (runs/release-1.1.rst),
-                  names one and placement parasitics otherwise, at    33.5 ps on ``clk`` over registers and
-                  SS, TT and FF, one corner a session. For each       SRAMs, 22.9 ps over the registers alone,
-                  minimum, mean and maximum late arrival at the       and 24.3 ps on ``hclk``. Release 1.0 had
-                  register clock pins, and at the SRAM clock pins     135.4 ps on ``clk`` (runs/release-1.0.rst).
-                  for ``clk``. The spread over both must be at most   Insertion delay is reported, since no
-                  35 ps at every corner. The worst                    limit is set.
+``clock_tree``    OpenSTA reads a database after the clock tree       PASS on the final database of release 1.2
+                  (``CLOCK_DB``), with its SPEF when ``CLOCK_SPEF``   with its SPEF (runs/release-1.2.rst): ``clk``
+                  names one and placement parasitics otherwise, at    33.5, 30.9 and 30.2 ps at SS, TT and FF over
+                  SS, TT and FF, one corner a session. For each       registers and SRAMs, ``hclk`` 25.8, 21.3 and
+                  clock it gives the minimum, mean and maximum late   19.5 ps. Release 1.0 had 135.4 ps on ``clk``
+                  arrival at the register clock pins, and at the      at SS (runs/release-1.0.rst). Insertion delay
+                  SRAM clock pins for ``clk``. The spread over both   is reported, since no limit is set.
+                  must be at most 35 ps at every corner. The worst
                   launch-to-capture skew of real setup and hold
                   paths is reported too.
 ================  ==================================================  ============================================

@@ -62,6 +62,18 @@ release 1.1, global        5_1_grt      +20.4     0         +10.0      0        
 release 1.1, routed        5_3_fill     +19.8     0         n/a        0         0       9,773            release-1.1.rst
 release 1.1, ECO           6_final      +30.8     0         +3.5       0         0       9,773            release-1.1.rst
 release 1.1, clean clone   6_final      +30.8     0         +3.5       0         0       9,773            release-1.1.rst
+re-gridded 1.1, IR only    6_final      n/a       n/a       n/a        not run   n/a     9,773            ir-channel.rst
+channel straps, tree       4_1_cts      +19.9     0         +5.5       not run   n/a     9,465            ir-channel.rst
+channel straps, global     5_1_grt      n/a       n/a       n/a        0         n/a     stopped          ir-channel.rst
+skew at all corners, ECO   6_final      +30.8     0         +3.5       0         0       9,773            skew-corners.rst
+skew limit 30, ECO         6_final      n/a       n/a       +5.8       0         0       not recorded     skew-corners.rst
+tree rewrite, tree         4_1_cts      +20.0     0         +0.1       not run   n/a     9,566            flow-cleanup.rst
+tree rewrite, global       5_1_grt      +20.4     0         +10.0      0         n/a     9,773            flow-cleanup.rst
+release 1.2, tree          4_1_cts      +19.9     0         +5.5       not run   n/a     9,465            release-1.2.rst
+release 1.2, global        5_1_grt      +20.5     0         +10.0      0         n/a     9,720            release-1.2.rst
+release 1.2, routed        5_3_fill     +34.7     0         n/a        0         0       9,720            release-1.2.rst
+release 1.2, ECO           6_final      +32.5     0         +0.8       0         0       9,720            release-1.2.rst
+release 1.2, second clone  5_2_route    n/a       n/a       n/a        0         n/a     stopped          release-1.2.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from
@@ -72,6 +84,6 @@ its own record, cycle-model.rst, and
 the floorplan check run on a bad input has floorplan-check.rst, and the
 project's own checks on good and bad inputs have own-checks.rst. The hold of
 "release 1.0, ECO", "resistance-aware, ECO", "skew trim, ECO" and
-"release 1.1, ECO" is the sign-off's, and their
+"release 1.1, ECO" and "release 1.2, ECO" is the sign-off's, and their
 routed rows give none, because the flow's own hold figure after routing
 disagrees with the sign-off's (release-1.0.rst).

@@ -90,3 +90,23 @@ new ``flow/pdn.tcl``, rebuilt              7.24 mV, 1.03%   ``clkbuf_leaf_9_u_fr
 
 After the fix the channel between banks 2 and 3 has full stacks on every
 rail at x = 70.04, 71.77 and 76.56 um.
+
+Release 1.2
+-----------
+
+Release 1.2 was built with the fix (release-1.2.rst). Its sign-off put the
+worst drop of both rails beside the clock root of ``u_weights``, east of
+weight bank 1, and nothing in the bank channels near it:
+
+==========  ==============================  ===============================
+Rail        Release 1.1                     Release 1.2
+==========  ==============================  ===============================
+VDD         11.9 mV, 1.71%                  8.47 mV, 1.21%
+VSS         7.1 mV, 1.01%                   7.75 mV, 1.11%
+==========  ==============================  ===============================
+
+Both rails are within the block's 1.5% share. The drop on VSS rose with the
+new placement at the ``u_weights`` clock root, not in a channel. Global
+routing of the release had no overflow, with the same usage per layer as
+the trial that preceded it (M5 at 18.05%), and detailed routing ended with
+no violation.

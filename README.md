@@ -7,51 +7,54 @@ trials with a tree. It is one flat ASAP7 hard macro, `corydalis_ftb`, with ten
 SRAM macros, a 32-bit AXI4-Stream input, a 64-bit AXI4-Stream output and an
 AHB-Lite slave, with a 1.06 GHz compute clock.
 
-![Routed layout](runs/layout.png)
+![Floorplan](runs/floorplan.png)
 
-*Routed layout of release 1.1 (run "release 1.1, ECO" in runs/index.rst),
-from its GDS, with layers M2 to M7 shown. Signals cross the macros on M5 to
-M7, and the dark areas are where only supply straps run. The picture is
-made by `make layout_picture`.*
+*Floorplan of release 1.2 (run "release 1.2, ECO" in runs/index.rst), from
+its final database: the eight buffer banks along the north edge in facing
+pairs, the two weight banks in the south-west corner, the five 14 um
+channels between macros, the process monitor keep-out in the north-east
+corner, the ports by edge, and the cell density in 2 um tiles. The picture
+is made by `make floorplan_picture`. The routed layout with layers M2 to M7
+is in runs/layout.png (`make layout_picture`).*
 
 ## State
 
-**Release 1.1 is signed off.** It was built by `make signoff` in a clean
-clone with an empty build folder, at commit 0c6ca15 (runs/release-1.1.rst),
-and its whole sign-off run ended
+**Release 1.2 is signed off.** It was built by `make signoff` in a clean
+clone with an empty build folder, with the flow of commit 35578a2
+(runs/release-1.2.rst), and its whole sign-off run ended
 
     SIGNOFF PASS corydalis_ftb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with setup +30.8 ps at SS, hold +3.5 ps at FF, no slew miss, DRC and LVS
+with setup +32.5 ps at SS, hold +0.8 ps at FF, no slew miss, DRC and LVS
 clean (`runs/signoff.csv`). The project's own checks pass on its final
-database, the clock skew included (33.5 ps on `clk` against 35 ps).
+database, the clock skew at SS, TT and FF included, and `make view_check`
+finds every timing model within 0.7 ps of flat timing.
 
-The clone was made at commit 32b32c1 and fast-forwarded to 0c6ca15 during
-detailed routing. The newer commit adds the clock skew trim of the ECO stage
-and changes no input of an earlier stage. After the first `make` stopped at
-the ECO stage for the new setting, `make signoff` was run again in the same
-checkout. A second `make signoff` in a new clean clone of commit 76e26e6,
-with no step by hand, gave the same verdict, the same figures and the same
-final DEF. The release record gives the details.
+The first sign-off run of that build failed the crossing search, which named
+the staged data register that now ends scan chain 7 after its scan output.
+Commit 3af61d7 lists it with the other staged words, and changes only the
+sign-off configuration. The clone was fast-forwarded to it and `make
+signoff` was run again in the same checkout, with no stage of the flow
+rebuilt. A second clean build of 35578a2 matched the first line for line up
+to global routing and was then stopped for lack of memory beside the first,
+so release 1.2 has no confirmation build yet.
 
-Three targets of the project stand open in `signoff/pending`:
+Against release 1.1, the static drop on VDD falls from 1.71% to 1.21% and
+the timing models' worst late clock-to-output error from 22.3 ps to 0.7 ps,
+so both leave `signoff/pending`. One target stands open there:
 
-| Item | Target | Release 1.1 |
+| Item | Target | Release 1.2 |
 |---|---|---|
-| Static IR drop on VDD, the block's share | 1.5% (of the locked 3%) | 1.71%, hot spot at `clkbuf_macro_3_2` |
 | Register-file read ports | 4 | 3, because the fourth has no operand to read |
-| Timing models, late clock-to-output | within 5 ps of flat timing | six scan outputs up to 22.3 ps early |
 
-Commits after 0c6ca15 change comments, documents, records and the scripts
-that write views and check results. They do not change the flow's stage
-scripts, settings, RTL, constraints or benches, apart from comments and
-whitespace.
+Commits after 3af61d7 change documents and records only.
 
 ## Releases
 
 | Release | Commit | Verdict | Record |
 |---|---|---|---|
-| 1.1 | 0c6ca15 | SIGNOFF PASS, own checks pass | runs/release-1.1.rst |
+| 1.2 | 35578a2, sign-off configuration of 3af61d7 | SIGNOFF PASS, own checks and read-back pass; no confirmation build | runs/release-1.2.rst |
+| 1.1 | 0c6ca15 | SIGNOFF PASS, own checks pass; read-back misses six scan outputs, VDD drop over the block's share | runs/release-1.1.rst |
 | 1.0 | 4b57d3e | SIGNOFF FAIL, 26 passed: hold -2.0 ps at FF, clock slew 68.3 ps at TT, scan chain 2 one cycle short, `clk` skew 135.4 ps | runs/release-1.0.rst |
 
 Release 1.0 predates the resistance-aware global routing of commit d062657
@@ -72,40 +75,40 @@ The outline was fixed from the scan netlist's standard-cell area at the
 freeze, 7,894.09 um2 (`CELL_AREA_UM2` in `flow/config.mk`), and the ten
 macros' 14,348 um2 at 53% starting utilization: a die of 253.53 by
 169.02 um (42,851.6 um2) with a core of 251.37 by 166.86 um. With the spill
-queue the signed-off layout fills 57.5% of the core when routed.
+queue the layout of release 1.2 fills 57.4% of the core when routed.
 
 ## Targets and results
 
-Every figure is from release 1.1 (commit 0c6ca15): its sign-off run,
+Every figure is from release 1.2 (commit 35578a2): its sign-off run,
 `make final_checks` on its final database, or its flow logs. The figures of
 earlier runs are in runs/.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +30.8 ps | sign-off slack |
-| Hold at FF and TT | 8 ps uncertainty | +3.5 ps (TT +7.4 ps) | sign-off slack |
-| Clock slew at TT | 60 ps | 30.8 ps worst register clock pin | sign-off clocks |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +32.5 ps | sign-off slack |
+| Hold at FF and TT | 8 ps uncertainty | +0.8 ps (TT +7.5 ps) | sign-off slack |
+| Clock slew at TT | 60 ps | 38.0 ps worst register clock pin | sign-off clocks |
 | Data slew and load | Liberty limits | pass at SS, TT and FF | sign-off electrical |
-| Port skew | 5% or 30 ps | 12.9 ps | sign-off clocks |
-| Clock skew, registers and SRAMs | 35 ps | 33.5 ps on `clk` (22.9 ps over the registers alone), 24.3 ps on `hclk` | `make clock_tree`, extracted |
+| Port skew | 5% or 30 ps | 15.7 ps | sign-off clocks |
+| Clock skew, registers and SRAMs, at SS, TT and FF | 35 ps | 33.5, 30.9 and 30.2 ps on `clk`, 25.8, 21.3 and 19.5 ps on `hclk` | `make clock_tree`, extracted |
 | Register match against the RTL | every register | passes | sign-off rtl |
-| Static IR drop per rail | 3%, of which 1.5% is the block's share | 1.71% on VDD (over the share, open), 1.01% on VSS | sign-off ir |
-| Power on the workload | estimate | 88.2 mW, 62.3 mW of it in the SRAMs | sign-off power |
-| DRC and LVS | no class beyond a stock block's | 0 violations, 18 stock rules only; LVS pass | sign-off drc, lvs |
+| Static IR drop per rail | 3%, of which 1.5% is the block's share | 1.21% on VDD, 1.11% on VSS | sign-off ir |
+| Power on the workload | estimate | 88.3 mW, 62.3 mW of it in the SRAMs | sign-off power |
+| DRC and LVS | no class beyond a stock block's | 0 violations, 17 stock rules only; LVS pass | sign-off drc, lvs |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
 | Reactive receiver, ready high one cycle in four | 1,280 words per 8,192 cycles | 1,280, no overrun | bench `+test=sparse_ready` |
 | Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
-| Cells | 54,407 planned (synthesis at 12 entries, before the spill queue) | 55,679 at synthesis, 70,921 placed | sign-off size and placement |
-| Utilization of the core | 53% at start | 57.5% routed | sign-off placement |
-| SLVT share | at most 25% | 1.33%, 735 of them clock cells of the skew trim | `make count_slvt` |
+| Cells | 54,407 planned (synthesis at 12 entries, before the spill queue) | 55,679 at synthesis, 70,063 placed | sign-off size and placement |
+| Utilization of the core | 53% at start | 57.4% routed | sign-off placement |
+| SLVT share | at most 25% | 0.86%, 420 of them clock cells of the skew trim | `make count_slvt` |
 | Line and branch coverage | 90% | 100% and 99.8% | sign-off coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 17 of 20 | sign-off mutants |
 | Bench on the netlists | every run | 24 of 24 | sign-off gatesim |
 | Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
 | Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read` |
 | Scan chains | eight, each shifting its length | 8 of 8 | `make scan_flush` |
-| Views read back | models within 5 ps of flat timing | six scan outputs up to 22.3 ps early (open) | `make view_check` |
+| Views read back | models within 5 ps of flat timing | within 0.7 ps at SS, TT and FF | `make view_check` |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
