@@ -22,8 +22,9 @@ that the listed qualified crossing already covers. The new placement moved
 the end of chain 7 onto it, since the chains are stitched by location.
 Commit 3af61d7 gives that name the same qualified entry, and the search then
 checked the crossing's structure and passed 6 of 6 on the release's netlist.
-The same run was stopped at 21 of 28 checks, because a second build's
-detailed route beside it left the machine short of memory. The clone was
+The same run was stopped after 15 of its 28 checks had reported: a second
+build's detailed route ran beside it, and a guard script ended the sign-off
+run when free memory fell to 2.3 GB. The clone was
 fast-forwarded to 3af61d7, which changes only the sign-off configuration, so
 no stage of the flow ran again, and ``make signoff`` was started once more in
 the same checkout. It ran the whole sign-off run, the own checks and the
