@@ -33,7 +33,10 @@ database passed (``four_state``, ``fill_latency``, ``regfile_read``,
 ``scan_flush``, ``clock_tree``, ``check_floorplan``, ``count_slvt`` and
 ``view_check``). The figures of the views, the pins, the timing models, the
 scan chains and the tables under Figures and Open items are taken from
-release 1.2, and each names it.
+release 1.2, and each names it. A confirmation build, ``make signoff`` in
+another clean clone with no step by hand, repeated the verdict, every
+recorded figure and the own checks (runs/release-1.2.rst, Confirmation
+build).
 
 Release 1.0, the earlier clean build (runs/release-1.0.rst), is not signed
 off. Its sign-off run ended ``SIGNOFF FAIL`` on hold at FF and TT on scan
@@ -611,6 +614,14 @@ closed and no longer stands in ``signoff/pending``. The placement stage of
 release 1.2 moves the driving cell of every output port beside its pin and
 holds it there (runs/output-drivers.rst), so the models carry no output wire
 and ``make view_check`` passes on its views (section Read-back check).
+
+Hold inside the block has little margin at FF: +0.8 ps on release 1.2,
+after the 8 ps hold uncertainty. The thinnest three paths are scan hops in
+shift (QN to the next register's SI), the thinnest of them between two fill
+registers on the gated branches of buffer banks 2 and 1, and the thinnest
+path to a D pin has +4.5 ps (runs/release-1.2.rst, Hold at FF). A chip that
+times the block flat with more hold margin than the specification's 8 ps,
+or with a larger derate on the block's cells, meets these paths first.
 
 The clock skew of ``clk`` (51.4 ps on "resistance-aware, ECO", 135.4 ps on
 release 1.0) is closed and no longer stands in ``signoff/pending``. Since

@@ -46,7 +46,15 @@ On bad inputs the query of an SDC that matches no port stopped ``read_sdc``,
 was left, and ``scripts/scan_chains.tcl`` reported ``FAIL scan_flush
 stitching: 8452 of 9018 scan flops on the 7 chains`` with one port renamed.
 The guard in ``flow/scan_stitch.tcl`` (``FLW-0014``, fewer than two ports)
-was not run on a bad input.
+was run on a bad input after release 1.2: the pdn database of the
+confirmation build (``2_2_pdn.odb``, commit 699639f) was read with
+``flow/setup.tcl``, the ports ``scan_in[1]`` to ``scan_in[7]`` were removed
+with ``odb::dbBTerm_destroy``, and ``flow/scan_stitch.tcl`` was sourced
+through ``make run_script``. It stopped before any chain was stitched::
+
+    [ERROR FLW-0014] 1 scan_in ports, against one chain for each clock at least
+
+With all eight ports, the same stage stitches eight chains in every build.
 
 Shared result procedure and the flavour count
 ---------------------------------------------

@@ -74,6 +74,7 @@ release 1.2, global        5_1_grt      +20.5     0         +10.0      0        
 release 1.2, routed        5_3_fill     +34.7     0         n/a        0         0       9,720            release-1.2.rst
 release 1.2, ECO           6_final      +32.5     0         +0.8       0         0       9,720            release-1.2.rst
 release 1.2, second clone  5_2_route    n/a       n/a       n/a        0         n/a     stopped          release-1.2.rst
+release 1.2, confirmation  6_final      +32.5     0         +0.8       0         0       9,720            release-1.2.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from
@@ -84,6 +85,7 @@ its own record, cycle-model.rst, and
 the floorplan check run on a bad input has floorplan-check.rst, and the
 project's own checks on good and bad inputs have own-checks.rst. The hold of
 "release 1.0, ECO", "resistance-aware, ECO", "skew trim, ECO" and
-"release 1.1, ECO" and "release 1.2, ECO" is the sign-off's, and their
+"release 1.1, ECO", "release 1.2, ECO" and "release 1.2, confirmation" is
+the sign-off's, and their
 routed rows give none, because the flow's own hold figure after routing
 disagrees with the sign-off's (release-1.0.rst).

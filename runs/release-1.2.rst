@@ -34,7 +34,9 @@ The second build, in another clean clone of 35578a2, gave line for line the
 same synthesis netlist and the same DEF at every stage up to global routing.
 It was stopped during detailed routing, since two detailed routes and a
 sign-off run do not fit the machine's memory together, and it was not run
-again. The release therefore has no confirmation build yet.
+again in that session. A later confirmation build, in a third clean clone,
+ran to the end with no step by hand and repeated the verdict and every
+recorded figure (Confirmation build, below).
 
 Build
 -----
@@ -135,6 +137,73 @@ Setup slack at SS                       +30.8 ps            +32.5 ps
 Clock cells in SLVT after the trim      735                 420
 ======================================  ==================  ==================
 
+Confirmation build
+------------------
+
+``make signoff`` was run once more in a new clean clone of main at commit
+699639f, which has the flow of 35578a2 and the sign-off configuration of
+3af61d7 (the commits between change documents and records only), with a new,
+empty build folder and nothing run beside it. No step was run by hand. It
+took 2 h 44 min of wall time: 47 minutes to global routing, 76 minutes of
+detailed routing (0 violations after 16 iterations, 23,162 after the first,
+peak 30.4 GB), 13 minutes from fill to the views, 17 minutes of sign-off and
+11 minutes of own checks and read-back. make ended with status 0, and the
+sign-off run printed::
+
+    SIGNOFF PASS corydalis_ftb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every stage printed the same figures as the release build: setup -84.5 ps
+after placement, +19.9 ps after the tree, +20.5 ps at global route, +34.7 ps
+extracted, and the same four ECO rounds down to a ``clk`` skew of 33.5,
+30.9 and 30.2 ps at SS, TT and FF with 420 clock cells to SLVT. The
+``--record`` run left signoff.csv unchanged, so setup (+32.5 ps), hold
+(+0.8 ps), power (88.3 mW), cell area, the 55,679 synthesized cells and the
+681,891 um of wire equal the release's. The sign-off report gives the same
+drop (1.2099% on VDD, 8.47 mV, and 1.1069% on VSS, at the ``u_weights``
+clock root), clock slew 38.0 ps and port skew 15.7 ps. ``make
+floorplan_picture`` on its final database wrote a file byte-identical to
+floorplan.png, which draws every macro, port and cell density tile of the
+release. For a later build to compare against, the SHA-256 sums of its
+synthesis netlist, final DEF and abstract LEF were::
+
+    dc54a545da6e93ab46f9c53c9bcb2f97ac5c9eaaa5eb373c7e4d34b194156abd  build/flow/results/1_synth.v
+    d688f5b8110ded63d871e466fe62c6891ea36b5889455b526c59157398b01fc1  build/flow/results/6_final.def
+    9c06a2d157ead473d68b7bca6a4f250644280d4fe3ee950d3d040743c89fb108  build/views/corydalis_ftb.lef
+
+``make final_checks`` passed every check with the lines of the release
+build above (the same skew at the three corners, scan_flush 8 of 8 chains,
+check_floorplan 37 of 37, SLVT 0.86%), and ``make view_check`` again found
+every late clock-to-output within 0.7 ps of flat timing at SS, TT and FF.
+
+Hold at FF
+----------
+
+The sign-off's hold report of the confirmation build (``timing/func/FF``
+and ``timing/shift/FF``, which list the same paths) shows where the 0.8 ps
+stands. The three thinnest paths are scan hops, register output QN to the
+next register's SI, and the thinnest functional path, to a D pin, has
++4.5 ps:
+
+=======  ==============================================  ==============================================
+Slack    From                                            To
+=======  ==============================================  ==============================================
++0.8 ps  ``u_back/u_fill/_09463_``                       ``u_back/u_fill/_09606_/SI``
++2.8 ps  ``u_front/u_beams/u_incoherent/_812_``          ``u_front/u_beams/u_incoherent/u_accumulate/_454_/SI``
++3.0 ps  ``u_back/u_sequencer/_6244_``                   ``u_back/u_write_buffer/_2748_/SI``
++4.5 ps  ``u_back/u_output/_1663_``                      ``u_fabric/u_compute/_1456_/D``
+=======  ==============================================  ==============================================
+
+The worst hop joins two registers of the fill unit on different gated
+branches: the launching register is clocked through the hold gate of bank 2
+at 213.3 ps, the capturing one through that of bank 1 at 251.4 ps, so
+38.1 ps of clock arrives between them before 8.4 ps of reconvergence credit,
+against 42.8 ps of data delay (one QN with 2.0 ps of wire). The flow pads
+hold only at global route, to a margin of 10 ps (``HOLD_MARGIN_PS``); the
+routed, extracted block stood at -0.0 ps, and the skew trim, which undoes a
+round that takes hold below the lower of its margin and the slack before the
+round, left +0.8 ps. No stage after detailed routing pads hold. This was
+read from the reports and the scripts; no change was tried.
+
 Open
 ----
 
@@ -145,5 +214,6 @@ crossing entry names that register by its scan output, so a later placement
 that moves the chain end needs the entry again. Keeping such registers off
 chain ends in ``flow/scan_stitch.tcl``, as synchronizer first stages already
 are, would remove the entry, and was not done. Hold at FF has 0.8 ps of
-slack. The confirmation build is open. The hold figures of the flow and the
-sign-off agree on this release (+0.8 ps at FF in both).
+slack, on a scan hop between two gated branches (Hold at FF, above). The
+confirmation build repeated the release. The hold figures of the flow and
+the sign-off agree on this release (+0.8 ps at FF in both).

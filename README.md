@@ -35,9 +35,11 @@ the staged data register that now ends scan chain 7 after its scan output.
 Commit 3af61d7 lists it with the other staged words, and changes only the
 sign-off configuration. The clone was fast-forwarded to it and `make
 signoff` was run again in the same checkout, with no stage of the flow
-rebuilt. A second clean build of 35578a2 matched the first line for line up
-to global routing and was then stopped for lack of memory beside the first,
-so release 1.2 has no confirmation build yet.
+rebuilt. A confirmation build, `make signoff` in another clean clone (commit
+699639f, the same flow and sign-off configuration) with no step by hand,
+ended with the same verdict, an unchanged `runs/signoff.csv` and a
+byte-identical floorplan picture, and every own check and the read-back
+passed again (runs/release-1.2.rst, Confirmation build).
 
 Against release 1.1, the static drop on VDD falls from 1.71% to 1.21% and
 the timing models' worst late clock-to-output error from 22.3 ps to 0.7 ps,
@@ -53,7 +55,7 @@ Commits after 3af61d7 change documents and records only.
 
 | Release | Commit | Verdict | Record |
 |---|---|---|---|
-| 1.2 | 35578a2, sign-off configuration of 3af61d7 | SIGNOFF PASS, own checks and read-back pass; no confirmation build | runs/release-1.2.rst |
+| 1.2 | 35578a2, sign-off configuration of 3af61d7 | SIGNOFF PASS, own checks and read-back pass; confirmation build repeats it | runs/release-1.2.rst |
 | 1.1 | 0c6ca15 | SIGNOFF PASS, own checks pass; read-back misses six scan outputs, VDD drop over the block's share | runs/release-1.1.rst |
 | 1.0 | 4b57d3e | SIGNOFF FAIL, 26 passed: hold -2.0 ps at FF, clock slew 68.3 ps at TT, scan chain 2 one cycle short, `clk` skew 135.4 ps | runs/release-1.0.rst |
 
