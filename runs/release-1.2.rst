@@ -201,8 +201,43 @@ against 42.8 ps of data delay (one QN with 2.0 ps of wire). The flow pads
 hold only at global route, to a margin of 10 ps (``HOLD_MARGIN_PS``); the
 routed, extracted block stood at -0.0 ps, and the skew trim, which undoes a
 round that takes hold below the lower of its margin and the slack before the
-round, left +0.8 ps. No stage after detailed routing pads hold. This was
-read from the reports and the scripts; no change was tried.
+round, left +0.8 ps. No stage after detailed routing pads hold.
+
+Of the 19,421 hold checks at FF in the sign-off's ``sta.tsv``, 4 have less
+than 5 ps, 49 less than 8 ps and 168 less than 10 ps, the same in both
+modes. The same four paths had 10.0 to 15.1 ps at global route, where the
+flow pads hold, so the margin of 10 ps was spent between the global-route
+estimate and the extraction. The worst hop, timed at FF by
+``scripts/hold_paths.tcl`` through ``make run_script`` on the confirmation
+build's databases (``5_1_grt`` with ``estimate_parasitics
+-global_routing``, ``5_3_fill`` and ``6_final`` with their SPEF):
+
+==============================  ==============  ==============  ==============
+Part of the path (ps)           Global route    Extracted       After the ECO
+==============================  ==============  ==============  ==============
+Launch clock at CLK             219.6           213.3           213.3
+CLK to QN (load on QN, fF)      47.1 (9.26)     40.8 (6.08)     40.8
+Wire QN to SI                   3.2             2.0             2.0
+Capture clock at CLK            257.5           252.5           251.4
+Reconvergence credit            9.1             8.4             8.4
+Library hold time               2.7             4.0             4.0
+Slack                           +10.8           -0.0            +0.8
+==============================  ==============  ==============  ==============
+
+The estimate put 3.2 fF more on the QN net than the extraction found, and
+with it 6.3 ps on the register's own delay. A comparison of 39,114 signal
+nets between ``5_1_grt`` and ``5_3_fill`` (``scripts/net_caps.tcl`` for the
+wire capacitance at FF of every net that the database names plainly,
+``scripts/net_caps_compare.py`` for the bins, which stops on an unparsed
+line) shows the cause in general: nets whose
+extracted wire is below 0.5 fF, 25,345 of them, carry 1.87 times that
+capacitance in the estimate, nets of 1 to 5 fF 1.07 to 1.09 times, and
+nets above 20 fF 0.90 times. The estimate is pessimistic for setup on the
+short nets and optimistic for hold on them, and the shortest paths, which
+hold repair judges, are made of such nets. A fix would pad hold against the
+extracted parasitics after routing, as a scripted ECO stage with an
+incremental route, or hold a global-route margin sized to this error; it
+changes the layout, so it belongs to a new release, and was not tried.
 
 Open
 ----
