@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill eco final gds views check_floorplan count_slvt picture layout_picture floorplan_picture run_script clean FORCE
+.PHONY: all synth floorplan pdn global_place place cts global_route detail_route fill eco hold final gds views check_floorplan count_slvt picture layout_picture floorplan_picture run_script clean FORCE
 all: place
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -32,6 +32,7 @@ global_route: $(RESULTS_DIR)/5_1_grt.odb
 detail_route: $(RESULTS_DIR)/5_2_route.odb
 fill: $(RESULTS_DIR)/5_3_fill.odb
 eco: $(RESULTS_DIR)/5_4_eco.odb
+hold: $(RESULTS_DIR)/5_5_hold.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 
@@ -47,7 +48,7 @@ define run
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR)
 	@rm -f $@
 	$(1) > $(LOGS_DIR)/$(2).log 2>&1 || { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
-	@grep -E '^(synth|scan|floorplan|pdn|place|clock|timing|route|eco):|ERROR' $(LOGS_DIR)/$(2).log || true
+	@grep -E '^(synth|scan|spares|floorplan|pdn|place|clock|timing|route|eco|hold):|ERROR' $(LOGS_DIR)/$(2).log || true
 	@! grep -E '$(CONSTRAINT_FAULTS)' $(LOGS_DIR)/$(2).log || { rm -f $@; exit 1; }
 endef
 
@@ -92,10 +93,11 @@ $(RESULTS_DIR)/2_2_pdn.odb: $(STAMPS_DIR)/pdn
 	$(call run,$(OPENROAD) flow/pdn.tcl,2_2_pdn)
 
 PLACE_VARS = $(SETUP_VARS) DONT_USE_CELLS PLACE_DENSITY UNIT_SLACK_PS PLACE_PAD_SITES DETAIL_PAD_SITES PIN_LAYER_H PIN_LAYER_V \
-  KEEPOUT_FRACTION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN
+  KEEPOUT_FRACTION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN CAP_MARGIN SPARE_CLUSTERS SPARE_MIX \
+  SPARE_CLUSTER_HALF_UM SPARE_CLOCK_REACH_UM TIE_LOW
 $(STAMPS_DIR)/global_place: FORCE $(RESULTS_DIR)/2_2_pdn.odb
 	$(call stamp,$(call settings,$(PLACE_VARS)),$(RESULTS_DIR)/2_2_pdn.odb flow/setup.tcl flow/global_place.tcl \
-	  flow/scan_stitch.tcl flow/scan_domain.tcl flow/pins.tcl flow/report.tcl $(FUNC_SDC))
+	  flow/spares.tcl flow/scan_stitch.tcl flow/scan_domain.tcl flow/pins.tcl flow/report.tcl $(FUNC_SDC))
 
 $(RESULTS_DIR)/3_1_global_place.odb: $(STAMPS_DIR)/global_place
 	$(call run,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
@@ -156,9 +158,21 @@ $(STAMPS_DIR)/eco: FORCE $(RESULTS_DIR)/5_3_fill.spef
 $(RESULTS_DIR)/5_4_eco.odb: $(STAMPS_DIR)/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,5_4_eco)
 
+# hold repair on the extracted routed block, with only the new cells placed and their nets routed again;
+# the flavour ECO changes no wire, so the filled block's extraction still holds
+HOLD_VARS = $(SETUP_VARS) ROUTE_THREADS TYPICAL_LIBS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  ROUTE_ITERATIONS ROUTING_ADJUSTMENT DETAIL_PAD_SITES SETUP_MARGIN_PS HOLD_PAD_BUFFER HOLD_PAD_STEP_PS HOLD_ECO_MARGIN_PS \
+  HOLD_ECO_SETUP_GUARD_PS HOLD_ECO_ROUNDS
+$(STAMPS_DIR)/hold: FORCE $(RESULTS_DIR)/5_4_eco.odb
+	$(call stamp,$(call settings,$(HOLD_VARS)),$(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_3_fill.spef flow/setup.tcl \
+	  flow/hold.tcl flow/report.tcl $(FUNC_SDC))
+
+$(RESULTS_DIR)/5_5_hold.odb: $(STAMPS_DIR)/hold
+	$(call run,$(OPENROAD) flow/hold.tcl,5_5_hold)
+
 # database, netlist and DEF, then extraction and the last timing report
-$(STAMPS_DIR)/final: FORCE $(RESULTS_DIR)/5_4_eco.odb
-	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS TAP_CELL),$(RESULTS_DIR)/5_4_eco.odb flow/setup.tcl flow/final.tcl \
+$(STAMPS_DIR)/final: FORCE $(RESULTS_DIR)/5_5_hold.odb
+	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS TAP_CELL),$(RESULTS_DIR)/5_5_hold.odb flow/setup.tcl flow/final.tcl \
 	  flow/report.tcl $(FUNC_SDC))
 
 $(RESULTS_DIR)/6_final.odb: $(STAMPS_DIR)/final

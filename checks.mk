@@ -1,5 +1,5 @@
-.PHONY: own_checks four_state fill_latency regfile_read scan_flush clock_tree
-own_checks: four_state fill_latency regfile_read scan_flush clock_tree
+.PHONY: own_checks four_state fill_latency regfile_read scan_flush clock_tree spare_check
+own_checks: four_state fill_latency regfile_read scan_flush clock_tree spare_check
 
 CHECK_RTL     ?= $(sort $(wildcard rtl/*.sv))
 BENCH_MODELS   = $(wildcard tb/models/*.sv) tests/icg_model.sv
@@ -8,6 +8,7 @@ REGFILE_SDC   ?= $(FUNC_SDC)
 SCAN_DB       ?= $(RESULTS_DIR)/3_2_place.odb
 CLOCK_DB      ?= $(RESULTS_DIR)/4_1_cts.odb
 CLOCK_SPEF    ?=
+SPARE_DB      ?= $(RESULTS_DIR)/6_final.odb
 
 four_state:
 	@scripts/icarus_bench.sh four_state four_state_tb $(CHECK_RTL) $(BENCH_MODELS) tests/four_state_tb.sv
@@ -37,3 +38,9 @@ clock_tree:
 	    openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > build/checks/clock_tree/clock_tree_$$corner.log 2>&1; \
 	  scripts/verdict.sh clock_tree build/checks/clock_tree/clock_tree_$$corner.log $$? || failed=1; \
 	done; exit $$failed
+
+spare_check:
+	@mkdir -p build/checks/spare_check
+	@openroad -python -no_splash -exit -threads 4 scripts/spare_check.py $(SPARE_DB) \
+	  > build/checks/spare_check/spare_check.log 2>&1; \
+	  scripts/verdict.sh spare_check build/checks/spare_check/spare_check.log $$?

@@ -65,6 +65,19 @@ export PLACE_PAD_SITES   = 1
 export DETAIL_PAD_SITES  = 0
 export UNIT_SLACK_PS     = 50
 
+# spare cells: one cluster at each centre (x:y in um), each with this mix, flops first
+export SPARE_CLUSTERS = 41:12 95:12 125:12 155:12 185:12 215:12 222:118 \
+  41:36 95:36 125:36 155:36 185:36 215:36 195:82 \
+  12:62 40:62 68:62 96:62 124:62 152:62 180:62 208:62 236:62 \
+  24.8:100 72.2:100 119.7:100 167.1:100 24.8:140 72.2:140 119.7:140 167.1:140 \
+  205:100 235:100 201:145
+export SPARE_MIX = SDFHx1_ASAP7_75t_L:4 INVx1_ASAP7_75t_L:3 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 \
+  AND2x2_ASAP7_75t_L:2 OR2x2_ASAP7_75t_L:2 XNOR2x2_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 \
+  AO22x1_ASAP7_75t_L:1 BUFx2_ASAP7_75t_L:1
+export SPARE_CLUSTER_HALF_UM = 4
+export SPARE_CLOCK_REACH_UM  = 20
+export SPARE_REACH_UM        = 40
+
 # clock tree and timing repair
 export CLOCK_WIRE_LAYER = M5
 export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -114,6 +127,13 @@ export CLOCK_SKEW_LIMIT_PS = 35
 export ECO_SKEW_ROUNDS     = 8
 export ECO_SKEW_GUARD_PS   = 1.5
 export ECO_SKEW_FLOOR_PS   = 10
+
+# hold repair on the extracted routed block
+# the global-route estimate carries about twice the extracted wire of the shortest nets, so hold is
+# repaired again here on extracted parasitics, to a margin above the sign-off goal of 6 ps
+export HOLD_ECO_MARGIN_PS      = 10
+export HOLD_ECO_SETUP_GUARD_PS = 5
+export HOLD_ECO_ROUNDS         = 3
 
 # fill and hand-off
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -9,7 +9,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_placement -skip_io -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD_SITES) -pad_right $::env(PLACE_PAD_SITES)
 
-# chains by location, then the pins beside their logic
+# spare cells, then chains by location and the pins beside their logic
+source flow/scan_domain.tcl
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 source flow/pins.tcl
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)

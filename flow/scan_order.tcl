@@ -33,9 +33,12 @@ proc leaf_changes {chain} {
   return $changes
 }
 
+set block [ord::get_db_block]
+set ::crossing_registers [crossing_registers $block]
+puts "scan: [dict size $::crossing_registers] crossing registers"
+
 # take each chain leaf by leaf, in the order in which its leaves first appear, because neighbours on
 # different leaves need hold buffers on their shift paths
-set block [ord::get_db_block]
 set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
 if {$chain_count == 0} {
   utl::error FLW 13 "no scan_in port to start a chain from"
@@ -88,9 +91,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend order [lindex $entry 0]
   }
   set domain [clock_source [[lindex $order end] findITerm CLK]]
-  if {[first_stage [lindex $order end] $domain]} {
-    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
-  }
+  set order [free_chain_ends $order $domain "chain $index"]
 
   # restitch
   foreach inst $chain {
@@ -108,5 +109,5 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $port connect $previous
   }
   puts "scan: chain $index of [llength $order] registers reordered by leaf, leaf changes\
-    [leaf_changes $chain] before and [leaf_changes $order] after"
+    [leaf_changes $chain] before and [leaf_changes $order] after, $::chain_end_moves ends moved"
 }

@@ -1,8 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-source flow/scan_domain.tcl
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -61,13 +59,14 @@ set chains [concat [order_chains [dict get $registers clk] [expr {$chain_count -
   [order_chains [dict get $registers hclk] 1 $band]]
 set domains [concat [lrepeat [expr {$chain_count - 1}] clk] hclk]
 
+# crossing registers, kept off the chain ends
+set ::crossing_registers [crossing_registers $block]
+puts "scan: [dict size $::crossing_registers] crossing registers"
+
 # stitch
 set chain_index 0
 foreach chain $chains domain $domains {
-  set last [lindex $chain end]
-  if {[first_stage $last $domain]} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 $last]
-  }
+  set chain [free_chain_ends $chain $domain "chain $chain_index"]
 
   set previous [$block findNet "scan_in\[$chain_index\]"]
   foreach inst $chain {
@@ -93,7 +92,7 @@ foreach chain $chains domain $domains {
   }
   $port connect $previous
 
-  puts "scan: chain $chain_index on $domain, [llength $chain] registers"
+  puts "scan: chain $chain_index on $domain, [llength $chain] registers, $::chain_end_moves ends moved"
   incr chain_index
 }
 

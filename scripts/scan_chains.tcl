@@ -63,10 +63,12 @@ if {$chain_count == 0} {
 
 # walk each chain
 set arguments {}
+set chain_ends [dict create]
 set total 0
 set broken 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set ends {}
   set length 0
   set inverters 0
   set fault ""
@@ -89,6 +91,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     incr length
+    if {$length == 1} {
+      lappend ends $object
+    }
+    set last $object
     if {$length > $scan_flops} {
       set fault "loops"
       break
@@ -101,6 +107,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr broken
     continue
   }
+  lappend ends $last
+  dict set chain_ends $chain $ends
   puts "NOTE scan_flush chain $chain: $length registers and $inverters inverters counted in the netlist"
   lappend arguments "+length$chain=$length" "+invert$chain=[expr {($length + $inverters) % 2}]"
   incr total $length
@@ -110,6 +118,28 @@ if {$broken == 0 && $total == $scan_flops} {
   puts "PASS scan_flush stitching: all $scan_flops scan flops on the $chain_count chains"
 } elseif {$broken == 0} {
   puts "FAIL scan_flush stitching: $total of $scan_flops scan flops on the $chain_count chains"
+  incr broken
+}
+
+# chain ends, which may be neither a crossing register, a synchroniser's first stage nor a spare
+source flow/scan_domain.tcl
+set ::crossing_registers [crossing_registers $block]
+set bad_ends 0
+dict for {chain ends} $chain_ends {
+  foreach inst $ends {
+    set domain [clock_source [$inst findITerm CLK]]
+    if {![free_end $inst $domain]} {
+      set kind [expr {[dict exists $::crossing_registers [$inst getName]] ? "a crossing register" :
+        ([first_stage $inst $domain] ? "a synchroniser's first stage" : "a spare")}]
+      puts "FAIL scan_flush chain ends: chain $chain on $domain starts or ends on [$inst getName], $kind"
+      incr bad_ends
+    }
+  }
+}
+if {$bad_ends == 0 && [dict size $chain_ends] == $chain_count} {
+  puts "PASS scan_flush chain ends: the [expr {2 * $chain_count}] ends of the $chain_count chains are free of the\
+    [dict size $::crossing_registers] crossing registers, synchroniser first stages and spares"
+} else {
   incr broken
 }
 

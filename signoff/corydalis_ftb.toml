@@ -27,6 +27,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# hold margin for a parent's flat timing, which reads hold inside the block 4 to 6 ps worse than alone,
+# and the setup floor that the hold repair may not cross
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -113,11 +123,3 @@ reason = "each is a level from one flop, held until the other side answers, so a
 scheme = "qualified"
 from = ["u_fabric.staged_data", "u_fabric.staged_address", "u_fabric.staged_shifts", "u_fabric.snapshot_held"]
 reason = "the sender holds the words from before its toggle until the acknowledge returns, and the capture gate opens only on the synchronized arrival"
-
-# the same held data where a staged word's register ends a scan chain: the search names that register
-# after the scan output that its QN also drives (on release 1.2, u_fabric/u_bank/_2606_ ending chain 7)
-[[crossing]]
-scheme = "qualified"
-from = ["scan_out[7]"]
-to = ["commit_data"]
-reason = "the last flop of scan chain 7 holds a staged data bit; it is held from before its toggle until the acknowledge returns, and the capture gate opens only on the synchronized arrival"
