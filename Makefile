@@ -30,9 +30,9 @@ place: $(RESULTS_DIR)/3_2_place.odb
 cts: $(RESULTS_DIR)/4_1_cts.odb
 global_route: $(RESULTS_DIR)/5_1_grt.odb
 detail_route: $(RESULTS_DIR)/5_2_route.odb
+hold: $(RESULTS_DIR)/5_2_hold.odb
 fill: $(RESULTS_DIR)/5_3_fill.odb
 eco: $(RESULTS_DIR)/5_4_eco.odb
-hold: $(RESULTS_DIR)/5_5_hold.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 
@@ -136,8 +136,27 @@ $(STAMPS_DIR)/detail_route: FORCE $(RESULTS_DIR)/5_1_grt.odb
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS_DIR)/detail_route
 	$(call run,$(OPENROAD_ROUTE) flow/detail_route.tcl,5_2_route)
 
-$(STAMPS_DIR)/fill: FORCE $(RESULTS_DIR)/5_2_route.odb
-	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS),$(RESULTS_DIR)/5_2_route.odb flow/setup.tcl flow/fill.tcl)
+# extraction of the routed block, for the hold stage
+$(STAMPS_DIR)/extract_route: FORCE $(RESULTS_DIR)/5_2_route.odb
+	$(call stamp,$(call settings,$(SETUP_VARS)),$(RESULTS_DIR)/5_2_route.odb flow/setup.tcl flow/extract.tcl)
+
+$(RESULTS_DIR)/5_2_route.spef: $(STAMPS_DIR)/extract_route
+	$(call run,EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl,5_2_extract)
+
+# hold repair on the extracted routed block: delay buffers at the short pins, only the new cells placed,
+# then the block routed again from its guides
+HOLD_VARS = $(SETUP_VARS) ROUTE_THREADS TYPICAL_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  ROUTE_ITERATIONS ROUTING_ADJUSTMENT DETAIL_PAD_SITES SETUP_MARGIN_PS HOLD_PAD_BUFFER HOLD_PAD_STEP_PS HOLD_ECO_MARGIN_PS \
+  HOLD_ECO_SETUP_GUARD_PS HOLD_ECO_ROUNDS
+$(STAMPS_DIR)/hold: FORCE $(RESULTS_DIR)/5_2_route.spef
+	$(call stamp,$(call settings,$(HOLD_VARS)),$(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route.spef flow/setup.tcl \
+	  flow/hold.tcl flow/report.tcl $(FUNC_SDC))
+
+$(RESULTS_DIR)/5_2_hold.odb: $(STAMPS_DIR)/hold
+	$(call run,$(OPENROAD) flow/hold.tcl,5_2_hold)
+
+$(STAMPS_DIR)/fill: FORCE $(RESULTS_DIR)/5_2_hold.odb
+	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS),$(RESULTS_DIR)/5_2_hold.odb flow/setup.tcl flow/fill.tcl)
 
 $(RESULTS_DIR)/5_3_fill.odb: $(STAMPS_DIR)/fill
 	$(call run,$(OPENROAD) flow/fill.tcl,5_3_fill)
@@ -147,7 +166,7 @@ $(STAMPS_DIR)/extract: FORCE $(RESULTS_DIR)/5_3_fill.odb
 	$(call stamp,$(call settings,$(SETUP_VARS)),$(RESULTS_DIR)/5_3_fill.odb flow/setup.tcl flow/extract.tcl)
 
 $(RESULTS_DIR)/5_3_fill.spef: $(STAMPS_DIR)/extract
-	$(call run,$(OPENROAD) flow/extract.tcl,5_3_extract)
+	$(call run,EXTRACT_STAGE=5_3_fill $(OPENROAD) flow/extract.tcl,5_3_extract)
 
 ECO_VARS = $(SETUP_VARS) ECO_SWAP_ROUNDS ECO_SETUP_MARGIN_PS ECO_HOLD_GUARD_PS CLOCK_SLEW_LIMIT_PS ECO_SLEW_GUARD_PS TYPICAL_LIBS \
   CLOCK_SKEW_LIMIT_PS ECO_SKEW_ROUNDS ECO_SKEW_GUARD_PS ECO_SKEW_FLOOR_PS HOLD_MARGIN_PS
@@ -158,21 +177,9 @@ $(STAMPS_DIR)/eco: FORCE $(RESULTS_DIR)/5_3_fill.spef
 $(RESULTS_DIR)/5_4_eco.odb: $(STAMPS_DIR)/eco
 	$(call run,$(OPENROAD) flow/eco.tcl,5_4_eco)
 
-# hold repair on the extracted routed block, with only the new cells placed and their nets routed again;
-# the flavour ECO changes no wire, so the filled block's extraction still holds
-HOLD_VARS = $(SETUP_VARS) ROUTE_THREADS TYPICAL_LIBS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-  ROUTE_ITERATIONS ROUTING_ADJUSTMENT DETAIL_PAD_SITES SETUP_MARGIN_PS HOLD_PAD_BUFFER HOLD_PAD_STEP_PS HOLD_ECO_MARGIN_PS \
-  HOLD_ECO_SETUP_GUARD_PS HOLD_ECO_ROUNDS
-$(STAMPS_DIR)/hold: FORCE $(RESULTS_DIR)/5_4_eco.odb
-	$(call stamp,$(call settings,$(HOLD_VARS)),$(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_3_fill.spef flow/setup.tcl \
-	  flow/hold.tcl flow/report.tcl $(FUNC_SDC))
-
-$(RESULTS_DIR)/5_5_hold.odb: $(STAMPS_DIR)/hold
-	$(call run,$(OPENROAD) flow/hold.tcl,5_5_hold)
-
 # database, netlist and DEF, then extraction and the last timing report
-$(STAMPS_DIR)/final: FORCE $(RESULTS_DIR)/5_5_hold.odb
-	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS TAP_CELL),$(RESULTS_DIR)/5_5_hold.odb flow/setup.tcl flow/final.tcl \
+$(STAMPS_DIR)/final: FORCE $(RESULTS_DIR)/5_4_eco.odb
+	$(call stamp,$(call settings,$(SETUP_VARS) FILL_CELLS TAP_CELL),$(RESULTS_DIR)/5_4_eco.odb flow/setup.tcl flow/final.tcl \
 	  flow/report.tcl $(FUNC_SDC))
 
 $(RESULTS_DIR)/6_final.odb: $(STAMPS_DIR)/final

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_stage 5_5_hold
+load_stage 5_4_eco
 global_connect
 
 # write the database before extraction, which drops the router's patches

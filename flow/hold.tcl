@@ -2,15 +2,14 @@ set ::typical_corner 1
 source flow/setup.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_stage 5_4_eco
+load_stage 5_2_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the flavour swap changed no wiring, so the extraction of the filled block holds for this database
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fill.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
-report_stage 5_5_hold_before
+report_stage 5_2_hold_before
 puts [format "hold: before, typical setup wns %.1f, hold wns %.1f ps" [worst_slack -max -corner typical] \
   [worst_slack -min -corner typical]]
 
@@ -70,13 +69,12 @@ proc worst_hold {} {
 set electrical_before [electrical_count]
 
 # placement status of every cell, kept to restore after legalising
-remove_fillers
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 set spares [llength [lsearch -all -glob [dict keys $status] spare_*]]
-puts "hold: [dict size $status] cells without fill, $spares spare cells"
+puts "hold: [dict size $status] cells, $spares spare cells"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -158,7 +156,7 @@ dict for {name slacks} [short_endpoints $margin] {
 # per endpoint and per class
 set buffer_area [expr {[[[ord::get_db] findMaster $::env(HOLD_PAD_BUFFER)] getWidth] \
   * [[[ord::get_db] findMaster $::env(HOLD_PAD_BUFFER)] getHeight] / double($dbu * $dbu)}]
-set file [open $::env(REPORTS_DIR)/5_5_hold_paths.tsv w]
+set file [open $::env(REPORTS_DIR)/5_2_hold_paths.tsv w]
 puts $file [join {pin class hold_slow_before hold_typical_before hold_fast_before setup_slow_before setup_slow_after \
   buffers left} \t]
 set totals [dict create]
@@ -221,37 +219,27 @@ foreach {inst point} $added {
 }
 puts [format "hold: %d buffers legalised, moved at most %.2f um" [expr {[llength $added] / 2}] $furthest]
 
-# wires of every net that gained a buffer
-set touched {}
-foreach {inst point} $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-    }
-  }
-}
+# every signal wire goes, because the router takes each net again from its guides in any case, and on
+# a trial that started from the old wires it left over a thousand spacing faults on M1 and M2 that its
+# next pass did not clear
 set destroyed 0
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "hold: [llength $touched] nets to route, $destroyed wires removed"
-global_route -resistance_aware -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_congestion.rpt
+puts "hold: $destroyed wires removed, guides kept but for the nets of the new buffers"
+global_route -resistance_aware -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_hold_congestion.rpt
 
 # detailed route as in the routing stage
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_route_drc.rpt \
-  -output_maze $::env(LOGS_DIR)/5_5_maze.log \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_hold_drc.rpt \
+  -output_maze $::env(LOGS_DIR)/5_2_hold_maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
 set_thread_count $::env(THREADS)
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_hold_antennas.rpt
 
-filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-
-puts "hold: after, [worst_hold]"
-save_stage 5_5_hold
+save_stage 5_2_hold
