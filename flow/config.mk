@@ -3,7 +3,7 @@ export DESIGN       = corydalis_ftb
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS      = 4
 # results repeat exactly only at the same thread counts
-export ROUTE_THREADS = 12
+export ROUTE_THREADS = 15
 # sign-off jobs
 SIGNOFF_JOBS = 12
 

@@ -9,6 +9,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 
+# spare flops are legalised as ordinary cells from here, because repair may resize them and a wider
+# flop held FIRM overlaps the next spare
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+    incr spare_flops
+  }
+}
+puts "route: $spare_flops spare flops placed as ordinary cells"
+
 # lock the clock cells
 set clock_cells [clock_drivers]
 foreach inst $clock_cells {
