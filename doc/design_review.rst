@@ -6,7 +6,8 @@ through it to break it. Cases 1 to 8 come from the first review and cases 9
 to 13 from a second one. Cases 14 to 16 were found by recomputing the plan's
 power, counter and reset budgets. Cases 17 to 27 come from the review of the
 spill queue, a later change to the architecture that closes case 9 (section
-Spill queue review). Bench runs are named by their ``+test`` argument of
+Spill queue review), and cases 28 to 32 from the review of the release 1.3
+layout plan (section Release 1.3 review). Bench runs are named by their ``+test`` argument of
 ``tb/ftb_tb.sv`` and runs of the flow by their name in the table of runs.
 
 .. list-table::
@@ -365,3 +366,80 @@ output that is not in the repository, so they cannot be repeated from it.
        path was the worst at placement (-65.6 ps with ideal clocks), and
        setup is +8.2 ps after routing (runs/spill-layout.rst,
        runs/release-1.0.rst).
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3 (hold repair after routing, spare cells and free
+chain ends) was read against the project as released at 1.2 and the sign-off
+tool's notes before the flow was changed. Cases 28 to 32 are findings 9 to 13
+of that review, in order, and each is fixed in the flow or the sign-off
+configuration. The runs are those of runs/release-1.3.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - A spare flop with its clock tied leaves D unconstrained, which stops
+       the flow's constraint check and fails the sign-off's ``constrained``
+       item. A spare scan flop present at the stitch is rejected as
+       unclocked, one added after it fails the floorplan check's scan rule
+       and the scan flush, and a non-scan spare would take the next change's
+       register off every chain.
+     - serious
+     - Spare flops are scan flops on the ``clk`` or ``hclk`` root net, made
+       before the stitch, taken by the tree and stitched into the chain of
+       their clock, with D tied. The spare check exempts their clock and
+       scan pins from the tie rule and traces them instead.
+     - ``make spare_check`` on the final database, the scan flush with the
+       new chain lengths, and the sign-off's ``constrained`` item
+   * - 29
+     - The leaf-by-leaf reorder after the tree chooses the chain ends again,
+       with only a one-place swap for a synchronizer's first stage as its
+       guard. Most of the 566 ``hclk`` flops of chain 7 are crossing
+       registers, so a rule at the stitch alone passes and the final chain
+       can still end on one.
+     - serious
+     - Crossing registers, synchronizer first stages and spare flops are
+       kept off both ends of every chain in the stitch and in the reorder,
+       which stop with FLW-0015 when a chain has no register that may end it.
+       The scan flush checks the ends again. A moved end adds at most one
+       leaf change to its chain, and its hop is counted in the hold figures.
+     - the scan flush's chain-end rule on the final database (it fails on
+       release 1.2's, where four chains end on crossing registers), and the
+       sign-off's ``crossings`` with no entry naming a scan port
+   * - 30
+     - One margin setting drives the tree stage's hold repair, global
+       route's repair and padding, and the skew trim's undo rule, while setup
+       has 12.5 ps over its floor and ``clk`` skew 1.5 ps under 35 ps.
+       Raising it for the global-route estimate error pads every stage.
+     - serious
+     - The global-route margin is left at 10 ps and hold is repaired again
+       on extracted parasitics after routing. On release 1.2, 6,482
+       endpoints had less than 20 ps at global route, against 165 with less
+       than 10 ps once extracted, so a global-route margin of 20 ps, still
+       short of the largest loss of 19.1 ps, would pad about 40 times as
+       many pins.
+     - the hold stage's run record, with the endpoints, buffers, setup and
+       skew before and after
+   * - 31
+     - The sign-off's hold bar is zero after the 8 ps uncertainty, so a
+       target of +6 ps would not be judged by the verdict.
+     - serious
+     - Hold of at least +6 ps and setup of at least +20 ps are goals on
+       ``hold_slack_ns`` and ``setup_slack_ns`` in the sign-off
+       configuration.
+     - the sign-off's ``goals`` check
+   * - 32
+     - A rule of no crossing entry that names a port would drop the reset
+       entry for ``rst_n``, which the crossing search needs.
+     - minor
+     - The rule is that no entry names a scan port (``scan_in*``,
+       ``scan_out*``). The ``rst_n`` entry stays.
+     - the sign-off's ``crossings``

@@ -281,14 +281,44 @@ Scan and test mode
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 0 to 6 are on ``clk`` and chain 7 is on ``hclk``, so no chain crosses a clock
 domain. The chains are stitched after placement, so they exist only in the
-netlists of the views, where every stage of a chain inverts. In release 1.2
-chains 0 to 6 hold 1,207 or 1,208 registers each and chain 7 holds 566,
-9,018 in all, as the chain walk of ``make scan_flush`` counts them in its
-final database, and a pattern shifted through each of the eight chains
-comes out after that many cycles. In ``shift`` both ``scan_en`` and
+netlists of the views, where every stage of a chain inverts. In release 1.3
+chains 0 to 6 hold 1,225 or 1,226 registers each and chain 7 holds 575,
+9,154 in all with the 136 spare flops, as the chain walk of ``make
+scan_flush`` counts them in its final database, and a pattern shifted
+through each of the eight chains comes out after that many cycles. No chain
+starts or ends on a crossing register, a synchronizer's first stage or a
+spare flop. In ``shift`` both ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` holds
 every clock gate open, since the test enable of each gate is
 ``test_mode | scan_en``. In functional operation both must be 0.
+
+Spare cells
+-----------
+
+The block carries 714 spare cells in 34 clusters for a change made in metal
+only (specification, Spare cells). Each cluster has four ``SDFHx1`` scan
+flops, three ``INVx1``, two each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+``OR2x2`` and ``XNOR2x2``, one each of ``AO21x1``, ``OA21x2``, ``AO22x1`` and
+``BUFx2``, and the tie cell ``spare_cNN_tie``. The cells of cluster ``NN``
+lie within 4 um of its centre.
+
+==========================  ============================================  ========
+Area                        Centres (x, y in um)                          Clusters
+==========================  ============================================  ========
+South band                  41, 95, 125, 155, 185, 215 at y = 12          00 to 05
+Middle band                 41, 95, 125, 155, 185, 215 at y = 36          07 to 12
+North band                  12 to 236 by 28 at y = 62                     14 to 22
+Bank channels               24.8, 72.2, 119.7, 167.1 at y = 100           23 to 26
+Bank channels               24.8, 72.2, 119.7, 167.1 at y = 140           27 to 30
+East of the banks           (205, 100), (235, 100), (201, 145)            31 to 33
+East of the banks           (222, 118), (195, 82)                         06, 13
+==========================  ============================================  ========
+
+Nine spare flops are on ``hclk``, in the clusters along the fabric: two each
+in clusters 00, 01 and 07, and one each in clusters 02, 03 and 08. The other
+127 are on ``clk``. Every spare flop is on a scan chain, so a register that
+a change takes from a spare stays scanned. A change that uses one of them
+must keep its SI and QN on the chain.
 
 AHB programming sequence
 ------------------------
@@ -614,6 +644,12 @@ closed and no longer stands in ``signoff/pending``. The placement stage of
 release 1.2 moves the driving cell of every output port beside its pin and
 holds it there (runs/output-drivers.rst), so the models carry no output wire
 and ``make view_check`` passes on its views (section Read-back check).
+
+Release 1.3's layout keeps +8.1 ps of hold at FF and +12.9 ps at TT after
+the 8 ps hold uncertainty (runs/release-1.3.rst). A parent's flat timing has
+read hold inside an ASAP7 block 4 to 6 ps worse than the block alone, so it
+can expect +2 to +4 ps to be left at FF. Release 1.3 is not signed off,
+because 57 register-file inputs exceed the 320 ps slew limit.
 
 Hold inside the block has little margin at FF: +0.8 ps on release 1.2,
 after the 8 ps hold uncertainty. The thinnest three paths are scan hops in

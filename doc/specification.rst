@@ -272,6 +272,88 @@ to 6 are on ``clk`` and chain 7 is on ``hclk``, so no chain crosses a domain.
 Clock gates use the kit's integrated clock gate behind a wrapper, with test
 enable ``test_mode | scan_en``.
 
+No chain starts or ends on a crossing register, on the first stage of a
+synchronizer or on a spare flop. A crossing register is one whose D pin is
+reached through logic from a register of the other clock, or whose output
+reaches a register, clock gate enable or SRAM input of the other clock. The
+crossing search names a chain's last register after the scan output that it
+also drives, so a crossing register there would need a crossing entry named
+after a scan port. The stitch and the later reorder by clock leaf both apply
+the rule and stop with an error when a chain has no register that may end it,
+and the scan flush checks the ends again on the final database.
+
+Spare cells
+-----------
+
+The layout carries spare cells for a later change made in metal only. They
+are placed in 34 clusters of 21 cells with one tie cell each, 714 spares in
+all, about 1% of the placed cells. The mix follows the control units of the
+block (sequencer, AHB slave, fill, output, input, write buffer, ring valid
+and the fabric's bank, compute and reset units, 20,565 cells of release 1.2),
+whose netlist is 25% flops, 17% inverters, 19% AND-OR and OR-AND gates and 15%
+two-input gates. It serves the changes that such logic takes: a flag bit
+(flop and gate), a counter bit (flop, XNOR and carry gate), a select (AO22 or
+AO21 with an inverter) and an enable (AND2, NAND2 or NOR2).
+
+=====================  =========  ==========================================
+Cell                   Per group  Use
+=====================  =========  ==========================================
+``SDFHx1``             4          register bit, on a scan chain
+``INVx1``              3          inversion, select polarity
+``NAND2x1``            2          enable, decode
+``NOR2x1``             2          enable, decode
+``AND2x2``             2          enable, carry
+``OR2x2``              2          flag set
+``XNOR2x2``            2          counter bit, compare
+``AO21x1``             1          select, set and hold
+``OA21x2``             1          clear and hold
+``AO22x1``             1          two-way select
+``BUFx2``              1          drive, delay
+=====================  =========  ==========================================
+
+The cluster centres lie on a grid over the standard-cell area, about 30 um
+apart in the band below the SRAM rows, at two heights in each of the four
+buffer bank channels, and east of the banks, so that every standard cell is
+within 40 um (Manhattan) of a centre. The cells of a cluster sit on legal
+sites in the rows within 4 um of its centre and are placed FIRM after the
+first global placement, so that the timing-driven placement and the clock tree
+work around them. From global routing on, the spare flops are legalized as
+ordinary cells, because timing repair may resize a flop in place and a wider
+flop held FIRM would overlap the next spare.
+
+Every logic input of a spare, and the D pin of a spare flop, is tied to the
+cluster's ``TIELOx1``. Logic outputs are left open. The logic spares and the
+tie cells are dont_touch, which keeps them through design and timing repair,
+and their supply pins are connected when they are made, because
+``global_connect`` skips a dont_touch cell. A dont_touch flop stops the tree
+builder, so the spare flops are left free. They survive repair because each
+QN drives the next scan input.
+
+A spare flop is a scan flop on the clock of the logic around its cluster. Its
+CLK is on the ``clk`` or ``hclk`` root net when it is made, so the tree takes
+it as a sink, SE is on ``scan_en``, and the stitch puts it on the chain of its
+clock. A cluster with ``hclk`` registers within 20 um of its centre has
+``hclk`` spare flops in proportion to them, at least one. With CLK clocked,
+the tied D pin keeps its setup and hold checks against the clock and has no
+data arrival, so the flow's ``check_setup`` finds no unconstrained endpoint
+and the sign-off's ``constrained`` item passes. A register added by a later
+change therefore stays on a chain and is timed.
+
+=========================  ==============================================
+Object                     Name
+=========================  ==============================================
+cluster ``NN``             centre ``NN`` of ``SPARE_CLUSTERS``, from 00
+spare cell                 ``spare_cNN_<cell>_<k>``, as ``spare_c07_nand2x1_1``
+tie cell and its net       ``spare_cNN_tie``, ``spare_cNN_low``
+=========================  ==============================================
+
+An ECO script finds the spares of a kind with ``get_cells spare_c*_<cell>_*``
+and takes the cluster nearest the logic to be changed from the centre table
+in the integration notes. ``make spare_check`` lists the spares of the final
+database by kind and cluster and fails if one is missing, of another
+function, off its cluster, not on the supply, has an input that is not tied,
+or has an output that drives anything but the next scan input.
+
 Unit boundaries
 ---------------
 

@@ -218,13 +218,14 @@ unit comparison runs of the back end (runs/spill-queue.rst):
 Own checks
 ----------
 
-Five checks of the project stand beside the sign-off command and cover what
+Six checks of the project stand beside the sign-off command and cover what
 it does not measure. Each is a make target in ``checks.mk``, and
-``make own_checks`` runs all five. A target prints one PASS or FAIL line for
+``make own_checks`` runs all six. A target prints one PASS or FAIL line for
 each item and exits with an error on any failure. A check that cannot run,
 because a tool, database or report is missing or a simulation stops early,
 fails. Outputs and logs are written under ``build/checks/``. Each was seen to
-fail once on a bad input (runs/own-checks.rst).
+fail once on a bad input (runs/own-checks.rst, and runs/release-1.3.rst for
+the spare check and the chain-end rule).
 
 ================  ==================================================  ============================================
 Target            What it holds                                       Latest result
@@ -256,12 +257,18 @@ Target            What it holds                                       Latest res
                   from the entry and carry registers against the
                   next ``clk`` edge, with no path delay, multicycle
                   or false path.
-``scan_flush``    A netlist is written from a database, and each      PASS on the final database of release 1.2
-                  chain is traced from ``scan_in`` to ``scan_out``    (runs/release-1.2.rst): all 9,018 scan
-                  through buffers and inverters. Every scan flop      flops on the eight chains, and every
-                  must lie on a chain. With ``scan_en`` and           chain shifts its counted length. On
-                  ``test_mode`` at 1 and both clocks at 10 ns, the    release 1.0 chain 2 was one cycle short
-                  pattern 0110 with a run of five ones as a marker    (runs/release-1.0.rst).
+``scan_flush``    A netlist is written from a database, and each      PASS on the final database of release 1.3
+                                                                      (runs/release-1.3.rst): 9,154 scan flops
+                                                                      on the eight chains, every chain shifts
+                                                                      its length, and the 16 ends are free. It
+                                                                      fails on release 1.2's chain ends.
+                  chain is traced from ``scan_in`` to ``scan_out``
+                  through buffers and inverters. Every scan flop
+                  must lie on a chain, and no chain may start or
+                  end on a crossing register, a synchronizer's
+                  first stage or a spare flop. With ``scan_en`` and
+                  ``test_mode`` at 1 and both clocks at 10 ns, the
+                  pattern 0110 with a run of five ones as a marker
                   must leave each ``scan_out`` after exactly the
                   traced length, inverted when the count of flops
                   and inverters on the chain is odd.
@@ -275,10 +282,25 @@ Target            What it holds                                       Latest res
                   must be at most 35 ps at every corner. The worst
                   launch-to-capture skew of real setup and hold
                   paths is reported too.
+``spare_check``   The spare cells of a database are listed by kind    PASS on the final database of release 1.3
+                                                                      (runs/release-1.3.rst), 714 spares and 34
+                                                                      ties; fails on release 1.2's database and
+                                                                      on a copy with an untied input and a
+                                                                      driving output.
+                  and cluster. Each planned spare and tie must be
+                  present, of its planned function (drive and
+                  flavour may change), within its cluster's box
+                  and on VDD and VSS. Every logic input and flop D
+                  pin must be driven by a tie cell only, a flop's
+                  CLK must trace to ``clk`` or ``hclk``, SE to
+                  ``scan_en`` and SI to a scan register or
+                  ``scan_in``. A logic output must drive nothing,
+                  and a flop's QN exactly one scan input. Every
+                  unit must lie within 40 um of a cluster centre.
 ================  ==================================================  ============================================
 
 The own checks are not part of CI. Run alone, ``regfile_read`` and
 ``scan_flush`` read the placed database and ``clock_tree`` the clock tree
 stage's database (``REGFILE_DB``, ``SCAN_DB``, ``CLOCK_DB``). ``make
-signoff`` runs all five on the final database and its SPEF. Scan capture is
+signoff`` runs all six on the final database and its SPEF. Scan capture is
 not simulated, and ``four_state`` applies both resets together.

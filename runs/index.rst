@@ -75,6 +75,14 @@ release 1.2, routed        5_3_fill     +34.7     0         n/a        0        
 release 1.2, ECO           6_final      +32.5     0         +0.8       0         0       9,720            release-1.2.rst
 release 1.2, second clone  5_2_route    n/a       n/a       n/a        0         n/a     stopped          release-1.2.rst
 release 1.2, confirmation  6_final      +32.5     0         +0.8       0         0       9,720            release-1.2.rst
+spares trial, tree         4_1_cts      +22.0     0         -1.6       not run   n/a     9,647            release-1.3.rst
+hold stage trial on 1.2    5_5_hold     n/a       n/a       n/a        not run   1,654   stopped          release-1.3.rst
+release 1.3, first global  5_1_grt      n/a       n/a       n/a        n/a       n/a     stopped          release-1.3.rst
+release 1.3, placed        3_2_place    -62.6     -1.115    -14.1      not run   n/a     8,698            release-1.3.rst
+release 1.3, tree          4_1_cts      +23.0     0         +6.9       not run   n/a     9,580            release-1.3.rst
+release 1.3, global        5_1_grt      +20.4     0         +10.0      0         n/a     9,803            release-1.3.rst
+release 1.3, routed        5_2_route    +34.4     0         0.0        0         0       not recorded     release-1.3.rst
+release 1.3, hold and ECO  6_final      +38.0     0         +8.1       0         0       9,654            release-1.3.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from

@@ -109,6 +109,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend ends $last
   dict set chain_ends $chain $ends
+  puts "NOTE scan_flush chain $chain ends: [[lindex $ends 0] getName] first, [$last getName] last"
   puts "NOTE scan_flush chain $chain: $length registers and $inverters inverters counted in the netlist"
   lappend arguments "+length$chain=$length" "+invert$chain=[expr {($length + $inverters) % 2}]"
   incr total $length
