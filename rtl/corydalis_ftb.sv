@@ -98,6 +98,7 @@ module corydalis_ftb #(
     .hreadyout       (hreadyout),
     .hresp           (hresp),
     .compute_reset   (compute_reset),
+    .stream_ready    (s_axis_tready),
     .hreset_in_clk   (hreset_in_clk),
     .commit_valid    (commit_valid),
     .commit_address  (commit_address),
@@ -125,7 +126,12 @@ module corydalis_ftb #(
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tlast        (s_axis_tlast),
-    .s_axis_tready       (s_axis_tready),
+    // open, because the port comes from the reset control, which lowers it
+    // one edge ahead of the front's own ready. The front's ready serves only
+    // the front's own testbench
+    /* verilator lint_off PINCONNECTEMPTY */
+    .s_axis_tready       (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .hreset_in_clk       (hreset_in_clk),
     .commit_valid        (commit_valid),
     .commit_address      (commit_address),

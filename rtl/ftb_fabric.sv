@@ -17,6 +17,7 @@ module ftb_fabric (
   output logic         hresp,
 
   output logic         compute_reset,
+  output logic         stream_ready,
   output logic         hreset_in_clk,
 
   output logic         commit_valid,
@@ -70,6 +71,7 @@ module ftb_fabric (
     .hclk             (hclk),
     .hresetn          (hresetn),
     .compute_reset    (compute_reset),
+    .stream_ready     (stream_ready),
     .hreset_synced    (hreset_synced),
     .hreset_in_clk    (hreset_in_clk),
     .compute_in_reset (compute_in_reset),

@@ -4,6 +4,7 @@ module ftb_reset_control (
   input  logic hclk,
   input  logic hresetn,
   output logic compute_reset,
+  output logic stream_ready,
   output logic hreset_synced,
   output logic hreset_in_clk,
   output logic compute_in_reset,
@@ -11,6 +12,7 @@ module ftb_reset_control (
 );
 
   logic       rst_n_synced;
+  logic       compute_reset_next;
   logic [4:0] release_count;
   logic [2:0] extend_count;
 
@@ -33,6 +35,16 @@ module ftb_reset_control (
       if (release_count == 5'd31)
         compute_reset <= 1'b0;
     end
+  end
+
+  // s_axis_tready falls at the edge at which compute_reset rises, so that the
+  // port takes no word at the first edge at which the input stage is in reset,
+  // and rises with the input stage's own ready, one edge after compute_reset
+  // falls
+  assign compute_reset_next = ~rst_n_synced | (compute_reset & (release_count != 5'd31));
+
+  always_ff @(posedge clk) begin
+    stream_ready <= ~compute_reset & ~compute_reset_next;
   end
 
   // compute reset seen from hclk
