@@ -14,9 +14,10 @@ a prefix of its own order with no ``m_axis_tlast`` on the stream cut short,
 the next block must begin at its first word, and ``OVERRUNS`` must equal the
 number of blocks that came out incomplete. AXI4-Stream stability is checked in
 every cycle. In every run with a compute reset, ``s_axis_tready`` and
-``m_axis_tvalid`` are checked against the timing that the interface gives in
-its section Resets, where the four edges are two synchronizer stages,
-``compute_reset`` and the port flop. The golden run ties the bench's model to
+``m_axis_tvalid`` are checked against the edges that the interface gives in
+its section Resets: ``s_axis_tready`` falls at edge 3 after the fall of
+``rst_n`` and rises at edge 35 after the rise, and a word offered at the
+output is withdrawn at edge 4, at which no input word may be taken. The golden run ties the bench's model to
 the bit-exact reference model in ``model/``. The installed ``signoff`` command
 runs the bench with Verilator, and CI runs it with coverage and mutants on
 every landing (``make function_check``).
@@ -49,7 +50,10 @@ Run                        What it shows
                            reset, ``LOST`` is set, counters and flags are cleared, the first
                            word taken after release, which carries ``s_axis_tlast``, ends
                            sample 0, history reads zero, and the two blocks after the reset
-                           come out whole
+                           come out whole. Then ``rst_n`` pulses of 1, 3 and 40 ``clk``
+                           periods, each with the input streaming and an output word held,
+                           must withdraw the word with ``s_axis_tready`` 0 in the cycle
+                           before and no input word taken at that edge
 ``+test=hclk_reset``       ``hclk`` reset with a swap waiting, with a commit and a swap waiting,
                            inside an error response, and while words move on both streams
                            with reads in flight. The streams, the active set and ``HLOST`` are
@@ -190,9 +194,7 @@ sign-off run, from three random starts and from all ones, and passed 24 of
 runs in the top-level bench. The unit bench of the back end also ran 16 and
 20. A wrap of ``WORDS`` or
 ``SAMPLES`` at 2^32 is out of reach of a short run. The interface gives the
-AHB outputs while ``hresetn`` is low, but no run checks them. A word that
-meets the first edge of a compute reset is dropped, but the reset clears every
-count that could show it, so no run can see it at the ports.
+AHB outputs while ``hresetn`` is low, but no run checks them.
 
 Some spill queue cases cannot be placed from the ports, or are left to the
 unit comparison runs of the back end (runs/spill-queue.rst):

@@ -787,6 +787,7 @@ module ftb_tb;
   localparam int READY_SPARSE = 3;
   localparam int READY_RANDOM = 4;
   localparam int READY_BLOCKS = 5;
+  localparam int READY_NEVER = 6;
 
   // READY_BLOCKS patterns, keyed to the input's place in the block period
   localparam int PERIOD_HIGH = 0;
@@ -872,6 +873,8 @@ module ftb_tb;
         return $urandom_range(99) < 70;
       READY_BLOCKS:
         return block_period_ready();
+      READY_NEVER:
+        return 0;
       default:
         return 1;
     endcase
@@ -881,8 +884,16 @@ module ftb_tb;
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = -1000;
   longint reset_switched = -1;
+  bit     fall_seen = 0;
+  bit     ready_at_fall = 0;
 
-  // s_axis_tready moves one clk edge after compute_reset does, so the edge before it is the entry or exit
+  // clk edges, counted from the first that samples rst_n low or high. s_axis_tready falls with compute_reset,
+  // one edge before the compute domain's first reset edge, and rises one edge after compute_reset falls
+  localparam int READY_FALL_EDGE = 3;
+  localparam int RESET_FIRST_EDGE = 4;
+  localparam int READY_RISE_EDGE = 35;
+
+  // s_axis_tready as seen, and the hclk edges at the clk edges at which compute_reset moved
   bit     entry_seen = 1;
   longint entry_cycle = 6;
   longint entry_hclk_edge = -1;
@@ -890,9 +901,18 @@ module ftb_tb;
   longint exit_cycle = -1;
   longint exit_hclk_edge = -1;
 
+  // output word withdrawn by the last compute reset
+  longint withdraw_edge = -1;
+  bit     withdraw_input_valid = 0;
+  bit     withdraw_input_ready = 0;
+  bit     withdraw_input_taken = 0;
+
   always @(negedge rst_n) begin
     rst_fall_cycle = cycle;
+    fall_seen = 1;
+    ready_at_fall = s_axis_tready;
     entry_seen = 0;
+    withdraw_edge = -1;
   end
 
   always @(posedge rst_n) begin
@@ -913,25 +933,53 @@ module ftb_tb;
     hclk_edges_at_clk = hclk_edges;
   end
 
+  // both streams as they stand at each clk edge
+  bit          edge_input_valid = 0;
+  bit          edge_input_ready = 0;
+  bit          edge_output_held = 0;
+  logic [63:0] edge_output_data = '0;
+
+  always @(posedge clk) begin
+    edge_input_valid = s_axis_tvalid;
+    edge_input_ready = s_axis_tready;
+    edge_output_held = m_axis_tvalid && !m_axis_tready;
+    edge_output_data = m_axis_tdata;
+  end
+
   // output monitor
   bit          held_valid = 0;
   logic [63:0] held_data = '0;
   logic        held_last = 1'b0;
 
   always @(negedge clk) begin : output_monitor
-    bit ready;
-    bit in_reset;
-    bit settling;
+    bit     ready;
+    bit     released;
+    bit     in_reset;
+    bit     output_reset;
+    bit     settling;
+    longint since_fall;
 
-    // two synchronizer stages, compute_reset and the port flop
-    if (!entry_seen && cycle > rst_fall_cycle && (!s_axis_tready || cycle - rst_fall_cycle > 4)) begin
+    since_fall = cycle - rst_fall_cycle;
+    released = rst_n && rst_rise_cycle >= rst_fall_cycle;
+    if (fall_seen) begin
+      in_reset = since_fall >= READY_FALL_EDGE && !(released && cycle >= rst_rise_cycle + READY_RISE_EDGE);
+      output_reset = in_reset && since_fall >= RESET_FIRST_EDGE;
+    end else begin
+      in_reset = cycle >= 6 && !(released && cycle >= rst_rise_cycle + READY_RISE_EDGE);
+      output_reset = in_reset;
+    end
+
+    if (fall_seen && !entry_seen && since_fall > 0 && !s_axis_tready) begin
       entry_seen = 1;
       entry_cycle = cycle;
-      entry_hclk_edge = hclk_edges_at_previous_clk;
-      if (cycle - rst_fall_cycle > 4) begin
-        fail("s_axis_tready was still high 4 clk edges after rst_n fell");
+      entry_hclk_edge = hclk_edges_at_clk;
+      if (!ready_at_fall)
+        fail("s_axis_tready was already low when rst_n fell");
+      else if (since_fall != READY_FALL_EDGE)
+        fail($sformatf("s_axis_tready fell at clk edge %0d after rst_n fell, expected edge %0d", since_fall,
+                       READY_FALL_EDGE));
+      if (!ready_at_fall || since_fall != READY_FALL_EDGE)
         entry_hclk_edge = -1;
-      end
     end
     if (!exit_seen && entry_seen && rst_n && cycle > rst_rise_cycle && cycle > entry_cycle && s_axis_tready) begin
       exit_seen = 1;
@@ -939,32 +987,49 @@ module ftb_tb;
       exit_hclk_edge = hclk_edges_at_previous_clk;
     end
 
-    in_reset = entry_seen && cycle >= entry_cycle && (!rst_n || cycle <= rst_rise_cycle + 32);
     settling = !rst_n || cycle <= rst_rise_cycle + 45;
     if (cycle >= rst_fall_cycle + 6 && reset_switched != rst_fall_cycle) begin
       reset_switched = rst_fall_cycle;
       model_compute_reset();
     end
 
-    if (in_reset) begin
-      if (s_axis_tready)
-        fail("s_axis_tready is high during a compute reset");
-      if (m_axis_tvalid)
-        fail($sformatf("m_axis_tvalid is high during a compute reset, %0d cycles after s_axis_tready fell",
-                       cycle - entry_cycle));
-    end
-    if (rst_n && rst_rise_cycle > rst_fall_cycle && cycle > rst_rise_cycle + 40 && !s_axis_tready)
-      fail("s_axis_tready is low out of reset");
+    if (in_reset && s_axis_tready)
+      fail($sformatf("s_axis_tready is high during a compute reset, at clk edge %0d after rst_n %s",
+                     released ? cycle - rst_rise_cycle : since_fall, released ? "rose" : "fell"));
+    if (output_reset && m_axis_tvalid)
+      fail($sformatf("m_axis_tvalid is high during a compute reset, %0d cycles after s_axis_tready fell",
+                     cycle - entry_cycle));
+    if (released && cycle >= rst_rise_cycle + READY_RISE_EDGE && !s_axis_tready)
+      fail($sformatf("s_axis_tready is low out of reset, at clk edge %0d after rst_n rose", cycle - rst_rise_cycle));
     if (held_valid && !settling
         && (!m_axis_tvalid || m_axis_tdata != held_data || m_axis_tlast != held_last))
       fail($sformatf("output word %h changed to %h (valid %0d) before it was taken",
                      held_data, m_axis_tdata, m_axis_tvalid));
 
+    // an offered output word stays until the first edge of the reset, which withdraws it and takes no input word
+    if (fall_seen && since_fall > 0 && since_fall < RESET_FIRST_EDGE && edge_output_held
+        && (!m_axis_tvalid || m_axis_tdata != edge_output_data))
+      fail($sformatf("output word %h changed to %h (valid %0d) at clk edge %0d after rst_n fell, before the reset",
+                     edge_output_data, m_axis_tdata, m_axis_tvalid, since_fall));
+    if (fall_seen && since_fall > 0 && (!released || cycle < rst_rise_cycle + READY_RISE_EDGE)
+        && edge_output_held && !m_axis_tvalid && withdraw_edge < 0) begin
+      withdraw_edge = since_fall;
+      withdraw_input_valid = edge_input_valid;
+      withdraw_input_ready = edge_input_ready;
+      withdraw_input_taken = edge_input_valid && edge_input_ready;
+      if (withdraw_input_taken)
+        fail($sformatf("an input word was taken at clk edge %0d after rst_n fell, at which a compute reset withdrew the output word",
+                       since_fall));
+      if (edge_input_ready)
+        fail($sformatf("s_axis_tready was 1 in the cycle before clk edge %0d after rst_n fell, at which a compute reset withdrew the output word",
+                       since_fall));
+    end
+
     ready = next_ready();
     m_axis_tready = ready;
     ready_cycles++;
     ready_low_cycles += int'(!ready);
-    if (reset_switched >= 0 && !in_reset && m_axis_tvalid && ready) begin
+    if (reset_switched >= 0 && !output_reset && m_axis_tvalid && ready) begin
       check_output(m_axis_tdata, m_axis_tlast);
       if (ready_mode == READY_SPARSE)
         sparse_hold = 3;
@@ -1434,9 +1499,30 @@ module ftb_tb;
     wait (s_axis_tready == 1'b1);
   endtask
 
-  // rst_n is asynchronous, so it moves at an arbitrary point of the clk period
+  // clk period as simulated, each half rounded to the 1 ps precision
+  function automatic real simulated_period();
+    return 2.0 * real'(longint'(clk_period * 500.0)) / 1000.0;
+  endfunction
+
+  function automatic bit near_clk_edge(input real time_ns);
+    longint half_ps;
+    longint phase_ps;
+
+    half_ps = longint'(clk_period * 500.0);
+    phase_ps = longint'(time_ns * 1000.0) % half_ps;
+    return phase_ps < 3 || phase_ps > half_ps - 3;
+  endfunction
+
+  // rst_n is asynchronous, so it moves at an arbitrary point of the clk period. Both of its edges are kept
+  // 3 ps clear of clk edges, where the synchronizer's first stage and the bench's edge count could take it
+  // in either order
   task automatic pulse_rst_n(input real low_ns);
-    #($urandom_range(1, 997) * 0.001);
+    real delay;
+
+    delay = $urandom_range(1, 997) * 0.001;
+    while (near_clk_edge($realtime + delay) || near_clk_edge($realtime + delay + low_ns))
+      delay += 0.005;
+    #(delay);
     rst_n = 1'b0;
     #(low_ns);
     rst_n = 1'b1;
@@ -1675,6 +1761,18 @@ module ftb_tb;
       fail($sformatf("stimulus: %0d swaps took effect, not 5", swaps_applied));
   endtask
 
+  int pulse_periods [3] = '{1, 3, 40};
+
+  task automatic wait_held_output(input int limit);
+    longint last_cycle;
+
+    last_cycle = cycle + longint'(limit);
+    while (!(m_axis_tvalid && !m_axis_tready) && cycle < last_cycle)
+      @(negedge clk);
+    if (!(m_axis_tvalid && !m_axis_tready))
+      fail($sformatf("stimulus: no output word was offered within %0d cycles", limit));
+  endtask
+
   task automatic run_compute_reset();
     logic [31:0] counts [7];
     logic [31:0] value [7];
@@ -1818,6 +1916,30 @@ module ftb_tb;
     wait_time(128);
     wait_output(20000);
     check_counters();
+
+    // short and long pulses against a held output word, with an input word offered in every cycle
+    relaxed = 1;
+    stop_time = -1;
+    ready_mode = READY_NEVER;
+    foreach (pulse_periods[n]) begin
+      short_length = 1;
+      fast_until = BLOCK_SAMPLES * (model_time / BLOCK_SAMPLES + 1);
+      sender_word = 0;
+      send_mode = SEND_SHORT;
+      wait_held_output(8000);
+      wait_cycles($urandom_range(0, 7));
+      pulse_rst_n(pulse_periods[n] * simulated_period());
+      wait_compute_ready();
+      wait_cycles(2);
+      if (withdraw_edge < 0)
+        fail($sformatf("stimulus: no output word was withdrawn by the reset of %0d clk periods", pulse_periods[n]));
+      else if (!withdraw_input_valid)
+        fail($sformatf("stimulus: no input word was offered at the edge that withdrew the output word, reset of %0d clk periods",
+                       pulse_periods[n]));
+      note($sformatf("rst_n low for %0d clk periods: s_axis_tready fell at clk edge %0d after rst_n fell and rose at edge %0d after it rose, the output word was withdrawn at edge %0d, s_axis_tready before that edge %0d, input words taken at it %0d",
+                     pulse_periods[n], entry_cycle - rst_fall_cycle, exit_cycle - rst_rise_cycle, withdraw_edge,
+                     withdraw_input_ready, withdraw_input_taken));
+    end
   endtask
 
   // accesses from the first cycle after hresetn rises
