@@ -190,7 +190,14 @@ Clock      Functional             Scan shift        Source
 =========  =====================  ================  =============================
 
 The two clocks are asynchronous, and the block needs no phase relation between
-them. In scan shift both come from the tester. Inside the block, the port
+them. The block is signed off at the rated frequencies, and either clock may
+run slower as long as the ``hclk`` period stays between 0.8 and 6.5 ``clk``
+periods (``hclk`` at least 163 MHz with ``clk`` at 1.06 GHz). Outside that
+range the reset arguments of the specification (section Resets) fail, and a
+short ``rst_n`` pulse can leave a toggle set and start a swap that software
+did not request. Rules of the interface that count cycles of both clocks, such
+as the 12 ``hclk`` cycles in which a request completes, hold at the rated
+frequencies. In scan shift both come from the tester. Inside the block, the port
 budgets count from the mean clock arrival at the registers, not from the clock
 pin. The chip must therefore balance its clock to the corner-turn and the
 second stage against the block's insertion delay, which the timing models give
@@ -203,11 +210,13 @@ Resets
 ------
 
 ``rst_n`` is asynchronous and active low. The block passes it through a
-two-flop synchronizer on ``clk`` and holds the compute domain in reset while
-the synchronized ``rst_n`` is low and for 32 ``clk`` cycles after it rises. A
-pulse on ``rst_n`` must be at least one ``clk`` period wide to be caught, and
-the compute reset then lasts at least 33 cycles (31 ns). A shorter pulse may be
-missed. Every flop has a synchronous reset or none, so ``clk`` must run while
+two-flop synchronizer on ``clk`` and holds the compute domain in reset from
+the ``clk`` edge after the synchronized ``rst_n`` falls until 32 ``clk`` cycles
+after it rises. A pulse on ``rst_n`` must be at least one ``clk`` period wide to
+be caught, and the compute reset then lasts at least 32 cycles (30.2 ns). A
+shorter pulse may be missed. ``s_axis_tready`` falls one edge ahead of the
+reset and rises one edge after it, at the edges that the interface gives
+(section Resets). Every flop has a synchronous reset or none, so ``clk`` must run while
 ``rst_n`` is low. ``hclk`` must also run, from the assertion of ``rst_n`` until
 ``STATUS.CRESET`` reads 0, because the fabric side clears its ends of the
 handshakes on ``hclk`` edges. A compute reset with ``hclk`` stopped can leave a
@@ -221,6 +230,8 @@ a flop on ``hclk`` within the AHB input budget of 1.8 ns, and it must be low
 across at least one rising edge of ``hclk``. ``clk`` must run during an
 ``hclk`` reset, because the compute side clears its ends of the handshakes on
 ``clk`` edges. The slave accepts a transfer in the first cycle after release.
+At other times either clock may be stopped, and an outstanding request then
+completes once both run.
 
 Either reset may be asserted alone, and the two may be asserted and released
 in either order. What each reset does at the ports and registers is given in
@@ -261,8 +272,9 @@ every framing error the block discards words up to and including the next
 The output stream follows AXI4-Stream. The block emits 2,560 words per block
 of 16,384 cycles, 1,280 words per 8,192 cycles on average. The second stage
 must keep ``m_axis_tready`` within the pattern that the interface allows
-(section Output stream), low on at most half of the cycles in stretches of at
-most 1,024 cycles, and every word of every block is then sent. While the port
+(section Output stream), low in stretches of at most 1,024 cycles, each
+followed by at least as many cycles high, or the reactive receiver given
+there, and every word of every block is then sent. While the port
 is held, the spill queue keeps stage 5 results in free buffer words and the
 next stream's work goes on. The specification derives the pattern and gives
 the longer stretches at which blocks are abandoned (section Tolerated output
@@ -336,8 +348,11 @@ way. The sequence is:
    with COMMIT set.
 3. Wait until ``STATUS.BUSY`` is 0, write ``SHIFT`` and ``ISHIFT``, and then
    write ``COMMAND`` with SWAP set.
-4. Wait until ``STATUS.BUSY`` is 0. The swap takes effect at the first word of
-   a sample, so the input stream must be running.
+4. Wait until ``STATUS.BUSY`` is 0. The swap takes effect at the end of the
+   sample in progress, or at once if it arrives between two samples, and the
+   next sample uses the new set. After a compute reset the block is discarding
+   words, and the swap takes effect at the ``s_axis_tlast`` that ends the
+   discard, so the input stream must then be running.
 5. Write ``COMMAND`` with CLEAR and SNAPSHOT set, wait until ``STATUS.BUSY``
    is 0, and check that ``FLAGS.SET_VALID`` is 1.
 

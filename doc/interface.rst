@@ -68,11 +68,11 @@ order.
 ``m_axis_tlast`` is 1 on word 511 of each stream (trial 31, word 15) and on
 no other word.
 
-The receiver may hold ``m_axis_tready`` low on up to half of the cycles, in
-low stretches of up to 1,024 cycles. This includes a receiver that takes one
-word, then holds ``m_axis_tready`` low for three cycles, and is ready whenever
-no word is offered. Under that rule every word of every block is sent, 1,280
-words per 8,192 cycles, and ``OVERRUNS`` stays 0. The rule is derived in the
+The receiver may hold ``m_axis_tready`` low in stretches of at most 1,024
+cycles, each followed by at least as many cycles high. A receiver that takes
+one word, then holds ``m_axis_tready`` low for three cycles, and is ready
+whenever no word is offered, is also allowed. Under either rule every word of
+every block is sent, 1,280 words per 8,192 cycles, and ``OVERRUNS`` stays 0. The rule is derived in the
 specification, section Tolerated output stalls.
 
 If the receiver holds ``m_axis_tready`` low for longer, a block can be
@@ -165,7 +165,7 @@ Bit   Name              Meaning
 ====  ================  ===========================================================
 0     ``BUSY``          a commit, swap or snapshot is outstanding
 1     ``COMMIT_BUSY``   a commit is outstanding
-2     ``SWAP_BUSY``     a swap is outstanding, waiting for its commit or boundary
+2     ``SWAP_BUSY``     a swap is outstanding, waiting for its commit or the end of a sample
 3     ``SNAP_BUSY``     a snapshot is outstanding
 4     ``SNAP_VALID``    the snapshot registers hold a completed snapshot
 5     ``CRESET``        the compute domain is in reset
@@ -195,23 +195,28 @@ Commands
 
 ``COMMAND`` bits act as follows. COMMIT writes the staged word to the shadow
 bank at ``WADDR``. SWAP takes the staged shifts and makes the shadow set
-active at a sample boundary, which is the first word of a sample, or the
-``s_axis_tlast`` that ends a discard. A swap whose ``COMMAND`` write ends at
-least 64 ``clk`` cycles before the first word of a sample is accepted takes
-effect at that sample. With less time it takes effect there or at the next
-sample, and every word of one sample uses one set. SNAPSHOT copies the
+active. A swap takes effect at the end of a sample (its last word, or the
+``s_axis_tlast`` that ends a discard), which is its boundary, or at once if it
+arrives between two samples, and the next sample uses the new set. Two swaps
+written in one pause of the input both take effect, and the first set is used
+by no sample. A swap whose ``COMMAND`` write ends at least 64 ``clk`` cycles
+before the first word of a sample is accepted is used by that sample. With
+less time it is used there or from the next sample, and every word of one
+sample uses one set. SNAPSHOT copies the
 compute-side counters and flags into the snapshot registers. CLEAR clears
 ``STATUS.LOST``. Several bits may be set in one write. SNAPSHOT and CLEAR then
 act independently of the others. When COMMIT and SWAP are set together, the
 swap request is sent only after the commit has completed, so the committed
-word belongs to the set that becomes active. Such a swap takes effect at the
-first sample that starts at least 128 ``clk`` cycles after the write. A write
+word belongs to the set that becomes active. Such a swap takes effect at a
+sample that starts after the write, at the latest the first sample that starts
+at least 128 ``clk`` cycles after it. A write
 to ``COMMAND`` is refused as a whole while ``BUSY`` or ``CRESET`` is 1,
 including a write that only sets CLEAR.
 
 With both domains out of reset, a commit or a snapshot completes, and its busy
 bit falls, within 12 ``hclk`` cycles of the write. A swap completes within
-12 ``hclk`` cycles of taking effect at its boundary.
+12 ``hclk`` cycles of taking effect, at its boundary or at once between two
+samples.
 
 A snapshot samples every counter and flag at one ``clk`` edge, which lies 5
 to 7 ``clk`` cycles after the ``hclk`` edge that ends the ``COMMAND`` write.
@@ -225,33 +230,42 @@ Resets
 
 ``rst_n`` resets the compute domain and ``hresetn`` the ``hclk`` domain.
 Either may be asserted alone, and the two may be asserted and released in
-either order. The compute domain is held in reset while the synchronized
-``rst_n`` is low and for 32 ``clk`` cycles after it rises.
+either order. The compute domain is in reset from the ``clk`` edge after the
+synchronized ``rst_n`` falls until 32 ``clk`` cycles after it rises. In the
+table, edges of a compute reset are counted from the first ``clk`` edge that
+samples ``rst_n`` low, and from the first that samples it high. The first edge
+of the reset, at which the compute registers first take their reset state, is
+edge 4 after the fall, and its last edge is edge 34 after the rise.
 
 =======================  ==========================================  =====================================
 Item                     Compute reset                               ``hclk`` reset
 =======================  ==========================================  =====================================
-Input stream             ``s_axis_tready`` is 0 from at most four    unaffected
-                         ``clk`` edges after ``rst_n`` falls until
-                         the compute reset ends. A word accepted at
-                         the first edge of the reset is dropped.
-                         After release, words are discarded up to
-                         and including the next ``s_axis_tlast``,
-                         which ends sample 0
+Input stream             ``s_axis_tready`` falls at edge 3 after     unaffected
+                         the fall of ``rst_n``, one edge ahead of
+                         the reset, so no word is taken at its
+                         first edge, and rises at edge 35 after the
+                         rise. A pulse of one ``clk`` period holds
+                         it at 0 for 33 cycles. After release,
+                         words are discarded up to and including
+                         the next ``s_axis_tlast``, which ends
+                         sample 0
 Output stream            ``m_axis_tvalid`` and ``m_axis_tlast`` are  unaffected
                          0 from the first edge of the reset until a
                          word is offered after it
 Weight set and shifts    none active (``FLAGS.SET_VALID`` 0) until   kept
                          the first swap, which makes bank 0 active
 Sample history           samples before the reset read as zero       kept
-Counters and ``FLAGS``   cleared in the compute domain, and seen     kept, but the snapshot registers
-                         at the next snapshot                        read 0 and ``SNAP_VALID`` is 0 until
-                                                                     the next snapshot
+Counters and ``FLAGS``   cleared in the compute domain, except       kept, but the snapshot registers
+                         ``FLAGS.ACTIVE_SET``, which reads 1, and    read 0 and ``SNAP_VALID`` is 0 until
+                         seen at the next snapshot                   the next snapshot
 AHB-Lite slave           ``STATUS.CRESET`` is 1, ``COMMAND`` writes  ``hreadyout`` 1, ``hresp`` 0 and
                          are refused, staging and snapshot           ``hrdata`` 0 from the first ``hclk``
                          registers stay readable and unchanged       edge with ``hresetn`` low, and a
                                                                      transfer whose address phase ends
-                                                                     then has no effect
+                                                                     then has no effect. A staging write
+                                                                     whose data phase ends at that edge
+                                                                     is performed, and a ``COMMAND``
+                                                                     write then has no effect
 Staging registers        kept                                        kept
 Outstanding requests     lost, ``STATUS.LOST`` set (below)           abandoned on the ``hclk`` side
                                                                      (below)

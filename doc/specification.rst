@@ -107,19 +107,22 @@ Bank 0 and bank 1 each hold one weight set. One is active and the other is the
 shadow. Each set has its own shifts (``shift_b``, ``pshift_b`` for four beams,
 and ``ishift``). Software stages a word and commits it into the shadow bank,
 and stages the shifts and requests a swap. The swap takes the staged shifts
-into the shadow set and, at the next time-sample boundary, makes the shadow
-set active. The boundary is the first word of a sample, and every word of
-that sample and of later samples uses the new set until the next swap. A swap
-whose request completes on the AHB at least 64 ``clk`` cycles before the first
-word of a sample is accepted takes effect at that sample.
+into the shadow set and makes the shadow set active at the end of a sample
+(its last word, or the ``s_axis_tlast`` that ends a discard), which is its
+boundary, or at once if it arrives between two samples. The next sample and
+every later one uses the new set until the next swap. Two swaps written in one
+pause of the input both take effect, and the first set is used by no sample. A
+swap whose request completes on the AHB at least 64 ``clk`` cycles before the
+first word of a sample is accepted is used by that sample.
 
 While a commit or a swap is outstanding, a further commit, a swap or a change
 to the staged word, address or shifts is refused with an AHB error response
 and has no effect. Software polls ``STATUS.BUSY`` before writing. Two swaps
 therefore can never wait for the same boundary.
 
-After a compute reset no set is active (``STATUS.SET_VALID`` is 0), bank 1 is
-taken as the active bank and bank 0 as the shadow. Samples received without an
+After a compute reset no set is active (``FLAGS.SET_VALID`` is 0), bank 1 is
+taken as the active bank (``FLAGS.ACTIVE_SET`` reads 1) and bank 0 as the
+shadow. Samples received without an
 active set are invalid (section Time and validity). The first swap after the
 reset makes bank 0 active. Software must load and swap a set after each compute
 reset before data is meaningful. The SRAM contents survive a reset but are not
@@ -469,12 +472,14 @@ Input stage
 
 Each stream input goes to its port register without logic. ``s_axis_tvalid``
 also reaches the ``fill_notice`` flop through one gate, because that notice
-must be valid in cycle 0. ``s_axis_tready`` comes from a flop. It is 0 in
-every cycle that follows an edge at which ``compute_reset`` is 1, and 1
-otherwise. A word
-is accepted at an edge when ``s_axis_tvalid`` and ``s_axis_tready`` were both 1
-in the cycle before it. A word that meets the first edge of a compute reset is
-dropped, although ``s_axis_tready`` was still 1.
+must be valid in cycle 0. ``s_axis_tready`` comes from a flop in the reset
+control, which is 0 in every cycle in which ``compute_reset`` is 1 and in the
+cycle after the last of them, and 1 otherwise. It therefore falls at the edge at which
+``compute_reset`` rises, and no word is taken at the first edge at which the
+input stage is in reset. The stage's own ``ready`` flop, which it uses inside,
+falls one edge later and rises at the same edge. A word is accepted at an edge
+when ``s_axis_tvalid`` and ``s_axis_tready`` were both 1 in the cycle before
+it.
 
 A kept word has a position from 0 to 255 in its sample, and position ``w`` is
 channel ``w / 8``, quad ``w % 8``. An accepted word is either kept or
@@ -1018,8 +1023,21 @@ takes 11,800 to 11,950 cycles. The figures come from ``model/cycle_model.py
 fill's two phases (11,401 cycles at the other). The RTL follows the model
 cycle for cycle at 12, 16 and 20 entries, with ready high, random, in square
 patterns and from the reactive receiver below (runs/spill-queue.rst). The
-``BUSY`` register of a run's last block reads fewer cycles (10,984 at 12
-entries), because no fill runs beside that block.
+``BUSY`` register of a run's last block reads fewer cycles, because no fill
+runs beside that block. ``BUSY`` reads at each register-file size, at the two
+fill phases:
+
+=======  ======================  =========================  ===================
+Entries  Ready high,             Reactive receiver,         Last block of a run,
+         phase 0 and 1           phase 0 and 1              ready high
+=======  ======================  =========================  ===================
+12       11,421 and 11,401       13,085 and 13,179          10,984
+16       10,171 and 10,198       14,898 and 14,947          9,760
+20       9,989 and 9,994         15,352 and 15,272          9,580
+=======  ======================  =========================  ===================
+
+The first two columns are printed by ``model/cycle_model.py --rf-entries 12``
+for all three sizes, and the last by the same command at each size.
 
 Output queue
 ~~~~~~~~~~~~
@@ -1128,11 +1146,11 @@ longest of the 60 runs                14,038            1,280            0
 With ready low for ``L`` cycles and high for ``L`` cycles at eight phases, the
 engine finishes every block for ``L`` up to 1,408 and overruns at 1,536 (with
 16 and 20 entries, up to 1,536 and overruns at 1,664). The reactive receiver
-costs more at larger sizes, because drains take only cycles without a fetch.
-A block takes 14,898 cycles at 16 entries and 15,352 at 20. A receiver that
-takes one word and then holds ready low for five cycles is beyond the
-tolerance, and its blocks are abandoned with 1,215 words per 8,192 cycles
-sent. At 12 entries stage 5 waits on a full queue for 108 cycles per block
+costs more at larger sizes, because drains take only cycles without a fetch,
+and a block then takes up to 14,947 cycles at 16 entries and 15,352 at 20
+(section Cycle budget). A receiver that takes one word and then holds ready
+low for five cycles is beyond the tolerance, and at 12 entries its blocks are
+abandoned with 1,215 words per 8,192 cycles sent. At 12 entries stage 5 waits on a full queue for 108 cycles per block
 with ready high and 628 with the reactive receiver (725 at fill phase 1).
 The command is ``python3 model/cycle_model.py --rf-entries 12`` (40 seconds
 on five cores).
@@ -1141,7 +1159,10 @@ Overrun
 ~~~~~~~
 
 Let cycle ``E`` be the cycle of the ``sample_end`` that completes block
-``k + 1``. Block ``k`` has finished when its last word is in the output FIFO,
+``k + 1``. At the ports, ``sample_end`` is set at the ``clk`` edge after the
+edge at which the port takes the word that ends that sample (its last word, or
+the ``s_axis_tlast`` that ends a discard), so cycle ``E`` starts one edge
+after that port edge. Block ``k`` has finished when its last word is in the output FIFO,
 and it is abandoned at ``E`` if it has not finished by then or not yet
 started. A last word that enters the FIFO at edge ``E`` is in time. The first
 power of sample ``64k + 128``, which overwrites the first sample that block
@@ -1183,6 +1204,15 @@ Counter                Counts
                        condition
 =====================  =================================================================
 
+A snapshot captured at ``clk`` edge ``S`` holds the values that the counters
+and flags have in the cycle before ``S``. A word moved at the output port, a
+sample end or a framing error taken at the input port at edge ``p`` is counted
+at edge ``p + 1``, so the snapshot includes every such event at edge ``S - 2``
+or earlier. An overrun is counted, and ``FLAGS.OVERRUN`` set, at edge
+``E + 2``, so the snapshot includes it when the port took the word that ends
+block ``k + 1`` at edge ``S - 4`` or earlier. ``count_busy``
+holds the last block whose figure was taken at edge ``S - 1`` or earlier.
+
 A tree stall from a bank conflict would be a cycle in which a tree access
 already chosen loses its bank to the fill. The fill uses a bank only in its
 own cycles and the tree chooses every access after seeing the fill's
@@ -1199,7 +1229,7 @@ Fabric interface
 
 The fabric interface, ``ftb_fabric``, joins the ``hclk`` domain of the AHB-Lite
 slave to the ``clk`` domain of the compute units. It generates the compute
-reset, holds the staged weight word and shifts, carries commits, swaps and
+reset and ``s_axis_tready``, holds the staged weight word and shifts, carries commits, swaps and
 snapshots across the two clocks, and keeps the snapshot registers. What
 software sees is specified in the interface document.
 
@@ -1207,7 +1237,8 @@ software sees is specified in the interface document.
 Module                       Clock   Function
 ===========================  ======  ==============================================
 ``ftb_reset_control``        both    reset synchronizer and stretch, reset states
-                                     of each domain synchronized into the other
+                                     of each domain synchronized into the other,
+                                     ``s_axis_tready``
 ``ftb_ahb_slave``            hclk    address and data phases, responses, read data
 ``ftb_register_bank``        hclk    staging, ``STATUS``, ``COMMAND``, request
                                      toggles, acknowledge receivers, snapshot
@@ -1322,10 +1353,10 @@ swap of COMMIT with SWAP presented     commit round trip, then 1
 Resets
 ~~~~~~
 
-``rst_n`` enters ``u_rst_sync``. While its output is 0 and for 32 cycles after
-it rises, ``compute_reset`` is 1. A pulse on ``rst_n`` that is at least one
-``clk`` period wide is caught, and the compute reset then lasts at least 33
-cycles (31 ns). That covers the round trip that clears the ``hclk`` side:
+``rst_n`` enters ``u_rst_sync``. ``compute_reset`` is 1 from the ``clk`` edge
+after the output of ``u_rst_sync`` falls until 32 cycles after it rises. A
+pulse on ``rst_n`` that is at least one ``clk`` period wide is caught, and the
+compute reset then lasts at least 32 cycles (30.2 ns). That covers the round trip that clears the ``hclk`` side:
 ``compute_reset`` through ``u_creset_sync`` (at most 3 ``hclk`` edges, 12 ns),
 the clear of the request toggles at the next ``hclk`` edge (4 ns), and the
 request receivers on ``clk`` (6 edges, 5.7 ns), 22 ns in all. The
