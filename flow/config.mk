@@ -114,7 +114,8 @@ export ROUTE_ITERATIONS        = 64
 
 # flavour ECO on the filled block
 export ECO_SWAP_ROUNDS     = 8
-export ECO_SETUP_MARGIN_PS = 5
+# paths under the sign-off setup goal of 20 ps and a 10 ps margin take SLVT cells
+export ECO_SETUP_MARGIN_PS = 30
 export ECO_HOLD_GUARD_PS   = 15
 # sign-off limit on register clock pins at typical
 export CLOCK_SLEW_LIMIT_PS = 60
@@ -134,6 +135,12 @@ export ECO_SKEW_FLOOR_PS   = 10
 export HOLD_ECO_MARGIN_PS      = 10
 export HOLD_ECO_SETUP_GUARD_PS = 5
 export HOLD_ECO_ROUNDS         = 3
+# loads of nets over 250 ps on the extracted block go behind buffers in groups of 12, so that the
+# route taken again keeps them under the library's 320 ps
+export SLEW_LIMIT_PS           = 320
+export HOLD_SLEW_TARGET_PS     = 250
+export HOLD_SLEW_GROUP         = 12
+export HOLD_SLEW_BUFFER        = BUFx4f_ASAP7_75t_L
 
 # fill and hand-off
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -81,6 +81,62 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -resistance_aware -start_incremental
 
+# loads of nets near the slew limit split into groups, each behind a buffer at its centre
+# The global-route estimate can read a long high-fanout net far below its extracted slew (220 against
+# 362 ps on a register-file select), so repair at global routing leaves such nets near the limit.
+# The limit is lowered for the search alone and set back to the library's afterwards.
+proc load_groups {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap item $pins {lindex $item 1}]
+  set ys [lmap item $pins {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index [lsort -index 0 $pins]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [load_groups [lrange $sorted $half end] $size]]
+}
+
+set_max_transition $::env(HOLD_SLEW_TARGET_PS) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set_max_transition $::env(SLEW_LIMIT_PS) [current_design]
+set split_nets {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set net [get_nets -of_objects [get_pins $name]]
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] ne "CLOCK" && ![$dbnet isDoNotTouch]} {
+      lappend split_nets [get_full_name $net]
+    }
+  }
+}
+set split_nets [lsort -unique $split_nets]
+set split_index 0
+foreach name $split_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [get_full_name $pin] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set groups [load_groups $loads $::env(HOLD_SLEW_GROUP)]
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set centre [list [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]}] \
+      [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]}]]
+    insert_buffer -buffer_cell $::env(HOLD_SLEW_BUFFER) -load_pins [get_pins [lmap item $group {lindex $item 0}]] \
+      -location $centre -buffer_name slewsplit_$split_index -net_name slewsplitnet_$split_index
+    incr split_index
+  }
+  puts "hold: slew split $name, [llength $loads] loads in [llength $groups] groups"
+}
+puts [format "hold: %d nets over %s ps split behind %d buffers of %s, setup %.1f ps at slow" [llength $split_nets] \
+  $::env(HOLD_SLEW_TARGET_PS) $split_index $::env(HOLD_SLEW_BUFFER) [worst_slack -max -corner slow]]
+
 # delay buffers at the short pins
 # a new net between buffer and pin has no extracted parasitics, which is close to right while the buffer
 # sits at the pin; the nets that lose a load keep their extracted network without that pin
