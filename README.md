@@ -63,7 +63,8 @@ so both leave `signoff/pending`. One target stands open there:
 |---|---|---|
 | Register-file read ports | 4 | 3, because the fourth has no operand to read |
 
-Commits after 3af61d7 change documents and records only.
+`make signoff` in a checkout of commit 3af61d7 builds release 1.2. Later
+commits change the flow, the sign-off configuration and the RTL.
 
 ## Releases
 
