@@ -9,7 +9,16 @@ corner-turn on a 32-bit input stream, sends its trials to the second-stage
 dedisperser on a 64-bit output stream, and is configured over an AHB-Lite
 slave of its own.
 
-Integration takes release 1.2, which is signed off. It was built by
+Integration takes release 1.4, which is signed off (runs/release-1.4.rst).
+It has release 1.2's floorplan, pins and power grid, the RTL with
+``s_axis_tready`` lowered one ``clk`` edge ahead of a compute reset, and
+release 1.3's spare cells and chain-end rule. Its sign-off run ended
+``SIGNOFF PASS`` with 28 checks passed, setup +31.2 ps at SS and hold +8.2 ps
+at FF, and every own check and the read-back passed on its final database.
+The figures below that name release 1.2 were not measured again on release
+1.4, apart from those in its run record.
+
+Release 1.2, the release before it, is also signed off. It was built by
 ``make signoff`` in a clean clone of commit 35578a2, from synthesis to GDS
 and the views. Against release 1.1 (runs/release-1.1.rst) its flow adds M5
 supply pairs in the channels between the macros (runs/ir-channel.rst), moves

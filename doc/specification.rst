@@ -2081,6 +2081,24 @@ without it some long clock trunks and macro feeds were put on
 high-resistance layers, where their wire delay was 3 to 7 times that of the
 tree's wire model.
 
+Hold stage
+^^^^^^^^^^
+
+The routed block is extracted, and the hold stage works on that extraction
+at SS, TT and FF before fill. The global-route estimate can read a long
+high-fanout net far below its extracted slew, so a net that repair at global
+routing left near the limit may break it once routed. Every net with a pin
+over 250 ps at any corner therefore has its loads split, by halving along
+the longer side of their box, into groups of at most 12, and each group is
+driven by a BUFx4f at its centre. Each endpoint still within 10 ps of a hold
+miss at any corner then gets a chain of BUFx2 at its pin, one for every
+10 ps, in up to three rounds, as long as the path's setup slack at SS
+covers 30 ps for each buffer above the setup margin of 20 ps and a guard of
+5 ps. Only the new
+cells are legalized. The stage then removes every signal wire, keeps the
+guides, routes the new nets globally and routes the whole block again, since
+the detailed router takes every net from its guides in any case.
+
 Flavour ECO
 ^^^^^^^^^^^
 
@@ -2102,9 +2120,10 @@ FF and TT corners.
    would stop the trim at the other corners. Detailed routing spreads the
    branches that global routing balanced, and this step closes the spread
    without new wires.
-2. In up to eight rounds, every LVT cell on a path within 5 ps of a setup
+2. In up to eight rounds, every LVT cell on a path within 30 ps of a setup
    miss at SS takes the SLVT cell of the same footprint, unless its pin has
-   less than 15 ps of hold slack.
+   less than 15 ps of hold slack. The 30 ps are the sign-off goal of +20 ps
+   and a margin of 10 ps.
 3. In up to three rounds, the driver of every pin over its slew or
    capacitance limit takes its SLVT flavour. Register clock pins are judged
    at TT against 60 ps (``CLOCK_SLEW_LIMIT_PS``) less a guard of 0.5 ps,

@@ -83,6 +83,11 @@ release 1.3, tree          4_1_cts      +23.0     0         +6.9       not run  
 release 1.3, global        5_1_grt      +20.4     0         +10.0      0         n/a     9,803            release-1.3.rst
 release 1.3, routed        5_2_route    +34.4     0         0.0        0         0       not recorded     release-1.3.rst
 release 1.3, hold and ECO  6_final      +38.0     0         +8.1       0         0       9,654            release-1.3.rst
+release 1.4, placed        3_2_place    -47.8     -0.784    -13.7      not run   n/a     8,708            release-1.4.rst
+release 1.4, tree          4_1_cts      +21.3     0         +5.6       not run   n/a     9,655            release-1.4.rst
+release 1.4, global        5_1_grt      +20.4     0         +10.0      0         n/a     9,885            release-1.4.rst
+release 1.4, routed        5_2_route    +15.7     0         +3.9       0         0       not recorded     release-1.4.rst
+release 1.4, hold and ECO  6_final      +31.2     0         +8.2       0         0       9,903            release-1.4.rst
 =========================  ===========  ========  ========  =========  ========  ======  ===============  ===========================
 
 After the clock tree, timing uses propagated clocks. The routed row is from

@@ -9,7 +9,7 @@ AHB-Lite slave, with a 1.06 GHz compute clock.
 
 ![Floorplan](runs/floorplan.png)
 
-*Floorplan of release 1.2 (run "release 1.2, ECO" in runs/index.rst), from
+*Floorplan of release 1.4 (run "release 1.4, hold and ECO" in runs/index.rst), from
 its final database: the eight buffer banks along the north edge in facing
 pairs, the two weight banks in the south-west corner, the five 14 um
 channels between macros, the process monitor keep-out in the north-east
@@ -19,21 +19,32 @@ is in runs/layout.png (`make layout_picture`).*
 
 ## State
 
-**Release 1.3 is not signed off, and release 1.2 (commit 35578a2) stays the
-release to take.** Main holds release 1.3's flow: 714 spare cells in 34
-clusters for a metal-only change, no crossing register at a scan chain end,
-and a hold stage on the extracted routed block (runs/release-1.3.rst). Its
-build, run again in its checkout after a stop at global routing, ended
-`SIGNOFF FAIL corydalis_ftb: 27 passed; failed: electrical`, with hold
-+8.1 ps at FF and +12.9 ps at TT and setup +38.0 ps at SS, which meet the new
-sign-off goals of +6 ps and +20 ps. The failure is 57 register-file inputs
-over the 320 ps slew limit, which no stage repaired. Every own check, the
-spare check and the read-back passed on its final database. The spares and
-their ties are 748 of its 70,970 placed cells, 103.6 um2 of its 9,654 um2 of
-cells and 0.17 mW of its 88.9 mW. `runs/signoff.csv` keeps release 1.2's
-figures.
+**Release 1.4 is signed off and is the release to take.** It is the RTL
+with the input-stream reset repair (`s_axis_tready` falls one `clk` edge
+ahead of the compute reset, so no word is taken at its first edge), laid
+out with the flow of commit 3a7c089: release 1.3's spare cells and chain-end
+rule, and a hold stage on the extracted routed block that also splits the
+loads of nets near the slew limit (runs/release-1.4.rst). Its whole sign-off
+run ended
 
-**Release 1.2 is signed off.** It was built by `make signoff` in a clean
+    SIGNOFF PASS corydalis_ftb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +31.2 ps at SS, hold +8.2 ps at FF and +13.9 ps at TT, which meet
+the sign-off goals of +20 ps and +6 ps, no slew miss, DRC and LVS clean
+(`runs/signoff.csv`). Every own check passes on its final database, the clock skew of 33.5,
+31.1 and 30.2 ps on `clk` at SS, TT and FF included, and `make view_check`
+finds every timing model within 0.8 ps of flat timing. The build ran `make detail_route` in a clean
+clone of 1eea5a8, made the routed block's extraction there, and was then
+fast-forwarded to 3a7c089 for `make signoff`, which found every earlier stage
+up to date by content. No confirmation build was made. `make signoff` at
+3a7c089 or any later commit builds release 1.4.
+
+Release 1.3 (runs/release-1.3.rst) is not signed off. It failed on 57
+register-file inputs over the 320 ps slew limit, which the hold stage's slew
+split now prevents.
+
+**Release 1.2 is also signed off**, with the RTL before the reset repair. It
+was built by `make signoff` in a clean
 clone with an empty build folder, with the flow of commit 35578a2
 (runs/release-1.2.rst), and its whole sign-off run ended
 
@@ -59,7 +70,7 @@ Against release 1.1, the static drop on VDD falls from 1.71% to 1.21% and
 the timing models' worst late clock-to-output error from 22.3 ps to 0.7 ps,
 so both leave `signoff/pending`. One target stands open there:
 
-| Item | Target | Release 1.2 |
+| Item | Target | Releases 1.2 and 1.4 |
 |---|---|---|
 | Register-file read ports | 4 | 3, because the fourth has no operand to read |
 
@@ -70,6 +81,7 @@ commits change the flow, the sign-off configuration and the RTL.
 
 | Release | Commit | Verdict | Record |
 |---|---|---|---|
+| 1.4 | 3a7c089, fast-forwarded from 1eea5a8 after routing | SIGNOFF PASS, 28 passed; setup +31.2 ps, hold +8.2 ps, own checks and read-back pass | runs/release-1.4.rst |
 | 1.3 | 2884aa0, restarted in its checkout after 1271077 | SIGNOFF FAIL, 27 passed: 57 register-file pins over the slew limit; hold +8.1 ps, setup +38.0 ps, own checks, spare check and read-back pass | runs/release-1.3.rst |
 | 1.2 | 35578a2, sign-off configuration of 3af61d7 | SIGNOFF PASS, own checks and read-back pass; confirmation build repeats it | runs/release-1.2.rst |
 | 1.1 | 0c6ca15 | SIGNOFF PASS, own checks pass; read-back misses six scan outputs, VDD drop over the block's share | runs/release-1.1.rst |
@@ -80,7 +92,7 @@ and the skew trim, and is not signed off.
 
 ## RTL freeze
 
-The RTL was frozen at commit b9c95ef. It has changed three times since, each
+The RTL was frozen at commit b9c95ef. It has changed four times since, each
 for a report or a failing run:
 
 | Commit | Change | Reason |
@@ -88,45 +100,46 @@ for a report or a failing run:
 | 27261e9 | the even and odd alignment selects became one register | sign-off register match (runs/first-signoff.rst) |
 | 2cbb471 | the byte selects of the three operands became one register | sign-off register match (runs/closure.rst) |
 | e37a6ce | the spill queue: stage 5 results queued in free buffer words | 1,070 words per 8,192 cycles with the reactive receiver (runs/spill-queue.rst) |
+| 1eea5a8 | `s_axis_tready` from a flop in the reset control, one edge ahead of the compute reset | the port took a word at the first edge of a compute reset, which the input stage dropped (runs/release-1.4.rst) |
 
 The outline was fixed from the scan netlist's standard-cell area at the
 freeze, 7,894.09 um2 (`CELL_AREA_UM2` in `flow/config.mk`), and the ten
 macros' 14,348 um2 at 53% starting utilization: a die of 253.53 by
 169.02 um (42,851.6 um2) with a core of 251.37 by 166.86 um. With the spill
-queue the layout of release 1.2 fills 57.4% of the core when routed.
+queue the layout of release 1.4 fills 57.8% of the core when routed.
 
 ## Targets and results
 
-Every figure is from release 1.2 (commit 35578a2): its sign-off run,
+Every figure is from release 1.4 (commit 3a7c089): its sign-off run,
 `make final_checks` on its final database, or its flow logs. The figures of
 earlier runs are in runs/.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +32.5 ps | sign-off slack |
-| Hold at FF and TT | 8 ps uncertainty | +0.8 ps (TT +7.5 ps) | sign-off slack |
-| Clock slew at TT | 60 ps | 38.0 ps worst register clock pin | sign-off clocks |
-| Data slew and load | Liberty limits | pass at SS, TT and FF | sign-off electrical |
-| Port skew | 5% or 30 ps | 15.7 ps | sign-off clocks |
-| Clock skew, registers and SRAMs, at SS, TT and FF | 35 ps | 33.5, 30.9 and 30.2 ps on `clk`, 25.8, 21.3 and 19.5 ps on `hclk` | `make clock_tree`, extracted |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 0.9434 ns | WNS +31.2 ps | sign-off slack |
+| Hold at FF and TT | 8 ps uncertainty, goal +6 ps | +8.2 ps (TT +13.9 ps) | sign-off slack |
+| Clock slew at TT | 60 ps | 34.8 ps worst register clock pin | sign-off clocks |
+| Data slew and load | Liberty limits | pass at SS, TT and FF, worst slew 253.1 ps against 320 ps | sign-off electrical |
+| Port skew | 5% or 30 ps | 13.0 ps | sign-off clocks |
+| Clock skew, registers and SRAMs, at SS, TT and FF | 35 ps | 33.5, 31.1 and 30.2 ps on `clk`, 21.2, 15.4 and 13.7 ps on `hclk` | `make clock_tree`, extracted |
 | Register match against the RTL | every register | passes | sign-off rtl |
-| Static IR drop per rail | 3%, of which 1.5% is the block's share | 1.21% on VDD, 1.11% on VSS | sign-off ir |
-| Power on the workload | estimate | 88.3 mW, 62.3 mW of it in the SRAMs | sign-off power |
+| Static IR drop per rail | 3%, of which 1.5% is the block's share | 1.20% on VDD, 1.11% on VSS | sign-off ir |
+| Power on the workload | estimate | 89.0 mW | sign-off power |
 | DRC and LVS | no class beyond a stock block's | 0 violations, 17 stock rules only; LVS pass | sign-off drc, lvs |
 | Output words per 8,192 cycles | at least 1,280 | 1,280 | bench `+test=workload` |
 | Tree stalls from bank conflicts | 0 | 0 | bench `+test=workload` |
 | Reactive receiver, ready high one cycle in four | 1,280 words per 8,192 cycles | 1,280, no overrun | bench `+test=sparse_ready` |
 | Fill latency, last quad to buffer write | at most 11 cycles | 10 to 11 over 192 channels | `make fill_latency` |
-| Cells | 54,407 planned (synthesis at 12 entries, before the spill queue) | 55,679 at synthesis, 70,063 placed | sign-off size and placement |
-| Utilization of the core | 53% at start | 57.4% routed | sign-off placement |
-| SLVT share | at most 25% | 0.86%, 420 of them clock cells of the skew trim | `make count_slvt` |
+| Cells | 54,407 planned (synthesis at 12 entries, before the spill queue) | 55,603 at synthesis, 71,982 placed | sign-off size and placement |
+| Utilization of the core | 53% at start | 57.8% routed | final flow log |
+| SLVT share | at most 25% | 1.16%, 832 cells, 661 of them clock cells of the skew trim | `make count_slvt` |
 | Line and branch coverage | 90% | 100% and 99.8% | sign-off coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 17 of 20 | sign-off mutants |
 | Bench on the netlists | every run | 24 of 24 | sign-off gatesim |
 | Control outputs known after reset | no X | all known (Icarus, four-state) | `make four_state` |
 | Register-file read | one cycle, no exception | every operand register single-cycle | `make regfile_read` |
 | Scan chains | eight, each shifting its length | 8 of 8 | `make scan_flush` |
-| Views read back | models within 5 ps of flat timing | within 0.7 ps at SS, TT and FF | `make view_check` |
+| Views read back | models within 5 ps of flat timing | within 0.8 ps at SS, TT and FF | `make view_check` |
 
 Figures that rest on the SRAM macros come from their abstract models and are
 estimates.
@@ -150,7 +163,7 @@ checks, and `signoff --early` on the placed database.
 |---|---|
 | `make synth` | synthesised netlist, `build/flow/results/1_synth.v` |
 | `make place` | placed database, `build/flow/results/3_2_place.odb` |
-| `make cts`, `make global_route`, `make detail_route`, `make hold`, `make fill`, `make eco`, `make final` | later stages, one database each; `make hold` pads short hold paths of the extracted routed block (`5_2_route.odb`, kept) and routes it again; `make eco` gives SLVT cells to the late clock branches, the worst setup paths and the drivers of slew misses |
+| `make cts`, `make global_route`, `make detail_route`, `make hold`, `make fill`, `make eco`, `make final` | later stages, one database each; `make hold` splits the loads of nets near the slew limit and pads short hold paths of the extracted routed block (`5_2_route.odb`, kept), and routes it again; `make eco` gives SLVT cells to the late clock branches, the worst setup paths and the drivers of slew misses |
 | `make gds`, `make views` | GDS; every hand-off view in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, SDC of `func` and `shift` |
 | `make view_check` | the views read back into a parent, with the timing models held against flat timing of the final database |
 | `make signoff` | the block from a clean checkout to GDS, the whole `signoff` run, then `make final_checks` and `make view_check` on the final database |
