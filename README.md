@@ -31,17 +31,19 @@ run ended
 
 with setup +31.2 ps at SS, hold +8.2 ps at FF and +13.9 ps at TT, which meet
 the sign-off goals of +20 ps and +6 ps, no slew miss, DRC and LVS clean
-(`runs/signoff.csv`). Every own check passes on its final database, the clock skew of 33.5,
-31.1 and 30.2 ps on `clk` at SS, TT and FF included, and `make view_check`
-finds every timing model within 0.8 ps of flat timing. The build ran `make detail_route` in a clean
-clone of 1eea5a8, made the routed block's extraction there, and was then
-fast-forwarded to 3a7c089 for `make signoff`, which found every earlier stage
-up to date by content. No confirmation build was made. `make signoff` at
-3a7c089 or any later commit builds release 1.4.
+(`runs/signoff.csv`). Every own check passes on its final database, the
+clock skew of 33.5, 31.1 and 30.2 ps on `clk` at SS, TT and FF included, and
+`make view_check` finds every timing model within 0.8 ps of flat timing. The
+build ran `make detail_route` in a clean clone of 1eea5a8, made the routed
+block's extraction there, and was then fast-forwarded to 3a7c089 for `make
+signoff`, which found every earlier stage up to date by content. No
+confirmation build was made. `make signoff` at 3a7c089 or any later commit
+builds release 1.4.
 
 Release 1.3 (runs/release-1.3.rst) is not signed off. It failed on 57
-register-file inputs over the 320 ps slew limit, which the hold stage's slew
-split now prevents.
+register-file inputs over the 320 ps slew limit. The hold stage now splits
+the loads of every net over 250 ps on the extracted routed block, and
+release 1.4's worst data slew is 253.1 ps.
 
 **Release 1.2 is also signed off**, with the RTL before the reset repair. It
 was built by `make signoff` in a clean
