@@ -51,9 +51,12 @@ Run                        What it shows
                            word taken after release, which carries ``s_axis_tlast``, ends
                            sample 0, history reads zero, and the two blocks after the reset
                            come out whole. Then ``rst_n`` pulses of 1, 3 and 40 ``clk``
-                           periods, each with the input streaming and an output word held,
-                           must withdraw the word with ``s_axis_tready`` 0 in the cycle
-                           before and no input word taken at that edge
+                           periods, each with the input streaming and an output word held.
+                           The held word is taken at edge 3, the last edge before the reset,
+                           and the next word must be withdrawn at edge 4 with
+                           ``s_axis_tready`` 0 in the cycle before and no input word taken at
+                           that edge. A snapshot after each reset, with no output word taken
+                           since, must read ``WORDS`` 0
 ``+test=hclk_reset``       ``hclk`` reset with a swap waiting, with a commit and a swap waiting,
                            inside an error response, and while words move on both streams
                            with reads in flight. The streams, the active set and ``HLOST`` are
@@ -90,8 +93,8 @@ and bench (``signoff run signoff/corydalis_ftb.toml --only
 design,bench,coverage,mutants``), in which all twelve runs passed. That run
 has no record in runs/. runs/spill-queue.rst records the bench run before
 it, in which ``+test=sparse_ready`` failed because it still expected an
-overrun. The twelve runs took 24 s of processor time together under the
-sign-off's Verilator build.
+overrun. The twelve runs took 20 s of processor time together under the
+sign-off's Verilator build, by Verilator's own count in each run.
 
 Spill queue results
 -------------------
@@ -146,7 +149,7 @@ reset                           bench's model
 Coverage and mutants
 --------------------
 
-The runs reach 100% of lines (909) and 99.8% of branches (410 of 411). The
+The runs reach 100% of lines (911) and 99.8% of branches (410 of 411). The
 missed branch is the saturation of the overrun counter in
 ``ftb_tree_sequencer``, which needs 2^32 - 1 dropped blocks.
 
@@ -184,6 +187,14 @@ swap arm                                            swap is pending, so the guar
 ``ftb_tree_sequencer``, ``chosen[1]`` stuck at 1    adds bank reads that nothing uses
 in ``tree_enable`` (seed 2)
 ==================================================  ==================================================
+
+A lost reset of the flag ``sent`` in ``ftb_output_stage``, which is not in
+the default draw, would make ``WORDS`` count a word taken at the last ``clk`` edge
+before a compute reset. The pulses of ``+test=compute_reset`` take a word at
+that edge and read ``WORDS`` after each reset. On a copy of the RTL with that
+reset removed, the run fails with 3 errors, ``WORDS`` reading 1 after each of
+the three pulses, and the other eleven runs pass. That run has no record in
+runs/.
 
 Not covered
 -----------

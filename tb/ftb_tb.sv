@@ -907,12 +907,18 @@ module ftb_tb;
   bit     withdraw_input_ready = 0;
   bit     withdraw_input_taken = 0;
 
+  // when set, m_axis_tready is raised for the last clk edge before the compute reset, edge 3 after rst_n
+  // falls, and whether an output word was taken at that edge is recorded
+  bit     take_before_reset = 0;
+  bit     taken_before_reset = 0;
+
   always @(negedge rst_n) begin
     rst_fall_cycle = cycle;
     fall_seen = 1;
     ready_at_fall = s_axis_tready;
     entry_seen = 0;
     withdraw_edge = -1;
+    taken_before_reset = 0;
   end
 
   always @(posedge rst_n) begin
@@ -937,12 +943,14 @@ module ftb_tb;
   bit          edge_input_valid = 0;
   bit          edge_input_ready = 0;
   bit          edge_output_held = 0;
+  bit          edge_output_taken = 0;
   logic [63:0] edge_output_data = '0;
 
   always @(posedge clk) begin
     edge_input_valid = s_axis_tvalid;
     edge_input_ready = s_axis_tready;
     edge_output_held = m_axis_tvalid && !m_axis_tready;
+    edge_output_taken = m_axis_tvalid && m_axis_tready;
     edge_output_data = m_axis_tdata;
   end
 
@@ -1025,7 +1033,12 @@ module ftb_tb;
                        since_fall));
     end
 
+    if (fall_seen && since_fall == RESET_FIRST_EDGE - 1 && edge_output_taken)
+      taken_before_reset = 1;
+
     ready = next_ready();
+    if (take_before_reset && fall_seen && since_fall == RESET_FIRST_EDGE - 2)
+      ready = 1;
     m_axis_tready = ready;
     ready_cycles++;
     ready_low_cycles += int'(!ready);
@@ -1917,10 +1930,13 @@ module ftb_tb;
     wait_output(20000);
     check_counters();
 
-    // short and long pulses against a held output word, with an input word offered in every cycle
+    // short and long pulses against a held output word, with an input word offered in every cycle. The held
+    // word is taken at the last edge before the reset and the next one is withdrawn at its first edge, so
+    // WORDS, read with no word taken since, must not count the word taken just before the reset
     relaxed = 1;
     stop_time = -1;
     ready_mode = READY_NEVER;
+    take_before_reset = 1;
     foreach (pulse_periods[n]) begin
       short_length = 1;
       fast_until = BLOCK_SAMPLES * (model_time / BLOCK_SAMPLES + 1);
@@ -1929,6 +1945,10 @@ module ftb_tb;
       wait_held_output(8000);
       wait_cycles($urandom_range(0, 7));
       pulse_rst_n(pulse_periods[n] * simulated_period());
+      // STATUS.CRESET may not have risen yet after a short pulse, so the end of the reset is awaited at the
+      // port, once the monitor has taken the rise of rst_n
+      @(negedge clk);
+      wait (exit_seen);
       wait_compute_ready();
       wait_cycles(2);
       if (withdraw_edge < 0)
@@ -1936,10 +1956,18 @@ module ftb_tb;
       else if (!withdraw_input_valid)
         fail($sformatf("stimulus: no input word was offered at the edge that withdrew the output word, reset of %0d clk periods",
                        pulse_periods[n]));
-      note($sformatf("rst_n low for %0d clk periods: s_axis_tready fell at clk edge %0d after rst_n fell and rose at edge %0d after it rose, the output word was withdrawn at edge %0d, s_axis_tready before that edge %0d, input words taken at it %0d",
-                     pulse_periods[n], entry_cycle - rst_fall_cycle, exit_cycle - rst_rise_cycle, withdraw_edge,
-                     withdraw_input_ready, withdraw_input_taken));
+      if (!taken_before_reset)
+        fail($sformatf("stimulus: no output word was taken at clk edge %0d after rst_n fell, reset of %0d clk periods",
+                       RESET_FIRST_EDGE - 1, pulse_periods[n]));
+      snapshot(value);
+      if (value[2] != 0)
+        fail($sformatf("WORDS reads %0d after a compute reset of %0d clk periods with no output word taken since, expected 0",
+                       value[2], pulse_periods[n]));
+      note($sformatf("rst_n low for %0d clk periods: s_axis_tready fell at clk edge %0d after rst_n fell and rose at edge %0d after it rose, output words taken at edge %0d: %0d, the next withdrawn at edge %0d, s_axis_tready before that edge %0d, input words taken at it %0d, WORDS after the reset %0d",
+                     pulse_periods[n], entry_cycle - rst_fall_cycle, exit_cycle - rst_rise_cycle, RESET_FIRST_EDGE - 1,
+                     taken_before_reset, withdraw_edge, withdraw_input_ready, withdraw_input_taken, value[2]));
     end
+    take_before_reset = 0;
   endtask
 
   // accesses from the first cycle after hresetn rises
